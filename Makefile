@@ -17,7 +17,7 @@ FUNC_SDC := constraints/dmap_func.sdc
 
 include tools/tools.mk
 
-.PHONY: all stack synth floorplan place cts route gds views layout ci-flow equiv clean FORCE \
+.PHONY: all stack synth floorplan place cts route eco gds views layout ci-flow equiv clean FORCE \
         ci bench mutants model-check check-floorplan early signoff
 .DELETE_ON_ERROR:
 
@@ -28,7 +28,8 @@ synth:     $(SYNTH_DIR)/dmap.v
 floorplan: $(LAYOUT_DIR)/power.odb
 place:     $(LAYOUT_DIR)/timing_placed.txt $(LAYOUT_DIR)/dmap_placed.png
 cts:       $(LAYOUT_DIR)/cts.odb
-route:     $(LAYOUT_DIR)/final.odb
+route:     $(LAYOUT_DIR)/routed.odb
+eco:       $(LAYOUT_DIR)/final.odb
 gds:       $(LAYOUT_DIR)/final.gds
 views:     $(foreach corner,$(CORNERS),$(VIEWS_DIR)/dmap_$(corner).lib)
 layout:    gds views
@@ -85,9 +86,12 @@ $(LAYOUT_DIR)/cts.odb:          $(LAYOUT_DIR)/legalize.odb     $(STAMPS)/cts.sha
 $(LAYOUT_DIR)/%.odb:
 	$(call lay_out,$*,$(LAYOUT_DIR))
 
-# Routing writes the final database and DEF together
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/cts.odb $(STAMPS)/route.sha
+$(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/cts.odb $(STAMPS)/route.sha
 	$(call lay_out,route,$(LAYOUT_DIR))
+
+# The ECO stage writes the final database and DEF together
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/routed.odb $(STAMPS)/eco.sha
+	$(call lay_out,eco,$(LAYOUT_DIR))
 
 $(LAYOUT_DIR)/timing_placed.txt: $(LAYOUT_DIR)/legalize.odb $(STAMPS)/timing.sha
 	$(call lay_out,timing,$(LAYOUT_DIR))

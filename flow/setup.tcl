@@ -65,6 +65,39 @@ proc with_scan_free {body} {
   }
 }
 
+# The technology LEF gives the cuts no resistance, so extraction would take
+# every via as a short and find the far ends of the clock tree early. The
+# cuts take the values of the platform's RC setup (kilohms there, ohms in
+# the database).
+proc set_cut_resistance {} {
+  global platform
+  set handle [open $platform/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  set cuts [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} $text]
+  if {[llength $cuts] == 0} {
+    error "$platform/setRC.tcl gives no cut resistance"
+  }
+  foreach {line cut kilohms} $cuts {
+    [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
+  }
+}
+
+# Extracts the routed wires into a SPEF file and reads it at every corner
+proc extract_routed {spef} {
+  global platform corners
+  set_cut_resistance
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner $spef
+    } else {
+      read_spef $spef
+    }
+  }
+}
+
 # Mean place of a group of sinks, each {iterm x y}
 proc group_centre {group} {
   set count [llength $group]

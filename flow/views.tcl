@@ -33,9 +33,7 @@ set_propagated_clock [all_clocks]
 # Parasitics and timing model
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views_dir/${design}_$corner.spef
-read_spef $views_dir/${design}_$corner.spef
+extract_routed $views_dir/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
 
 # ----------------------------------------------------------------------------
