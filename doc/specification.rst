@@ -518,9 +518,9 @@ layer  direction   width     pitch     use
 =====  ==========  ========  ========  ===================================================
 M1     horizontal  0.018 um  0.540 um  follow-pin rails on every row
 M2     horizontal  0.018 um  0.540 um  follow-pin rails on every row
-M5     vertical    0.120 um  5.400 um  core straps, and a pitch of 2.160 um over each SRAM
+M5     vertical    0.216 um  5.400 um  core straps; 0.120 um at 2.160 um over each SRAM
 M6     horizontal  0.416 um  3.456 um  straps, 29.3% of the tracks
-M7     vertical    0.416 um  3.456 um  straps, 29.1% of the tracks, supply pins at the ends
+M7     vertical    0.544 um  3.840 um  straps, 32.6% of the tracks, supply pins at the ends
 =====  ==========  ========  ========  ===================================================
 
 The grid may take at most 35% of the M6 and M7 tracks, with a design aim of 25%.
@@ -529,20 +529,30 @@ The modem die has no M8 and M9, so no chip grid drops onto the M7 straps from ab
 enters the block at its boundary and flows along the straps. The supply pins of the block are
 therefore the ends of the M7 straps at the north and south edges, and the static IR-drop
 analysis feeds the grid only there. Taking the whole M7 straps as ideal pins would hide the drop
-along them. The limit of 3% per rail, 18.9 mV at 0.63 V, is counted from the strap ends to every
-cell and SRAM supply pin, at the power of the sustained workload with 3 mW for each SRAM. The
-eight SRAMs alone draw 24 mW, which is 38 mA.
+along them. The limit of 3% per rail is counted from the strap ends to every cell and SRAM
+supply pin, at the power of the sustained workload with 3 mW for each SRAM, and sign-off reads it
+at the typical corner (0.7 V, 21 mV). The eight SRAMs alone draw 24 mW, which is 34 mA.
 
 A first estimate, from the M7 resistance of the kit's extraction setup (12.5 ohm/um for a
 0.032 um wire), puts one 0.288 um strap at about 250 ohm from end to end. A strap fed at both
-ends and loaded evenly drops I R / 8 at its middle, so it carries 0.60 mA within 18.9 mV, and
-the 78 VDD straps carry about 47 mA. The M5 straps add a little in parallel. The SRAMs sit next
-to the north pins, but the logic current is known only from the workload's activity, so the
-sign-off IR-drop analysis decides. A second estimate, at 15% switching activity on every net,
+ends and loaded evenly drops I R / 8 at its middle, so it carries 0.60 mA within 18.9 mV (3% of
+0.63 V), and the 78 VDD straps carry about 47 mA. The M5 straps add a little in parallel. The
+SRAMs sit next to the north pins, but the logic current is known only from the workload's
+activity, so the sign-off IR-drop analysis decides. A second estimate, at 15% switching activity on every net,
 gave a block power of about 93 mW and a drop of 40 mV (5.7%) with the straps at 0.416 um, the
 next width in the kit's table, which takes about 30% of the tracks. The straps were widened to
 that width. Wider straps within the 35% share would not reach 3% at that power, so the drop at
 the workload's own activity is measured at sign-off. These figures are estimates.
+
+Only the vertical layers carry current from the north and south pins to the middle of the
+block: M7, and M5 in parallel. Their conductance across the block's width sets the drop, and
+the horizontal M6 straps only share current between neighbouring M7 straps. Sign-off measured
+3.16% on VDD and 3.17% on VSS with 0.416 um M7 straps at a pitch of 3.456 um and 0.120 um M5
+straps (run R004, 79.6 mW), worst at mid-height. The M7 straps then went to the next width of
+the kit's table, 0.544 um, at a pitch of 3.840 um that keeps them under the 35% share, and the
+M5 straps to the next width, 0.216 um. Together they raise the vertical conductance by about
+26%. Sign-off then measured 2.67% on VDD and 2.64% on VSS (run R005). The SRAMs' share of these
+figures is an estimate, since it rests on the fixed 3 mW that the requirements give them.
 
 9.3 Metal stack
 ---------------

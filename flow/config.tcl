@@ -53,7 +53,7 @@ set tap_distance       25
 
 set rail_width         0.018
 set rail_pitch         0.540
-set m5_width           0.120
+set m5_width           0.216
 set m5_spacing         0.072
 set m5_pitch           5.400
 set m5_offset          0.300
@@ -63,9 +63,9 @@ set m6_width           0.416
 set m6_spacing         0.096
 set m6_pitch           3.456
 set m6_offset          1.000
-set m7_width           0.416
+set m7_width           0.544
 set m7_spacing         0.096
-set m7_pitch           3.456
+set m7_pitch           3.840
 set m7_offset          1.000
 set cut_pitch          {0.34 0.08}
 set supply_pin_length  1.0

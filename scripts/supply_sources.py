@@ -69,23 +69,35 @@ def block(found, units, die_top):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: supply_sources.py DEF TOML")
-    def_path, toml_path = sys.argv[1:]
+    arguments = sys.argv[1:]
+    check = "--check" in arguments
+    if check:
+        arguments.remove("--check")
+    if len(arguments) != 2:
+        sys.exit("usage: supply_sources.py [--check] DEF TOML")
+    def_path, toml_path = arguments
     found, units, die_top = straps(def_path)
     with open(toml_path) as handle:
-        text = handle.read()
+        old = handle.read()
     new = block(found, units, die_top)
-    if BEGIN in text:
-        head, rest = text.split(BEGIN, 1)
+    if BEGIN in old:
+        head, rest = old.split(BEGIN, 1)
         if END not in rest:
             sys.exit("supply_sources: %s has no end marker" % toml_path)
         text = head + new + rest.split(END + "\n", 1)[1]
     else:
-        text = text.rstrip("\n") + "\n\n" + new
+        text = old.rstrip("\n") + "\n\n" + new
+    counts = (len(set(found["VDD"])), len(set(found["VSS"])))
+    if check:
+        # The sign-off sources must be the strap ends of this layout
+        if text != old:
+            sys.exit("supply_sources: the [power] sources of %s are not those of %s; "
+                     "run scripts/supply_sources.py %s %s" % (toml_path, def_path, def_path, toml_path))
+        print("supply_sources: %s matches %d VDD and %d VSS straps" % ((toml_path,) + counts))
+        return
     with open(toml_path, "w") as handle:
         handle.write(text)
-    print("supply_sources: %d VDD and %d VSS straps" % (len(set(found["VDD"])), len(set(found["VSS"]))))
+    print("supply_sources: %d VDD and %d VSS straps" % counts)
 
 
 if __name__ == "__main__":

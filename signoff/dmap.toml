@@ -104,109 +104,99 @@ reason = "read data is held from the core's access until the AHB half has taken 
 # Written by scripts/supply_sources.py from the routed DEF; do not edit
 [power]
 sources.VDD = [
-  ["M7", 3.916, 0.500], ["M7", 3.916, 177.700], ["M7", 7.372, 0.500],
-  ["M7", 7.372, 177.700], ["M7", 10.828, 0.500], ["M7", 10.828, 177.700],
-  ["M7", 14.284, 0.500], ["M7", 14.284, 177.700], ["M7", 17.740, 0.500],
-  ["M7", 17.740, 177.700], ["M7", 21.196, 0.500], ["M7", 21.196, 177.700],
-  ["M7", 24.652, 0.500], ["M7", 24.652, 177.700], ["M7", 28.108, 0.500],
-  ["M7", 28.108, 177.700], ["M7", 31.564, 0.500], ["M7", 31.564, 177.700],
-  ["M7", 35.020, 0.500], ["M7", 35.020, 177.700], ["M7", 38.476, 0.500],
-  ["M7", 38.476, 177.700], ["M7", 41.932, 0.500], ["M7", 41.932, 177.700],
-  ["M7", 45.388, 0.500], ["M7", 45.388, 177.700], ["M7", 48.844, 0.500],
-  ["M7", 48.844, 177.700], ["M7", 52.300, 0.500], ["M7", 52.300, 177.700],
-  ["M7", 55.756, 0.500], ["M7", 55.756, 177.700], ["M7", 59.212, 0.500],
-  ["M7", 59.212, 177.700], ["M7", 62.668, 0.500], ["M7", 62.668, 177.700],
-  ["M7", 66.124, 0.500], ["M7", 66.124, 177.700], ["M7", 69.580, 0.500],
-  ["M7", 69.580, 177.700], ["M7", 73.036, 0.500], ["M7", 73.036, 177.700],
-  ["M7", 76.492, 0.500], ["M7", 76.492, 177.700], ["M7", 79.948, 0.500],
-  ["M7", 79.948, 177.700], ["M7", 83.404, 0.500], ["M7", 83.404, 177.700],
-  ["M7", 86.860, 0.500], ["M7", 86.860, 177.700], ["M7", 90.316, 0.500],
-  ["M7", 90.316, 177.700], ["M7", 93.772, 0.500], ["M7", 93.772, 177.700],
-  ["M7", 97.228, 0.500], ["M7", 97.228, 177.700], ["M7", 100.684, 0.500],
-  ["M7", 100.684, 177.700], ["M7", 104.140, 0.500], ["M7", 104.140, 177.700],
-  ["M7", 107.596, 0.500], ["M7", 107.596, 177.700], ["M7", 111.052, 0.500],
-  ["M7", 111.052, 177.700], ["M7", 114.508, 0.500], ["M7", 114.508, 177.700],
-  ["M7", 117.964, 0.500], ["M7", 117.964, 177.700], ["M7", 121.420, 0.500],
-  ["M7", 121.420, 177.700], ["M7", 124.876, 0.500], ["M7", 124.876, 177.700],
-  ["M7", 128.332, 0.500], ["M7", 128.332, 177.700], ["M7", 131.788, 0.500],
-  ["M7", 131.788, 177.700], ["M7", 135.244, 0.500], ["M7", 135.244, 177.700],
-  ["M7", 138.700, 0.500], ["M7", 138.700, 177.700], ["M7", 142.156, 0.500],
-  ["M7", 142.156, 177.700], ["M7", 145.612, 0.500], ["M7", 145.612, 177.700],
-  ["M7", 149.068, 0.500], ["M7", 149.068, 177.700], ["M7", 152.524, 0.500],
-  ["M7", 152.524, 177.700], ["M7", 155.980, 0.500], ["M7", 155.980, 177.700],
-  ["M7", 159.436, 0.500], ["M7", 159.436, 177.700], ["M7", 162.892, 0.500],
-  ["M7", 162.892, 177.700], ["M7", 166.348, 0.500], ["M7", 166.348, 177.700],
-  ["M7", 169.804, 0.500], ["M7", 169.804, 177.700], ["M7", 173.260, 0.500],
-  ["M7", 173.260, 177.700], ["M7", 176.716, 0.500], ["M7", 176.716, 177.700],
-  ["M7", 180.172, 0.500], ["M7", 180.172, 177.700], ["M7", 183.628, 0.500],
-  ["M7", 183.628, 177.700], ["M7", 187.084, 0.500], ["M7", 187.084, 177.700],
-  ["M7", 190.540, 0.500], ["M7", 190.540, 177.700], ["M7", 193.996, 0.500],
-  ["M7", 193.996, 177.700], ["M7", 197.452, 0.500], ["M7", 197.452, 177.700],
-  ["M7", 200.908, 0.500], ["M7", 200.908, 177.700], ["M7", 204.364, 0.500],
-  ["M7", 204.364, 177.700], ["M7", 207.820, 0.500], ["M7", 207.820, 177.700],
-  ["M7", 211.276, 0.500], ["M7", 211.276, 177.700], ["M7", 214.732, 0.500],
-  ["M7", 214.732, 177.700], ["M7", 218.188, 0.500], ["M7", 218.188, 177.700],
-  ["M7", 221.644, 0.500], ["M7", 221.644, 177.700], ["M7", 225.100, 0.500],
-  ["M7", 225.100, 177.700], ["M7", 228.556, 0.500], ["M7", 228.556, 177.700],
-  ["M7", 232.012, 0.500], ["M7", 232.012, 177.700], ["M7", 235.468, 0.500],
-  ["M7", 235.468, 177.700], ["M7", 238.924, 0.500], ["M7", 238.924, 177.700],
-  ["M7", 242.380, 0.500], ["M7", 242.380, 177.700], ["M7", 245.836, 0.500],
-  ["M7", 245.836, 177.700], ["M7", 249.292, 0.500], ["M7", 249.292, 177.700],
-  ["M7", 252.748, 0.500], ["M7", 252.748, 177.700], ["M7", 256.204, 0.500],
-  ["M7", 256.204, 177.700], ["M7", 259.660, 0.500], ["M7", 259.660, 177.700],
-  ["M7", 263.116, 0.500], ["M7", 263.116, 177.700],
+  ["M7", 3.916, 0.500], ["M7", 3.916, 177.700], ["M7", 7.756, 0.500],
+  ["M7", 7.756, 177.700], ["M7", 11.596, 0.500], ["M7", 11.596, 177.700],
+  ["M7", 15.436, 0.500], ["M7", 15.436, 177.700], ["M7", 19.276, 0.500],
+  ["M7", 19.276, 177.700], ["M7", 23.116, 0.500], ["M7", 23.116, 177.700],
+  ["M7", 26.956, 0.500], ["M7", 26.956, 177.700], ["M7", 30.796, 0.500],
+  ["M7", 30.796, 177.700], ["M7", 34.636, 0.500], ["M7", 34.636, 177.700],
+  ["M7", 38.476, 0.500], ["M7", 38.476, 177.700], ["M7", 42.316, 0.500],
+  ["M7", 42.316, 177.700], ["M7", 46.156, 0.500], ["M7", 46.156, 177.700],
+  ["M7", 49.996, 0.500], ["M7", 49.996, 177.700], ["M7", 53.836, 0.500],
+  ["M7", 53.836, 177.700], ["M7", 57.676, 0.500], ["M7", 57.676, 177.700],
+  ["M7", 61.516, 0.500], ["M7", 61.516, 177.700], ["M7", 65.356, 0.500],
+  ["M7", 65.356, 177.700], ["M7", 69.196, 0.500], ["M7", 69.196, 177.700],
+  ["M7", 73.036, 0.500], ["M7", 73.036, 177.700], ["M7", 76.876, 0.500],
+  ["M7", 76.876, 177.700], ["M7", 80.716, 0.500], ["M7", 80.716, 177.700],
+  ["M7", 84.556, 0.500], ["M7", 84.556, 177.700], ["M7", 88.396, 0.500],
+  ["M7", 88.396, 177.700], ["M7", 92.236, 0.500], ["M7", 92.236, 177.700],
+  ["M7", 96.076, 0.500], ["M7", 96.076, 177.700], ["M7", 99.916, 0.500],
+  ["M7", 99.916, 177.700], ["M7", 103.756, 0.500], ["M7", 103.756, 177.700],
+  ["M7", 107.596, 0.500], ["M7", 107.596, 177.700], ["M7", 111.436, 0.500],
+  ["M7", 111.436, 177.700], ["M7", 115.276, 0.500], ["M7", 115.276, 177.700],
+  ["M7", 119.116, 0.500], ["M7", 119.116, 177.700], ["M7", 122.956, 0.500],
+  ["M7", 122.956, 177.700], ["M7", 126.796, 0.500], ["M7", 126.796, 177.700],
+  ["M7", 130.636, 0.500], ["M7", 130.636, 177.700], ["M7", 134.476, 0.500],
+  ["M7", 134.476, 177.700], ["M7", 138.316, 0.500], ["M7", 138.316, 177.700],
+  ["M7", 142.156, 0.500], ["M7", 142.156, 177.700], ["M7", 145.996, 0.500],
+  ["M7", 145.996, 177.700], ["M7", 149.836, 0.500], ["M7", 149.836, 177.700],
+  ["M7", 153.676, 0.500], ["M7", 153.676, 177.700], ["M7", 157.516, 0.500],
+  ["M7", 157.516, 177.700], ["M7", 161.356, 0.500], ["M7", 161.356, 177.700],
+  ["M7", 165.196, 0.500], ["M7", 165.196, 177.700], ["M7", 169.036, 0.500],
+  ["M7", 169.036, 177.700], ["M7", 172.876, 0.500], ["M7", 172.876, 177.700],
+  ["M7", 176.716, 0.500], ["M7", 176.716, 177.700], ["M7", 180.556, 0.500],
+  ["M7", 180.556, 177.700], ["M7", 184.396, 0.500], ["M7", 184.396, 177.700],
+  ["M7", 188.236, 0.500], ["M7", 188.236, 177.700], ["M7", 192.076, 0.500],
+  ["M7", 192.076, 177.700], ["M7", 195.916, 0.500], ["M7", 195.916, 177.700],
+  ["M7", 199.756, 0.500], ["M7", 199.756, 177.700], ["M7", 203.596, 0.500],
+  ["M7", 203.596, 177.700], ["M7", 207.436, 0.500], ["M7", 207.436, 177.700],
+  ["M7", 211.276, 0.500], ["M7", 211.276, 177.700], ["M7", 215.116, 0.500],
+  ["M7", 215.116, 177.700], ["M7", 218.956, 0.500], ["M7", 218.956, 177.700],
+  ["M7", 222.796, 0.500], ["M7", 222.796, 177.700], ["M7", 226.636, 0.500],
+  ["M7", 226.636, 177.700], ["M7", 230.476, 0.500], ["M7", 230.476, 177.700],
+  ["M7", 234.316, 0.500], ["M7", 234.316, 177.700], ["M7", 238.156, 0.500],
+  ["M7", 238.156, 177.700], ["M7", 241.996, 0.500], ["M7", 241.996, 177.700],
+  ["M7", 245.836, 0.500], ["M7", 245.836, 177.700], ["M7", 249.676, 0.500],
+  ["M7", 249.676, 177.700], ["M7", 253.516, 0.500], ["M7", 253.516, 177.700],
+  ["M7", 257.356, 0.500], ["M7", 257.356, 177.700], ["M7", 261.196, 0.500],
+  ["M7", 261.196, 177.700],
 ]
 sources.VSS = [
-  ["M7", 4.428, 0.500], ["M7", 4.428, 177.700], ["M7", 7.884, 0.500],
-  ["M7", 7.884, 177.700], ["M7", 11.340, 0.500], ["M7", 11.340, 177.700],
-  ["M7", 14.796, 0.500], ["M7", 14.796, 177.700], ["M7", 18.252, 0.500],
-  ["M7", 18.252, 177.700], ["M7", 21.708, 0.500], ["M7", 21.708, 177.700],
-  ["M7", 25.164, 0.500], ["M7", 25.164, 177.700], ["M7", 28.620, 0.500],
-  ["M7", 28.620, 177.700], ["M7", 32.076, 0.500], ["M7", 32.076, 177.700],
-  ["M7", 35.532, 0.500], ["M7", 35.532, 177.700], ["M7", 38.988, 0.500],
-  ["M7", 38.988, 177.700], ["M7", 42.444, 0.500], ["M7", 42.444, 177.700],
-  ["M7", 45.900, 0.500], ["M7", 45.900, 177.700], ["M7", 49.356, 0.500],
-  ["M7", 49.356, 177.700], ["M7", 52.812, 0.500], ["M7", 52.812, 177.700],
-  ["M7", 56.268, 0.500], ["M7", 56.268, 177.700], ["M7", 59.724, 0.500],
-  ["M7", 59.724, 177.700], ["M7", 63.180, 0.500], ["M7", 63.180, 177.700],
-  ["M7", 66.636, 0.500], ["M7", 66.636, 177.700], ["M7", 70.092, 0.500],
-  ["M7", 70.092, 177.700], ["M7", 73.548, 0.500], ["M7", 73.548, 177.700],
-  ["M7", 77.004, 0.500], ["M7", 77.004, 177.700], ["M7", 80.460, 0.500],
-  ["M7", 80.460, 177.700], ["M7", 83.916, 0.500], ["M7", 83.916, 177.700],
-  ["M7", 87.372, 0.500], ["M7", 87.372, 177.700], ["M7", 90.828, 0.500],
-  ["M7", 90.828, 177.700], ["M7", 94.284, 0.500], ["M7", 94.284, 177.700],
-  ["M7", 97.740, 0.500], ["M7", 97.740, 177.700], ["M7", 101.196, 0.500],
-  ["M7", 101.196, 177.700], ["M7", 104.652, 0.500], ["M7", 104.652, 177.700],
-  ["M7", 108.108, 0.500], ["M7", 108.108, 177.700], ["M7", 111.564, 0.500],
-  ["M7", 111.564, 177.700], ["M7", 115.020, 0.500], ["M7", 115.020, 177.700],
-  ["M7", 118.476, 0.500], ["M7", 118.476, 177.700], ["M7", 121.932, 0.500],
-  ["M7", 121.932, 177.700], ["M7", 125.388, 0.500], ["M7", 125.388, 177.700],
-  ["M7", 128.844, 0.500], ["M7", 128.844, 177.700], ["M7", 132.300, 0.500],
-  ["M7", 132.300, 177.700], ["M7", 135.756, 0.500], ["M7", 135.756, 177.700],
-  ["M7", 139.212, 0.500], ["M7", 139.212, 177.700], ["M7", 142.668, 0.500],
-  ["M7", 142.668, 177.700], ["M7", 146.124, 0.500], ["M7", 146.124, 177.700],
-  ["M7", 149.580, 0.500], ["M7", 149.580, 177.700], ["M7", 153.036, 0.500],
-  ["M7", 153.036, 177.700], ["M7", 156.492, 0.500], ["M7", 156.492, 177.700],
-  ["M7", 159.948, 0.500], ["M7", 159.948, 177.700], ["M7", 163.404, 0.500],
-  ["M7", 163.404, 177.700], ["M7", 166.860, 0.500], ["M7", 166.860, 177.700],
-  ["M7", 170.316, 0.500], ["M7", 170.316, 177.700], ["M7", 173.772, 0.500],
-  ["M7", 173.772, 177.700], ["M7", 177.228, 0.500], ["M7", 177.228, 177.700],
-  ["M7", 180.684, 0.500], ["M7", 180.684, 177.700], ["M7", 184.140, 0.500],
-  ["M7", 184.140, 177.700], ["M7", 187.596, 0.500], ["M7", 187.596, 177.700],
-  ["M7", 191.052, 0.500], ["M7", 191.052, 177.700], ["M7", 194.508, 0.500],
-  ["M7", 194.508, 177.700], ["M7", 197.964, 0.500], ["M7", 197.964, 177.700],
-  ["M7", 201.420, 0.500], ["M7", 201.420, 177.700], ["M7", 204.876, 0.500],
-  ["M7", 204.876, 177.700], ["M7", 208.332, 0.500], ["M7", 208.332, 177.700],
-  ["M7", 211.788, 0.500], ["M7", 211.788, 177.700], ["M7", 215.244, 0.500],
-  ["M7", 215.244, 177.700], ["M7", 218.700, 0.500], ["M7", 218.700, 177.700],
-  ["M7", 222.156, 0.500], ["M7", 222.156, 177.700], ["M7", 225.612, 0.500],
-  ["M7", 225.612, 177.700], ["M7", 229.068, 0.500], ["M7", 229.068, 177.700],
-  ["M7", 232.524, 0.500], ["M7", 232.524, 177.700], ["M7", 235.980, 0.500],
-  ["M7", 235.980, 177.700], ["M7", 239.436, 0.500], ["M7", 239.436, 177.700],
-  ["M7", 242.892, 0.500], ["M7", 242.892, 177.700], ["M7", 246.348, 0.500],
-  ["M7", 246.348, 177.700], ["M7", 249.804, 0.500], ["M7", 249.804, 177.700],
-  ["M7", 253.260, 0.500], ["M7", 253.260, 177.700], ["M7", 256.716, 0.500],
-  ["M7", 256.716, 177.700], ["M7", 260.172, 0.500], ["M7", 260.172, 177.700],
-  ["M7", 263.628, 0.500], ["M7", 263.628, 177.700],
+  ["M7", 4.556, 0.500], ["M7", 4.556, 177.700], ["M7", 8.396, 0.500],
+  ["M7", 8.396, 177.700], ["M7", 12.236, 0.500], ["M7", 12.236, 177.700],
+  ["M7", 16.076, 0.500], ["M7", 16.076, 177.700], ["M7", 19.916, 0.500],
+  ["M7", 19.916, 177.700], ["M7", 23.756, 0.500], ["M7", 23.756, 177.700],
+  ["M7", 27.596, 0.500], ["M7", 27.596, 177.700], ["M7", 31.436, 0.500],
+  ["M7", 31.436, 177.700], ["M7", 35.276, 0.500], ["M7", 35.276, 177.700],
+  ["M7", 39.116, 0.500], ["M7", 39.116, 177.700], ["M7", 42.956, 0.500],
+  ["M7", 42.956, 177.700], ["M7", 46.796, 0.500], ["M7", 46.796, 177.700],
+  ["M7", 50.636, 0.500], ["M7", 50.636, 177.700], ["M7", 54.476, 0.500],
+  ["M7", 54.476, 177.700], ["M7", 58.316, 0.500], ["M7", 58.316, 177.700],
+  ["M7", 62.156, 0.500], ["M7", 62.156, 177.700], ["M7", 65.996, 0.500],
+  ["M7", 65.996, 177.700], ["M7", 69.836, 0.500], ["M7", 69.836, 177.700],
+  ["M7", 73.676, 0.500], ["M7", 73.676, 177.700], ["M7", 77.516, 0.500],
+  ["M7", 77.516, 177.700], ["M7", 81.356, 0.500], ["M7", 81.356, 177.700],
+  ["M7", 85.196, 0.500], ["M7", 85.196, 177.700], ["M7", 89.036, 0.500],
+  ["M7", 89.036, 177.700], ["M7", 92.876, 0.500], ["M7", 92.876, 177.700],
+  ["M7", 96.716, 0.500], ["M7", 96.716, 177.700], ["M7", 100.556, 0.500],
+  ["M7", 100.556, 177.700], ["M7", 104.396, 0.500], ["M7", 104.396, 177.700],
+  ["M7", 108.236, 0.500], ["M7", 108.236, 177.700], ["M7", 112.076, 0.500],
+  ["M7", 112.076, 177.700], ["M7", 115.916, 0.500], ["M7", 115.916, 177.700],
+  ["M7", 119.756, 0.500], ["M7", 119.756, 177.700], ["M7", 123.596, 0.500],
+  ["M7", 123.596, 177.700], ["M7", 127.436, 0.500], ["M7", 127.436, 177.700],
+  ["M7", 131.276, 0.500], ["M7", 131.276, 177.700], ["M7", 135.116, 0.500],
+  ["M7", 135.116, 177.700], ["M7", 138.956, 0.500], ["M7", 138.956, 177.700],
+  ["M7", 142.796, 0.500], ["M7", 142.796, 177.700], ["M7", 146.636, 0.500],
+  ["M7", 146.636, 177.700], ["M7", 150.476, 0.500], ["M7", 150.476, 177.700],
+  ["M7", 154.316, 0.500], ["M7", 154.316, 177.700], ["M7", 158.156, 0.500],
+  ["M7", 158.156, 177.700], ["M7", 161.996, 0.500], ["M7", 161.996, 177.700],
+  ["M7", 165.836, 0.500], ["M7", 165.836, 177.700], ["M7", 169.676, 0.500],
+  ["M7", 169.676, 177.700], ["M7", 173.516, 0.500], ["M7", 173.516, 177.700],
+  ["M7", 177.356, 0.500], ["M7", 177.356, 177.700], ["M7", 181.196, 0.500],
+  ["M7", 181.196, 177.700], ["M7", 185.036, 0.500], ["M7", 185.036, 177.700],
+  ["M7", 188.876, 0.500], ["M7", 188.876, 177.700], ["M7", 192.716, 0.500],
+  ["M7", 192.716, 177.700], ["M7", 196.556, 0.500], ["M7", 196.556, 177.700],
+  ["M7", 200.396, 0.500], ["M7", 200.396, 177.700], ["M7", 204.236, 0.500],
+  ["M7", 204.236, 177.700], ["M7", 208.076, 0.500], ["M7", 208.076, 177.700],
+  ["M7", 211.916, 0.500], ["M7", 211.916, 177.700], ["M7", 215.756, 0.500],
+  ["M7", 215.756, 177.700], ["M7", 219.596, 0.500], ["M7", 219.596, 177.700],
+  ["M7", 223.436, 0.500], ["M7", 223.436, 177.700], ["M7", 227.276, 0.500],
+  ["M7", 227.276, 177.700], ["M7", 231.116, 0.500], ["M7", 231.116, 177.700],
+  ["M7", 234.956, 0.500], ["M7", 234.956, 177.700], ["M7", 238.796, 0.500],
+  ["M7", 238.796, 177.700], ["M7", 242.636, 0.500], ["M7", 242.636, 177.700],
+  ["M7", 246.476, 0.500], ["M7", 246.476, 177.700], ["M7", 250.316, 0.500],
+  ["M7", 250.316, 177.700], ["M7", 254.156, 0.500], ["M7", 254.156, 177.700],
+  ["M7", 257.996, 0.500], ["M7", 257.996, 177.700], ["M7", 261.836, 0.500],
+  ["M7", 261.836, 177.700],
 ]
 # End of the written part
