@@ -224,13 +224,16 @@ own-checks:
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# The whole run needs about 36 GB at four cores on this design
-SIGNOFF_FULL := signoff run signoff/dmap.toml -j 4
+# The whole run needs about 36 GB at four cores on this design. RECORD=1
+# has it write its figures into runs/signoff.csv, to be committed.
+SIGNOFF_FULL := signoff run signoff/dmap.toml -j 4 $(if $(RECORD),--record)
 
 # Layout from the committed files, the sign-off command, then the own checks;
-# both always run, and either failing fails the target
+# both always run, and either failing fails the target. The supply sources
+# that sign-off reads must be the strap ends of this layout.
 signoff:
 	$(MAKE) layout
+	scripts/supply_sources.py --check $(DEF) signoff/dmap.toml
 	@status=0; \
 	$(SIGNOFF_FULL) --out $(SIGNOFF_DIR)/dmap || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
