@@ -15,14 +15,16 @@ uncertainty. Before the clock tree it is taken with ideal clocks. A dash marks a
 stage does not produce. The records in this folder give the cause and the fix behind each run
 that decided something.
 
-====  =======  ===============  =========  ========  =========  ========  ===  ==========  ========================
+====  =======  ===============  =========  ========  =========  ========  ===  ==========  ==========================
 run   commit   stage reached    WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC  area (um2)  record
-====  =======  ===============  =========  ========  =========  ========  ===  ==========  ========================
+====  =======  ===============  =========  ========  =========  ========  ===  ==========  ==========================
 R001  0c904fb  synthesis        -194 (1)   -         -          -         -    21,780 (2)  r001_first_synthesis.rst
 R002  54b9ac8  legal placement  +11.1      0         -5.6 (3)   -         -    21,686 (4)  r002_first_placement.rst
 R003  c7bdb13  routed GDS       +14.5 (5)  0         +4.8 (5)   0         0    23,860 (6)  r003_first_route.rst
 R004  0d6a70a  whole sign-off   +16.5      0         -2.4       0         0    23,860 (6)  r004_first_signoff.rst
-====  =======  ===============  =========  ========  =========  ========  ===  ==========  ========================
+R005  3d8390c  slack and IR     +20.7      0         +11.5      0         0    24,095 (7)  r005_hold_eco_and_grid.rst
+R006  4be27d1  whole sign-off   +20.7      0         +11.5      0         0    24,095 (7)  r006_clean_signoff.rst
+====  =======  ===============  =========  ========  =========  ========  ===  ==========  ==========================
 
 Notes to the table:
 
@@ -33,3 +35,5 @@ Notes to the table:
 5. The flow's own extraction, setup at SS and hold at FF. The sign-off figures of this layout are
    in the record.
 6. Placed standard-cell area (18,242 um2, 124,731 cells) plus macro area.
+7. Placed standard-cell area as sign-off counts it (18,477 um2) plus macro area. R006 ran
+   ``make signoff`` in one call from a clean checkout.

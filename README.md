@@ -10,41 +10,41 @@ block is one flat level on ASAP7 with a seven-metal stack (M8 and M9 removed), c
 
 ![Placed layout](doc/dmap_layout.png)
 
-The picture shows the legally placed design of the routed run (R003): the SRAM pairs along the
-north edge with their pin edges facing the shared channels, the equalizer pins on the west edge
-and the LLR pins on the east edge.
+The picture shows the legally placed design of the signed-off layout (R006): the SRAM pairs
+along the north edge with their pin edges facing the shared channels, the equalizer pins on the
+west edge and the LLR pins on the east edge.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 17d9109. The frozen outline is a
-die of 267.192 x 178.200 um (47,613 um2; core 261.360 x 174.420 um), a 3:2 rectangle at a
-starting utilization of 47.97%. The layout is routed on M2 to M7 with 0 router markers and
-streamed to GDS. The whole sign-off run on that layout (run R004, commit 0d6a70a) passed every
-check but slack, IR drop and the record of figures: hold at FF misses by 2.4 ps on two scan-in
-endpoints, the static drop is 3.16% (VDD) and 3.17% (VSS) against 3%, and runs/signoff.csv does
-not yet hold the layout figures. Each stands in signoff/pending with its figure. The workload
-power is 79.6 mW at TT.
-Each figure below names its run (runs/) and the commit that made it.
+The design is **signed off**: `make signoff`, run in one call from a clean checkout of commit
+4be27d1, rebuilt every result to the GDS and the hand-off views, and the sign-off command gave
+SIGNOFF PASS (27 checks passed) in both modes, with the project's own checks passing too (run
+R006). The RTL is frozen at commit 17d9109. The frozen outline is a die of 267.192 x 178.200 um
+(47,613 um2; core 261.360 x 174.420 um), a 3:2 rectangle at a starting utilization of 47.97%.
+The layout is routed on M2 to M7 with 0 router markers and streamed to GDS. The workload power
+is 79.7 mW at TT. Each figure below names its run (runs/) and the commit that made it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup slack at SS | >= 0 at 904.2 ps | +16.5 ps, sign-off, func and shift | R004, 0d6a70a |
-| hold slack at SS and FF | >= 0 | SS met; FF -2.4 ps on 2 endpoints | R004, 0d6a70a |
-| throughput, sustained workload | >= 1100 Meps | 1103.4 Meps | R004 bench, 0d6a70a |
-| latency, input to LLR | <= 24 cycles | 19 cycles | R004 bench, 0d6a70a |
-| clock skew at SS | <= 80 ps | 73.5 ps (own check), 61.4 ps in the flow | R004, 0d6a70a |
-| clock insertion at SS | <= 350 ps | 313.8 ps (own check) | R004, 0d6a70a |
-| clock-pin slew at TT | <= 60 ps | passed (sign-off clocks) | R004, 0d6a70a |
-| SLVT share | <= 25% of cells | 0% of 124,731 cells | R004, 0d6a70a |
-| grid share of M6 / M7 tracks | <= 35% | 30.3% / 30.9% (own check) | R004, 0d6a70a |
-| starting utilization, aspect | 48%, 3:2 | 47.97%, 1.499 | R004, 0d6a70a |
-| static IR drop per rail | <= 3% | VDD 3.16%, VSS 3.17% | R004, 0d6a70a |
-| signals on M2 to M7 | M2 to M7 | passed (own check and sign-off routing) | R004, 0d6a70a |
-| scan chains | 16, chain 15 clk_ahb | 16 chains of 83 to 1,256 flops shift (own check) | R004, 0d6a70a |
-| control outputs after reset | never unknown | passed (own four-state check) | R004, 0d6a70a |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | sign-off mutants, a19f0cf |
-| line and branch coverage | 90% | passed | R004, 0d6a70a |
-| planned size (specification) | 100,000 cells, synthesis <= 150,000 | 102,048 synthesized, 124,731 placed | R004, 0d6a70a |
+| core clock, setup slack at SS | >= 0 at 904.2 ps | +20.7 ps, sign-off, func and shift | R006, 4be27d1 |
+| hold slack at SS and FF | >= 0 | +11.5 ps at FF, func and shift | R006, 4be27d1 |
+| throughput, sustained workload | >= 1100 Meps | 1103.4 Meps | R006 bench, 4be27d1 |
+| latency, input to LLR | <= 24 cycles | 19 cycles | R006 bench, 4be27d1 |
+| clock skew at SS | <= 80 ps | 72.7 ps (own check) | R006, 4be27d1 |
+| clock insertion at SS | <= 350 ps | 313.2 ps (own check) | R006, 4be27d1 |
+| clock-pin slew at TT | <= 60 ps | passed (sign-off clocks) | R006, 4be27d1 |
+| SLVT share | <= 25% of cells | 0% of 127,928 cells | R006, 4be27d1 |
+| grid share of M6 / M7 tracks | <= 35% | 30.3% / 34.2% (own check) | R006, 4be27d1 |
+| starting utilization, aspect | 48%, 3:2 | 47.97%, 1.499 | R006, 4be27d1 |
+| static IR drop per rail | <= 3% | VDD 2.67%, VSS 2.64% (estimate: SRAMs at a fixed 3 mW) | R006, 4be27d1 |
+| signals on M2 to M7 | M2 to M7 | passed (own check and sign-off routing) | R006, 4be27d1 |
+| scan chains | 16, chain 15 clk_ahb | 16 chains of 83 to 1,256 flops shift (own check) | R006, 4be27d1 |
+| control outputs after reset | never unknown | passed (own four-state check) | R006, 4be27d1 |
+| mutants caught | 85% of all, 70% of control | 28 of 30, 16 of 20 | R006, 4be27d1 |
+| line and branch coverage | 90% | passed | R006, 4be27d1 |
+| planned size (specification) | 100,000 cells, synthesis <= 150,000 | 103,949 synthesized (sign-off's count), 127,928 placed | R006, 4be27d1 |
+
+Paths that touch the SRAMs are estimates, since their timing views are typical only.
 
 The skew, insertion, grid share, Vt mix, scan shift and four-state figures come from the
 project's own checks (`make own-checks`), which stand in for targets that the sign-off command
@@ -77,15 +77,14 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 | `make bench` | the testbench's twelve runs under the sign-off command |
 | `make place` | synthesis to legal placement, timing report and picture |
 | `make equiv` | proves the stitched netlist equal to the RTL |
-| `make layout` | clock tree, routing, GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC in build/views) |
+| `make layout` | clock tree, routing, the hold ECO stage on the routed database, GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC in build/views) |
 | `make own-checks` | the project's own checks on the final layout |
-| `make signoff` | the layout, the whole sign-off run and the own checks |
+| `make signoff` | the layout, the check of the supply sources, the whole sign-off run and the own checks (about 50 minutes, up to 36 GB); `RECORD=1` writes the figures into runs/signoff.csv |
 
 ## Open items
 
-- Hold at FF on two scan-in endpoints (-2.4 ps), to be fixed by an ECO stage on the routed
-  database.
-- Static IR drop of 3.16% and 3.17%, with the supply fed only at the M7 strap ends; the straps
-  can widen within their 35% share.
-- `make signoff` has run in this checkout in stages (layout, then the whole sign-off, then the
-  own checks), not yet in one call from a clean checkout.
+- The layout holds 16,783 hold buffers among 127,928 standard cells, against about 1,000 in
+  the plan. About 3,960 come from the ECO stage's 12 ps margin, which covers the later clock
+  arrivals that sign-off reads against the flow's own timer (runs/r005_hold_eco_and_grid.rst).
+- The grid takes 34.2% of the M7 tracks by the own check, 0.8 points under the limit.
+- Size: 103,949 synthesized cells against the requirements' figure of about 50,000.
