@@ -54,7 +54,7 @@ does not measure.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact reference model and its self-check |
 | `tb/` | self-checking top-level testbench, simulation cell models |
