@@ -105,14 +105,14 @@ set sram_clock_lead    30
 set sram_feed_reach    80
 set sram_rounds        4
 set setup_margin       0
-set hold_margin        10
+set hold_margin        0
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 set route_adjustment   0.25
-set route_hold_margin  15
+set route_hold_margin  5
 set antenna_margin     10
 set eco_hold_margin    12
 set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

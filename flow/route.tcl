@@ -24,9 +24,8 @@ set_global_routing_layer_adjustment $route_layers $route_adjustment
 global_route -congestion_report_file $layout_dir/congestion.rpt -verbose
 
 # Repair on the global routes, whose wires are longer than placement
-# assumed. The routed wires give hold up to 15 ps less than these estimates
-# on the far branches of the tree, so hold keeps a wider margin here, and
-# the ECO stage repairs what remains on the extracted wires.
+# assumed. Hold keeps only a small margin here: the ECO stage repairs the
+# rest on the extracted wires, whose figures lie closer to sign-off's.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
