@@ -12,7 +12,7 @@ Goldenseal-DMAP integration notes
 These notes tell the chip integration what the hardened ``dmap`` block gives and expects at its
 boundary. The ports and registers are specified in the Goldenseal-DMAP interface specification,
 and the design, floorplan, clocks and grid in the Goldenseal-DMAP specification. Figures come
-from the whole sign-off run R006 (commit 4be27d1) unless another run is named. Paths that touch
+from the whole sign-off run R007 (commit 473d48d) unless another run is named. Paths that touch
 the SRAMs, the power and the IR drop rest on the SRAM's typical-only views and on its fixed
 3 mW, and are estimates.
 
@@ -73,8 +73,8 @@ The supply pins are the ends of the vertical M7 straps at the north and south ed
 68 VSS straps, 0.544 um wide, each pair 3.840 um apart (specification, section 9.2). With no
 chip grid above M7, the chip's supply must reach these strap ends on M7 at both edges; a strap
 fed at one end only doubles the drop along it. The block's own static drop, from the strap ends
-to every cell and SRAM pin, is 2.67% on VDD and 2.64% on VSS at the workload's power of
-79.7 mW (TT), against its limit of 3%. The drop of the chip's grid down to the strap ends comes
+to every cell and SRAM pin, is 2.65% on VDD and 2.64% on VSS at the workload's power of
+79.4 mW (TT), against its limit of 3%. The drop of the chip's grid down to the strap ends comes
 on top of that, so the two levels share the rail's total budget.
 
 5 Clocks
@@ -84,20 +84,20 @@ on top of that, so the two levels share the rail's total budget.
 other; only the register bridge crosses between them (specification, section 7.1). Each has its
 own tree from its pin. Table 3 gives the insertion delay from the pin and the skew over every
 register and SRAM clock pin (18,836 on clk_core, 85 on clk_ahb), as the views' timer reads them
-in R006. The top balances the
+in R007. The top balances the
 block's clock against its neighbours with these figures.
 
 ======  ================  ============  ===============  ===========
 corner  clk_core          clk_core      clk_ahb          clk_ahb
         insertion (ps)    skew (ps)     insertion (ps)   skew (ps)
 ======  ================  ============  ===============  ===========
-SS      311.0             76.3          94.0             6.9
-TT      236.2             53.8          69.8             5.4
-FF      194.0             40.7          56.3             5.5
+SS      313.2             77.9          93.9             6.7
+TT      238.0             55.2          69.7             5.5
+FF      195.6             42.0          56.2             5.7
 ======  ================  ============  ===============  ===========
 
-The project's own clock check, with parasitics extracted from the routing, reads 313.2 ps and
-72.7 ps at SS. Sign-off's timer read the clock arrivals at FF about 5 ps later on average than
+The project's own clock check, with parasitics extracted from the routing, reads 315.2 ps and
+74.2 ps at SS. Sign-off's timer read the clock arrivals at FF about 5 ps later on average than
 the layout tool's, on the layout of R004 (run record R005).
 
 6 Port timing
@@ -118,7 +118,7 @@ ports                              clock              delay outside the block (m
 =================================  =================  =======================================
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF in these constraints. Hold
-inside the block was met with 11.5 ps to spare at FF (R006); flat timing at the top adds the
+inside the block was met with 7.7 ps to spare at FF (R007); flat timing at the top adds the
 neighbours' wires, so that margin is the block's whole reserve.
 
 7 Resets and modes
@@ -146,6 +146,6 @@ every chain of the routed netlist.
 ==============
 
 - The SRAM views are typical only; the constraints double their derates (0.90 and 1.10).
-- The block holds 16,783 hold buffers among 127,928 standard cells (R006).
+- The block holds 12,905 hold buffers among 124,047 standard cells (R007).
 - The grid takes 34.2% of the M7 tracks, by the project's own count, against 35%.
 - The block's antennas are not judged: the kit gives no antenna rules.

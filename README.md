@@ -10,39 +10,39 @@ block is one flat level on ASAP7 with a seven-metal stack (M8 and M9 removed), c
 
 ![Placed layout](doc/dmap_layout.png)
 
-The picture shows the legally placed design of the signed-off layout (R006): the SRAM pairs
+The picture shows the legally placed design of the signed-off layout (R007): the SRAM pairs
 along the north edge with their pin edges facing the shared channels, the equalizer pins on the
 west edge and the LLR pins on the east edge.
 
 ## Status
 
 The design is **signed off**: `make signoff`, run in one call from a clean checkout of commit
-4be27d1, rebuilt every result to the GDS and the hand-off views, and the sign-off command gave
+473d48d, rebuilt every result to the GDS and the hand-off views, and the sign-off command gave
 SIGNOFF PASS (27 checks passed) in both modes, with the project's own checks passing too (run
-R006). The RTL is frozen at commit 17d9109. The frozen outline is a die of 267.192 x 178.200 um
+R007). The RTL is frozen at commit 17d9109. The frozen outline is a die of 267.192 x 178.200 um
 (47,613 um2; core 261.360 x 174.420 um), a 3:2 rectangle at a starting utilization of 47.97%.
 The layout is routed on M2 to M7 with 0 router markers and streamed to GDS. The workload power
-is 79.7 mW at TT. Each figure below names its run (runs/) and the commit that made it.
+is 79.4 mW at TT. Each figure below names its run (runs/) and the commit that made it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup slack at SS | >= 0 at 904.2 ps | +20.7 ps, sign-off, func and shift | R006, 4be27d1 |
-| hold slack at SS and FF | >= 0 | +11.5 ps at FF, func and shift | R006, 4be27d1 |
-| throughput, sustained workload | >= 1100 Meps | 1103.4 Meps | R006 bench, 4be27d1 |
-| latency, input to LLR | <= 24 cycles | 19 cycles | R006 bench, 4be27d1 |
-| clock skew at SS | <= 80 ps | 72.7 ps (own check) | R006, 4be27d1 |
-| clock insertion at SS | <= 350 ps | 313.2 ps (own check) | R006, 4be27d1 |
-| clock-pin slew at TT | <= 60 ps | passed (sign-off clocks) | R006, 4be27d1 |
-| SLVT share | <= 25% of cells | 0% of 127,928 cells | R006, 4be27d1 |
-| grid share of M6 / M7 tracks | <= 35% | 30.3% / 34.2% (own check) | R006, 4be27d1 |
-| starting utilization, aspect | 48%, 3:2 | 47.97%, 1.499 | R006, 4be27d1 |
-| static IR drop per rail | <= 3% | VDD 2.67%, VSS 2.64% (estimate: SRAMs at a fixed 3 mW) | R006, 4be27d1 |
-| signals on M2 to M7 | M2 to M7 | passed (own check and sign-off routing) | R006, 4be27d1 |
-| scan chains | 16, chain 15 clk_ahb | 16 chains of 83 to 1,256 flops shift (own check) | R006, 4be27d1 |
-| control outputs after reset | never unknown | passed (own four-state check) | R006, 4be27d1 |
-| mutants caught | 85% of all, 70% of control | 28 of 30, 16 of 20 | R006, 4be27d1 |
-| line and branch coverage | 90% | passed | R006, 4be27d1 |
-| planned size (specification) | 100,000 cells, synthesis <= 150,000 | 103,949 synthesized (sign-off's count), 127,928 placed | R006, 4be27d1 |
+| core clock, setup slack at SS | >= 0 at 904.2 ps | +20.3 ps, sign-off, func and shift | R007, 473d48d |
+| hold slack at SS and FF | >= 0 | +7.7 ps at FF, func and shift | R007, 473d48d |
+| throughput, sustained workload | >= 1100 Meps | 1103.4 Meps | R007 bench, 473d48d |
+| latency, input to LLR | <= 24 cycles | 19 cycles | R007 bench, 473d48d |
+| clock skew at SS | <= 80 ps | 74.2 ps (own check) | R007, 473d48d |
+| clock insertion at SS | <= 350 ps | 315.2 ps (own check) | R007, 473d48d |
+| clock-pin slew at TT | <= 60 ps | passed (sign-off clocks) | R007, 473d48d |
+| SLVT share | <= 25% of cells | 0% of 124,047 cells | R007, 473d48d |
+| grid share of M6 / M7 tracks | <= 35% | 30.3% / 34.2% (own check) | R007, 473d48d |
+| starting utilization, aspect | 48%, 3:2 | 47.97%, 1.499 | R007, 473d48d |
+| static IR drop per rail | <= 3% | VDD 2.65%, VSS 2.64% (estimate: SRAMs at a fixed 3 mW) | R007, 473d48d |
+| signals on M2 to M7 | M2 to M7 | passed (own check and sign-off routing) | R007, 473d48d |
+| scan chains | 16, chain 15 clk_ahb | 16 chains of 83 to 1,256 flops shift (own check) | R007, 473d48d |
+| control outputs after reset | never unknown | passed (own four-state check) | R007, 473d48d |
+| mutants caught | 85% of all, 70% of control | 28 of 30, 16 of 20 | R007, 473d48d |
+| line and branch coverage | 90% | passed | R007, 473d48d |
+| planned size (specification) | 100,000 cells, synthesis <= 150,000 | 103,949 synthesized (sign-off's count), 124,047 placed | R007, 473d48d |
 
 Paths that touch the SRAMs are estimates, since their timing views are typical only.
 
@@ -83,8 +83,9 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 
 ## Open items
 
-- The layout holds 16,783 hold buffers among 127,928 standard cells, against about 1,000 in
-  the plan. About 3,960 come from the ECO stage's 12 ps margin, which covers the later clock
-  arrivals that sign-off reads against the flow's own timer (runs/r005_hold_eco_and_grid.rst).
+- The layout holds 12,905 hold buffers among 124,047 standard cells, against about 1,000 in
+  the plan. 7,244 come from the ECO stage, whose 12 ps margin covers the later clock arrivals
+  that sign-off reads against the flow's own timer (runs/r005_hold_eco_and_grid.rst,
+  runs/r007_hold_in_eco.rst).
 - The grid takes 34.2% of the M7 tracks by the own check, 0.8 points under the limit.
 - Size: 103,949 synthesized cells against the requirements' figure of about 50,000.
