@@ -69,12 +69,12 @@ define lay_out_corner
 	echo "$(1) $(2): $$(( $$(date +%s) - start )) s"
 endef
 
-# $(call draw,STAGE,FOLDER)
+# $(call draw,STAGE,DEF,IMAGE)
 define draw
 	@start=$$(date +%s); \
-	$(PICTURE) flow/$(1).tcl > $(2)/$(1).log 2>&1 \
-	  || { grep -v '^ ' $(2)/$(1).log | tail -20; exit 1; }; \
-	echo "$(1): $$(( $$(date +%s) - start )) s"
+	PICTURE_DEF=$(2) PICTURE_IMAGE=$(3) $(PICTURE) flow/$(1).tcl > $(3:.png=.log) 2>&1 \
+	  || { grep -v '^ ' $(3:.png=.log) | tail -20; exit 1; }; \
+	echo "$(1) $(notdir $(3)): $$(( $$(date +%s) - start )) s"
 endef
 
 # $(call merge_gds,DEF,GDS,BLACK_BOXES)
