@@ -32,7 +32,7 @@ route:     $(LAYOUT_DIR)/routed.odb
 eco:       $(LAYOUT_DIR)/final.odb
 gds:       $(LAYOUT_DIR)/final.gds
 views:     $(foreach corner,$(CORNERS),$(VIEWS_DIR)/dmap_$(corner).lib)
-layout:    gds views
+layout:    gds views $(LAYOUT_DIR)/dmap_routed.png
 ci-flow:   $(LAYOUT_DIR)/scan_stitch.odb
 equiv:     $(EQUIV_DIR)/proved
 
@@ -97,10 +97,16 @@ $(LAYOUT_DIR)/timing_placed.txt: $(LAYOUT_DIR)/legalize.odb $(STAMPS)/timing.sha
 	$(call lay_out,timing,$(LAYOUT_DIR))
 
 $(LAYOUT_DIR)/dmap_placed.png: $(LAYOUT_DIR)/legalize.odb $(STAMPS)/picture.sha
-	$(call draw,picture,$(LAYOUT_DIR))
+	$(call draw,picture,$(LAYOUT_DIR)/dmap_placed.def,$@)
 
-# The README's picture, made from the layout picture and committed
+$(LAYOUT_DIR)/dmap_routed.png: $(LAYOUT_DIR)/final.def $(STAMPS)/picture.sha
+	$(call draw,picture,$(LAYOUT_DIR)/final.def,$@)
+
+# The README's pictures, made from the layout pictures and committed
 doc/dmap_layout.png: $(LAYOUT_DIR)/dmap_placed.png
+	convert $< -resize 800x -colors 64 -strip $@
+
+doc/dmap_routed.png: $(LAYOUT_DIR)/dmap_routed.png
 	convert $< -resize 800x -colors 64 -strip $@
 
 # ----------------------------------------------------------------------------
