@@ -25,6 +25,7 @@ R004  0d6a70a  whole sign-off   +16.5      0         -2.4       0         0    2
 R005  3d8390c  slack and IR     +20.7      0         +11.5      0         0    24,095 (7)  r005_hold_eco_and_grid.rst
 R006  4be27d1  whole sign-off   +20.7      0         +11.5      0         0    24,095 (7)  r006_clean_signoff.rst
 R007  473d48d  whole sign-off   +20.3      0         +7.7       0         0    23,784 (7)  r007_hold_in_eco.rst
+R008  9a5c244  whole sign-off   +20.3      0         +7.7       0         0    23,784 (7)  r008_fresh_machine.rst
 ====  =======  ===============  =========  ========  =========  ========  ===  ==========  ==========================
 
 Notes to the table:
@@ -37,4 +38,4 @@ Notes to the table:
    in the record.
 6. Placed standard-cell area (18,242 um2, 124,731 cells) plus macro area.
 7. Placed standard-cell area as sign-off counts it (R006 18,477 um2, R007 18,166 um2) plus
-   macro area. R006 and R007 ran ``make signoff`` in one call from a clean checkout.
+   macro area. R006, R007 and R008 ran ``make signoff`` in one call from a clean checkout.

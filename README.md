@@ -8,18 +8,21 @@ SRAMs, and scores every element under four hypotheses (no CRS, either neighbour,
 block is one flat level on ASAP7 with a seven-metal stack (M8 and M9 removed), clocked at
 1105.92 MHz, with an AHB-Lite register port on an asynchronous 400 MHz clock.
 
-![Placed layout](doc/dmap_layout.png)
+![Routed layout](doc/dmap_routed.png)
 
-The picture shows the legally placed design of the signed-off layout (R007): the SRAM pairs
-along the north edge with their pin edges facing the shared channels, the equalizer pins on the
-west edge and the LLR pins on the east edge.
+The picture shows the routed, signed-off layout (R008, drawn by `make layout` from its final
+DEF with the supply straps hidden): the SRAM pairs along the north edge with their pin edges
+facing the shared channels, the equalizer pins on the west edge and the LLR pins on the east
+edge. The legally placed design of the same layout is in `doc/dmap_layout.png`.
 
 ## Status
 
 The design is **signed off**: `make signoff`, run in one call from a clean checkout of commit
 473d48d, rebuilt every result to the GDS and the hand-off views, and the sign-off command gave
 SIGNOFF PASS (27 checks passed) in both modes, with the project's own checks passing too (run
-R007). The RTL is frozen at commit 17d9109. The frozen outline is a die of 267.192 x 178.200 um
+R007). R008 repeated the same call from a clean checkout of 9a5c244, whose layout inputs equal
+those of 473d48d, on a newly laid-out machine and gave the same result and the same figures.
+The RTL is frozen at commit 17d9109. The frozen outline is a die of 267.192 x 178.200 um
 (47,613 um2; core 261.360 x 174.420 um), a 3:2 rectangle at a starting utilization of 47.97%.
 The layout is routed on M2 to M7 with 0 router markers and streamed to GDS. The workload power
 is 79.4 mW at TT. Each figure below names its run (runs/) and the commit that made it.
@@ -77,9 +80,9 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 | `make bench` | the testbench's twelve runs under the sign-off command |
 | `make place` | synthesis to legal placement, timing report and picture |
 | `make equiv` | proves the stitched netlist equal to the RTL |
-| `make layout` | clock tree, routing, the hold ECO stage on the routed database, GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC in build/views) |
+| `make layout` | clock tree, routing, the hold ECO stage on the routed database, GDS, the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC in build/views) and the routed picture |
 | `make own-checks` | the project's own checks on the final layout |
-| `make signoff` | the layout, the check of the supply sources, the whole sign-off run and the own checks (about 50 minutes, up to 36 GB); `RECORD=1` writes the figures into runs/signoff.csv |
+| `make signoff` | the layout, the check of the supply sources, the whole sign-off run and the own checks (45 to 60 minutes, up to 36 GB); `RECORD=1` writes the figures into runs/signoff.csv |
 
 ## Open items
 
