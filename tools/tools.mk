@@ -11,6 +11,7 @@ SIMULATOR   := poppy
 EQUIVALENCE := eqcheck
 PICTURE     := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 STREAM      := klayout -zz
+EXTRACTION  := openroad -no_init -no_splash -exit
 
 # Slow-corner views for the reference and the equivalence job
 SLOW_LIBS = $(addprefix $(abspath $(PLATFORM))/lib/NLDM/, \
@@ -75,6 +76,14 @@ define draw
 	PICTURE_DEF=$(2) PICTURE_IMAGE=$(3) $(PICTURE) flow/$(1).tcl > $(3:.png=.log) 2>&1 \
 	  || { grep -v '^ ' $(3:.png=.log) | tail -20; exit 1; }; \
 	echo "$(1) $(notdir $(3)): $$(( $$(date +%s) - start )) s"
+endef
+
+# $(call extract,DEF,SPEF)
+define extract
+	@start=$$(date +%s); \
+	EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(EXTRACTION) flow/extract.tcl > $(2:.spef=_extract.log) 2>&1 \
+	  || { grep -v '^ ' $(2:.spef=_extract.log) | tail -20; exit 1; }; \
+	echo "extract $(notdir $(2)): $$(( $$(date +%s) - start )) s"
 endef
 
 # $(call merge_gds,DEF,GDS,BLACK_BOXES)
