@@ -86,11 +86,20 @@ $(LAYOUT_DIR)/cts.odb:          $(LAYOUT_DIR)/legalize.odb     $(STAMPS)/cts.sha
 $(LAYOUT_DIR)/%.odb:
 	$(call lay_out,$*,$(LAYOUT_DIR))
 
-$(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/cts.odb $(STAMPS)/route.sha
+$(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def &: $(LAYOUT_DIR)/cts.odb $(STAMPS)/route.sha
 	$(call lay_out,route,$(LAYOUT_DIR))
 
+# The hold ECO, the views and the own clock check time the routed wires as
+# the sign-off extracts them
+$(LAYOUT_DIR)/routed.spef: $(LAYOUT_DIR)/routed.def $(STAMPS)/extract.sha
+	$(call extract,$<,$@)
+
+$(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.def $(STAMPS)/extract.sha
+	$(call extract,$<,$@)
+
 # The ECO stage writes the final database and DEF together
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/routed.odb $(STAMPS)/eco.sha
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.spef \
+                                                   $(STAMPS)/eco.sha
 	$(call lay_out,eco,$(LAYOUT_DIR))
 
 $(LAYOUT_DIR)/timing_placed.txt: $(LAYOUT_DIR)/legalize.odb $(STAMPS)/timing.sha
@@ -129,7 +138,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(STAMPS)/gds.sha
 	$(call merge_gds,$<,$@,fakeram_.*)
 
 # One session for each corner; the typical one also writes LEF, netlist and SDC
-$(VIEWS_DIR)/dmap_%.lib: $(LAYOUT_DIR)/final.odb $(STAMPS)/views.sha
+$(VIEWS_DIR)/dmap_%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAMPS)/views.sha
 	$(call lay_out_corner,views,$*,$(VIEWS_DIR))
 
 # ----------------------------------------------------------------------------
@@ -182,7 +191,7 @@ CHECKS_DIR    := build/checks
 NETLIST       := $(VIEWS_DIR)/dmap.v
 DB            := $(LAYOUT_DIR)/final.odb
 DEF           := $(LAYOUT_DIR)/final.def
-SPEF          :=
+SPEF          := $(LAYOUT_DIR)/final.spef
 RTL_DIR       := rtl
 CHECK_CORNERS := SS TT FF
 CHECK_MODES   := func shift

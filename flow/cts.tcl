@@ -356,7 +356,7 @@ repair_timing -setup -setup_margin $setup_margin
 balance_sram_clocks
 with_scan_free {
   repair_design
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold -hold_margin $hold_margin
 }
 
 global_connect

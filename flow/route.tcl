@@ -32,7 +32,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 with_scan_free {
   repair_design
-  repair_timing -hold -hold_margin $route_hold_margin
+  repair_hold -hold_margin $route_hold_margin
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/congestion_repair.rpt
@@ -61,4 +61,5 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-write_db $layout_dir/routed.odb
+write_db  $layout_dir/routed.odb
+write_def $layout_dir/routed.def

@@ -50,6 +50,16 @@ proc load_constraints {sdc} {
   }
 }
 
+# The delay cells fall under the xp pattern, yet one of them gives more
+# delay for its area than a buffer. Hold repair alone may use them, and it
+# pads no end that already meets the margin.
+proc repair_hold {args} {
+  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_missed_only {*}$args
+  set_dont_use $delay_cells
+}
+
 # Sign-off times the scan paths into SI and judges the slew of the scan and
 # test-enable nets in both modes, but the functional constraints hold
 # scan_en and scan_mode by case analysis, which hides both from repair, and

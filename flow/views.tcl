@@ -33,7 +33,9 @@ set_propagated_clock [all_clocks]
 # Parasitics and timing model
 # ----------------------------------------------------------------------------
 
-extract_routed $views_dir/${design}_$corner.spef
+# The wires as the sign-off extracts them, one set of rules for every corner
+file copy -force $layout_dir/final.spef $views_dir/${design}_$corner.spef
+read_spef $views_dir/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
 
 # ----------------------------------------------------------------------------

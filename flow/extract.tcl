@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# extract.tcl: routed parasitics as the sign-off extracts them
+# ----------------------------------------------------------------------------
+
+source flow/config.tcl
+source flow/setup.tcl
+
+foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+                  $macro_master.lef] {
+  read_lef $platform/lef/$lef
+}
+read_def $::env(EXTRACT_DEF)
+
+# The layout stages' own extraction gives the 0.16 um trunk wires a third of
+# the resistance that this one gives them, which moved the far taps' clock
+# arrivals by up to 12 ps at FF. The hold ECO times against this file.
+set_cut_resistance
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(EXTRACT_SPEF)
+
+if {![file exists $::env(EXTRACT_SPEF)] || [file size $::env(EXTRACT_SPEF)] == 0} {
+  puts "extract: no SPEF written"
+  exit 1
+}
