@@ -114,5 +114,5 @@ set hold_margin        0
 set route_adjustment   0.25
 set route_hold_margin  0
 set antenna_margin     10
-set eco_hold_margin    4
+set eco_hold_margin    8
 set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -73,7 +73,8 @@ foreach inst [$block getInsts] {
 }
 
 # On the sign-off's parasitics the flow's hold slack came within 0.2 ps of
-# the sign-off's; the margin covers the new cells' wires
+# the sign-off's. The margin is kept for the top, where flat timing can read
+# a block's hold a few ps worse than the block alone.
 global_route -start_incremental
 with_scan_free {
   repair_hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
