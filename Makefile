@@ -41,7 +41,7 @@ equiv:     $(EQUIV_DIR)/proved
 # ----------------------------------------------------------------------------
 
 # A stamp's date moves only when the content of its inputs changes
-LAYOUT_INPUTS := flow/config.tcl flow/setup.tcl $(FUNC_SDC)
+LAYOUT_INPUTS := flow/config.tcl flow/setup.tcl tools/repair_options.tcl $(FUNC_SDC)
 
 $(STAMPS)/stack.sha: STAMPED = flow/make_stack
 $(STAMPS)/synth.sha: STAMPED = $(RTL) $(FUNC_SDC) tools/synth.tcl

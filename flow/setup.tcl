@@ -53,10 +53,13 @@ proc load_constraints {sdc} {
 # The delay cells fall under the xp pattern, yet one of them gives more
 # delay for its area than a buffer. Hold repair alone may use them, and it
 # pads no end that already meets the margin.
+source tools/repair_options.tcl
+
 proc repair_hold {args} {
+  global hold_repair_options
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_missed_only {*}$args
+  repair_timing -hold {*}$hold_repair_options {*}$args
   set_dont_use $delay_cells
 }
 
