@@ -107,7 +107,7 @@ run that covers it.
        macro registers stand in full rows at the channel mouth, and the pairs face their pins
        towards it (specification 8.3).
      - Floorplan check of keep-outs and macro orientation, and the tap rule of the early
-       sign-off. Both run in CI (make ci); the whole sign-off run R007 passed placement.
+       sign-off. Both run in CI (make ci); the whole sign-off run R009 passed placement.
    * - R9
      - The clock plan missed 350 ps at SS. A stage-wide gate with two buffer levels below it put
        registers at about 435 ps, SRAM clock pins joined after the tree saw 171 ps of slew, and
@@ -117,7 +117,7 @@ run that covers it.
        Each SRAM clock pin has a buffer in the tree, and the trunk uses 0.16 um wires
        (specification 9.1).
      - Skew and insertion check after clock-tree synthesis and on the routed layout at every
-       corner, and the clock slew of sign-off. Passed in R007: 74.2 ps and 315.2 ps at SS.
+       corner, and the clock slew of sign-off. Passed in R009: 71.6 ps and 326.4 ps at SS.
    * - R10
      - The stage budget assumed 75 ps of flop overhead, but SDFHx1 takes about 110 ps and local
        skew about 20 ps, which leaves about 700 ps. The derotation stage as planned needed about
@@ -126,15 +126,15 @@ run that covers it.
      - The budget is 700 ps. The last compressor level moves to the final-adder stage, so
        derotation takes three stages, and the latency is 19 of 24 cycles (specification 10.1).
      - Placed timing at SS with scan flops, clock gates, OCV and uncertainty at the first
-       placement. Sign-off timing passed in R007 with +20.3 ps of setup slack at SS.
+       placement. Sign-off timing passed in R009 with +19.2 ps of setup slack at SS.
    * - R11
      - At FF the typical-only SRAM view asks 50 ps of hold, and a scan flop gives about 35 ps
        from clock to output. Each of about 600 SRAM inputs is about 20 ps short.
      - minor
      - The SRAM clock pins arrive 20 to 40 ps before their input registers, within the skew
        limit, and about 1,000 hold cells are budgeted (specification 10.2).
-     - FF hold after clock-tree synthesis and in sign-off. Passed in R007 with +7.7 ps, but
-       with 12,905 hold cells in the whole block, far over the budget.
+     - FF hold after clock-tree synthesis and in sign-off. Passed in R009 with +7.2 ps, but
+       with 4,606 hold cells in the whole block, over the budget.
    * - S1
      - Whole-word writes that carried the other entry forward erased the new estimate of a
        neighboring tone in the same word (RB 0, then RB 1 of one word).
@@ -151,7 +151,7 @@ run that covers it.
        analysis feeds the grid only there. The M6 and M7 straps are sized for 3% within their
        35% share (specification 9.2).
      - Sign-off IR-drop check with the sources at the strap ends. It failed at 3.16% in R004 and
-       passed at 2.65% in R007, after the M7 and M5 straps were widened.
+       passed at 2.62% in R009, after the M7 and M5 straps were widened in R005.
    * - S3
      - One estimate per resource block could not follow two tones six subcarriers apart. Gains
        of 1.0 and 0.5 left an error of 0.25 on each.

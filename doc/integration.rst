@@ -12,7 +12,7 @@ Goldenseal-DMAP integration notes
 These notes tell the chip integration what the hardened ``dmap`` block gives and expects at its
 boundary. The ports and registers are specified in the Goldenseal-DMAP interface specification,
 and the design, floorplan, clocks and grid in the Goldenseal-DMAP specification. Figures come
-from the whole sign-off run R007 (commit 473d48d) unless another run is named. Paths that touch
+from the whole sign-off run R009 (commit c028faa) unless another run is named. Paths that touch
 the SRAMs, the power and the IR drop rest on the SRAM's typical-only views and on its fixed
 3 mW, and are estimates.
 
@@ -42,7 +42,9 @@ Each timing model is written in a session that loads only its own corner, so tha
 model does not take the slow clock-to-output delays, which would hide hold misses at the top.
 The models are written from the functional constraints without ``set_driving_cell``, since a
 driving cell on the clock port would count into every arc; the top gives the real drivers. The
-extraction gives each cut layer the resistance of the kit's RC setup.
+parasitics are extracted from the routed DEF as the sign-off extracts them, with the kit's
+extraction rules and each cut layer given the resistance of the kit's RC setup. One set of
+rules serves every corner, so the three SPEF files are the same.
 
 3 Outline and pins
 ==================
@@ -73,8 +75,8 @@ The supply pins are the ends of the vertical M7 straps at the north and south ed
 68 VSS straps, 0.544 um wide, each pair 3.840 um apart (specification, section 9.2). With no
 chip grid above M7, the chip's supply must reach these strap ends on M7 at both edges; a strap
 fed at one end only doubles the drop along it. The block's own static drop, from the strap ends
-to every cell and SRAM pin, is 2.65% on VDD and 2.64% on VSS at the workload's power of
-79.4 mW (TT), against its limit of 3%. The drop of the chip's grid down to the strap ends comes
+to every cell and SRAM pin, is 2.62% on VDD and 2.61% on VSS at the workload's power of
+78.6 mW (TT), against its limit of 3%. The drop of the chip's grid down to the strap ends comes
 on top of that, so the two levels share the rail's total budget.
 
 5 Clocks
@@ -84,21 +86,21 @@ on top of that, so the two levels share the rail's total budget.
 other; only the register bridge crosses between them (specification, section 7.1). Each has its
 own tree from its pin. Table 3 gives the insertion delay from the pin and the skew over every
 register and SRAM clock pin (18,836 on clk_core, 85 on clk_ahb), as the views' timer reads them
-in R007. The top balances the
+in R009. The top balances the
 block's clock against its neighbours with these figures.
 
 ======  ================  ============  ===============  ===========
 corner  clk_core          clk_core      clk_ahb          clk_ahb
         insertion (ps)    skew (ps)     insertion (ps)   skew (ps)
 ======  ================  ============  ===============  ===========
-SS      313.2             77.9          93.9             6.7
-TT      238.0             55.2          69.7             5.5
-FF      195.6             42.0          56.2             5.7
+SS      324.9             75.2          93.1             6.2
+TT      254.2             56.3          69.2             5.2
+FF      214.2             50.6          55.9             5.3
 ======  ================  ============  ===============  ===========
 
-The project's own clock check, with parasitics extracted from the routing, reads 315.2 ps and
-74.2 ps at SS. Sign-off's timer read the clock arrivals at FF about 5 ps later on average than
-the layout tool's, on the layout of R004 (run record R005).
+The project's own clock check, on the same parasitics, reads 326.4 ps and 71.6 ps at SS. The
+layout stages' own extraction gives the 0.16 um trunk wires a third of this resistance, and read
+the far taps' clocks up to 12 ps early at FF (run record R009).
 
 6 Port timing
 =============
@@ -118,7 +120,7 @@ ports                              clock              delay outside the block (m
 =================================  =================  =======================================
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF in these constraints. Hold
-inside the block was met with 7.7 ps to spare at FF (R007); flat timing at the top adds the
+inside the block was met with 7.2 ps to spare at FF (R009); flat timing at the top adds the
 neighbours' wires, so that margin is the block's whole reserve.
 
 7 Resets and modes
@@ -146,6 +148,6 @@ every chain of the routed netlist.
 ==============
 
 - The SRAM views are typical only; the constraints double their derates (0.90 and 1.10).
-- The block holds 12,905 hold buffers among 124,047 standard cells (R007).
+- The block holds 4,606 hold cells among 115,754 standard cells (R009).
 - The grid takes 34.2% of the M7 tracks, by the project's own count, against 35%.
 - The block's antennas are not judged: the kit gives no antenna rules.

@@ -15,9 +15,9 @@ uncertainty. Before the clock tree it is taken with ideal clocks. A dash marks a
 stage does not produce. The records in this folder give the cause and the fix behind each run
 that decided something.
 
-====  =======  ===============  =========  ========  =========  ========  ===  ==========  ==========================
+====  =======  ===============  =========  ========  =========  ========  ===  ==========  ===================================
 run   commit   stage reached    WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC  area (um2)  record
-====  =======  ===============  =========  ========  =========  ========  ===  ==========  ==========================
+====  =======  ===============  =========  ========  =========  ========  ===  ==========  ===================================
 R001  0c904fb  synthesis        -194 (1)   -         -          -         -    21,780 (2)  r001_first_synthesis.rst
 R002  54b9ac8  legal placement  +11.1      0         -5.6 (3)   -         -    21,686 (4)  r002_first_placement.rst
 R003  c7bdb13  routed GDS       +14.5 (5)  0         +4.8 (5)   0         0    23,860 (6)  r003_first_route.rst
@@ -26,7 +26,8 @@ R005  3d8390c  slack and IR     +20.7      0         +11.5      0         0    2
 R006  4be27d1  whole sign-off   +20.7      0         +11.5      0         0    24,095 (7)  r006_clean_signoff.rst
 R007  473d48d  whole sign-off   +20.3      0         +7.7       0         0    23,784 (7)  r007_hold_in_eco.rst
 R008  9a5c244  whole sign-off   +20.3      0         +7.7       0         0    23,784 (7)  r008_fresh_machine.rst
-====  =======  ===============  =========  ========  =========  ========  ===  ==========  ==========================
+R009  c028faa  whole sign-off   +19.2      0         +7.2       0         0    23,093 (7)  r009_hold_on_signoff_parasitics.rst
+====  =======  ===============  =========  ========  =========  ========  ===  ==========  ===================================
 
 Notes to the table:
 
@@ -37,5 +38,6 @@ Notes to the table:
 5. The flow's own extraction, setup at SS and hold at FF. The sign-off figures of this layout are
    in the record.
 6. Placed standard-cell area (18,242 um2, 124,731 cells) plus macro area.
-7. Placed standard-cell area as sign-off counts it (R006 18,477 um2, R007 18,166 um2) plus
-   macro area. R006, R007 and R008 ran ``make signoff`` in one call from a clean checkout.
+7. Placed standard-cell area as sign-off counts it (R006 18,477 um2, R007 18,166 um2, R009
+   17,475 um2) plus macro area. R006 to R009 ran ``make signoff`` in one call from a clean
+   checkout.

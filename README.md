@@ -10,42 +10,42 @@ block is one flat level on ASAP7 with a seven-metal stack (M8 and M9 removed), c
 
 ![Routed layout](doc/dmap_routed.png)
 
-The picture shows the routed, signed-off layout (R008, drawn by `make layout` from its final
+The picture shows the routed, signed-off layout (R009, drawn by `make layout` from its final
 DEF with the supply straps hidden): the SRAM pairs along the north edge with their pin edges
 facing the shared channels, the equalizer pins on the west edge and the LLR pins on the east
-edge. The legally placed design of the same layout is in `doc/dmap_layout.png`.
+edge. The legally placed design, the same in R008 and R009, is in `doc/dmap_layout.png`.
 
 ## Status
 
 The design is **signed off**: `make signoff`, run in one call from a clean checkout of commit
-473d48d, rebuilt every result to the GDS and the hand-off views, and the sign-off command gave
+c028faa, rebuilt every result to the GDS and the hand-off views, and the sign-off command gave
 SIGNOFF PASS (27 checks passed) in both modes, with the project's own checks passing too (run
-R007). R008 repeated the same call from a clean checkout of 9a5c244, whose layout inputs equal
-those of 473d48d, on a newly laid-out machine and gave the same result and the same figures.
-The RTL is frozen at commit 17d9109. The frozen outline is a die of 267.192 x 178.200 um
-(47,613 um2; core 261.360 x 174.420 um), a 3:2 rectangle at a starting utilization of 47.97%.
-The layout is routed on M2 to M7 with 0 router markers and streamed to GDS. The workload power
-is 79.4 mW at TT. Each figure below names its run (runs/) and the commit that made it.
+R009). The hold ECO of R009 times the routed wires as the sign-off extracts them, which took the
+hold cells from 12,905 (R008) to 4,606. The RTL is frozen at commit 17d9109. The frozen outline
+is a die of 267.192 x 178.200 um (47,613 um2; core 261.360 x 174.420 um), a 3:2 rectangle at a
+starting utilization of 47.97%. The layout is routed on M2 to M7 with 0 router markers and
+streamed to GDS. The workload power is 78.6 mW at TT. Each figure below names its run (runs/)
+and the commit that made it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup slack at SS | >= 0 at 904.2 ps | +20.3 ps, sign-off, func and shift | R007, 473d48d |
-| hold slack at SS and FF | >= 0 | +7.7 ps at FF, func and shift | R007, 473d48d |
-| throughput, sustained workload | >= 1100 Meps | 1103.4 Meps | R007 bench, 473d48d |
-| latency, input to LLR | <= 24 cycles | 19 cycles | R007 bench, 473d48d |
-| clock skew at SS | <= 80 ps | 74.2 ps (own check) | R007, 473d48d |
-| clock insertion at SS | <= 350 ps | 315.2 ps (own check) | R007, 473d48d |
-| clock-pin slew at TT | <= 60 ps | passed (sign-off clocks) | R007, 473d48d |
-| SLVT share | <= 25% of cells | 0% of 124,047 cells | R007, 473d48d |
-| grid share of M6 / M7 tracks | <= 35% | 30.3% / 34.2% (own check) | R007, 473d48d |
-| starting utilization, aspect | 48%, 3:2 | 47.97%, 1.499 | R007, 473d48d |
-| static IR drop per rail | <= 3% | VDD 2.65%, VSS 2.64% (estimate: SRAMs at a fixed 3 mW) | R007, 473d48d |
-| signals on M2 to M7 | M2 to M7 | passed (own check and sign-off routing) | R007, 473d48d |
-| scan chains | 16, chain 15 clk_ahb | 16 chains of 83 to 1,256 flops shift (own check) | R007, 473d48d |
-| control outputs after reset | never unknown | passed (own four-state check) | R007, 473d48d |
-| mutants caught | 85% of all, 70% of control | 28 of 30, 16 of 20 | R007, 473d48d |
-| line and branch coverage | 90% | passed | R007, 473d48d |
-| planned size (specification) | 100,000 cells, synthesis <= 150,000 | 103,949 synthesized (sign-off's count), 124,047 placed | R007, 473d48d |
+| core clock, setup slack at SS | >= 0 at 904.2 ps | +19.2 ps, sign-off, func and shift | R009, c028faa |
+| hold slack at SS and FF | >= 0 | +7.2 ps at FF, func and shift | R009, c028faa |
+| throughput, sustained workload | >= 1100 Meps | 1103.4 Meps | R009 bench, c028faa |
+| latency, input to LLR | <= 24 cycles | 19 cycles | R009 bench, c028faa |
+| clock skew at SS | <= 80 ps | 71.6 ps (own check, sign-off's extraction) | R009, c028faa |
+| clock insertion at SS | <= 350 ps | 326.4 ps (own check, sign-off's extraction) | R009, c028faa |
+| clock-pin slew at TT | <= 60 ps | passed (sign-off clocks) | R009, c028faa |
+| SLVT share | <= 25% of cells | 0% of 115,754 cells | R009, c028faa |
+| grid share of M6 / M7 tracks | <= 35% | 30.3% / 34.2% (own check) | R009, c028faa |
+| starting utilization, aspect | 48%, 3:2 | 47.97%, 1.499 | R009, c028faa |
+| static IR drop per rail | <= 3% | VDD 2.62%, VSS 2.61% (estimate: SRAMs at a fixed 3 mW) | R009, c028faa |
+| signals on M2 to M7 | M2 to M7 | passed (own check and sign-off routing) | R009, c028faa |
+| scan chains | 16, chain 15 clk_ahb | 16 chains of 83 to 1,256 flops shift (own check) | R009, c028faa |
+| control outputs after reset | never unknown | passed (own four-state check) | R009, c028faa |
+| mutants caught | 85% of all, 70% of control | 28 of 30, 16 of 20 | R009, c028faa |
+| line and branch coverage | 90% | 99.5% of lines, 99.4% of branches | R009, c028faa |
+| planned size (specification) | 100,000 cells, synthesis <= 150,000 | 103,949 synthesized (sign-off's count), 115,754 placed | R009, c028faa |
 
 Paths that touch the SRAMs are estimates, since their timing views are typical only.
 
@@ -86,9 +86,8 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 
 ## Open items
 
-- The layout holds 12,905 hold buffers among 124,047 standard cells, against about 1,000 in
-  the plan. 7,244 come from the ECO stage, whose 12 ps margin covers the later clock arrivals
-  that sign-off reads against the flow's own timer (runs/r005_hold_eco_and_grid.rst,
-  runs/r007_hold_in_eco.rst).
+- The layout holds 4,606 hold cells among 115,754 standard cells, against about 1,000 in the
+  plan. Most drive scan-in pins. The ECO stage keeps a margin of 8 ps for flat timing at the
+  top; at 4 ps a trial layout held 2,357 (runs/r009_hold_on_signoff_parasitics.rst).
 - The grid takes 34.2% of the M7 tracks by the own check, 0.8 points under the limit.
 - Size: 103,949 synthesized cells against the requirements' figure of about 50,000.
