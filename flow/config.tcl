@@ -27,6 +27,9 @@ set site               asap7sc7p5t
 # ----------------------------------------------------------------------------
 
 set macro_master       fakeram_256x64
+set lef_files          [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                              asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+                              $macro_master.lef]
 set channel_width      10.0
 set macro_halo         1.08
 set macro_grid_x       0.054

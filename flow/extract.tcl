@@ -5,9 +5,7 @@
 source flow/config.tcl
 source flow/setup.tcl
 
-foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-                  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-                  $macro_master.lef] {
+foreach lef $lef_files {
   read_lef $platform/lef/$lef
 }
 read_def $::env(EXTRACT_DEF)

@@ -6,10 +6,9 @@ source flow/config.tcl
 source flow/setup.tcl
 set_thread_count $threads
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/$macro_master.lef
+foreach lef $lef_files {
+  read_lef $platform/lef/$lef
+}
 read_verilog $netlist
 link_design $design
 load_constraints $func_sdc

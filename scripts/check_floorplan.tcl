@@ -11,10 +11,9 @@ foreach file [list $placed_def $netlist] {
   }
 }
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/$macro_master.lef
+foreach lef $lef_files {
+  read_lef $platform/lef/$lef
+}
 read_def $placed_def
 
 set db    [ord::get_db]
