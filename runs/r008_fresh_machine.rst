@@ -51,4 +51,5 @@ beside it.
 =========
 
 ``doc/dmap_routed.png`` was drawn from this run's final DEF by the picture stage of commit
-3d9a20d, which reads the DEF it is given; the layout is unchanged by that commit.
+3d9a20d, which reads the DEF it is given; the layout is unchanged by that commit. R009's
+layout has since replaced that picture.
