@@ -76,8 +76,11 @@ and the routed DEF of the ECO is extracted the same way for the hand-off SPEF, t
 and the own clock check. Hold repair may use the HB*xp67 delay cells, which the platform's xp
 pattern otherwise bars, and pads no end past its margin. The clock-tree and routing stages
 repair only real misses (margin 0). Commit 2cbde7a, after the run, moved the layout tool's own
-repair option into ``tools/repair_options.tcl``; a rebuild from it gave the same final DEF, byte
-for byte.
+repair option into ``tools/repair_options.tcl``, and commit 1ceda9c gave the scripts that read
+LEF one list; rebuilds from each gave the same placed and final DEFs, byte for byte. The
+ECO stage's closing report (``timing_final.txt``) still times the final layout on the layout
+stages' own extraction, so its clock figures at the far taps read early; sign-off and the own
+clock check do not rest on it.
 
 4 Run
 =====
