@@ -72,7 +72,20 @@ every element in flight and the next one, except in the following cases, where i
 
 - while ``rst_core_n`` is low and for 4 cycles after its release is synchronized,
 - from the edge that accepts an element with ``eq_crs_last`` (in a CRS symbol) until the bank
-  swap is done, at most 32 cycles.
+  swap is done, at most 33 cycles (32 with four hypothesis units),
+- for exactly one cycle after the edge that accepts an element that collides with both
+  neighbors, with two hypothesis units (the design point). Such an element is scored in two
+  cycles (block specification, section 6.2), so these elements are accepted at most every
+  second cycle. Elements that collide with one neighbor or none are accepted every cycle.
+
+An element collides with neighbor n when it is a DSS element of a CRS symbol, ``eq_collide[n]``
+is high, NEIGHBOR<n>_ENABLE is set and ``eq_crs_index<n>`` is at most 219. ``eq_ready`` is
+decoded from the accepted element's tags by a register, so it never depends combinationally on
+an input.
+
+The latency from the accepting edge to the edge from which ``llr_valid`` shows the element's LLRs
+is 19 cycles, and 20 for an element that collides with both neighbors, when the output queue is
+empty and ``llr_ready`` is high.
 
 The tags given with ``eq_first`` are read only from DSS elements with ``eq_first`` high. A tag
 out of range (slot above 19, symbol above 6, CRS index above 219) gives a defined but
@@ -153,6 +166,11 @@ bank swap against the estimator's writes              The swap waits for the las
 CLEAR_ESTIMATES while elements are in flight          Words written by those elements after the clear stay
                                                       valid.
 llr_ready low                                         The queue fills and eq_ready falls. Nothing is lost.
+two elements that collide with both neighbors in a    The second is accepted no earlier than two cycles
+row                                                   after the first; each is scored in its own two
+                                                      cycles.
+core reset between the two cycles of an element       The element is dropped with every other element in
+that collides with both neighbors                     flight; nothing of its first cycle survives.
 core reset in mid-stream                              Every element in flight and in the queue is dropped.
                                                       llr_valid falls in the cycle after the reset is
                                                       seen.

@@ -14,15 +14,19 @@ equalized resource element (RE) per core cycle from the MIMO equalizer and retur
 max-log LLRs of six bits per element to the LDPC decoder. On the dynamic-spectrum-sharing (DSS)
 carrier a data RE can collide with the cell-specific reference signal (CRS) of up to two LTE
 neighbors. The block regenerates each neighbor's CRS sequence, keeps a per-tone estimate of each
-neighbor's gain in SRAM, and scores every RE under four hypotheses (no CRS, neighbor 0 only,
-neighbor 1 only, both), because either neighbor may be in an MBSFN subframe and send no CRS.
+neighbor's gain in SRAM, and scores every RE under up to four hypotheses (no CRS, neighbor 0
+only, neighbor 1 only, both), because either neighbor may be in an MBSFN subframe and send no
+CRS. The hypotheses are scored in HYP_UNITS hypothesis units. The design point has two units, so
+an element that collides with both neighbors takes two cycles (section 6.2); four units are a
+legal value of the parameter, built and simulated but not laid out.
 
 The block is one flat level with the top module ``dmap``. It runs from the core clock
 ``clk_core`` (904.2 ps, 1105.92 MHz) and is configured over a 32-bit AHB-Lite slave on
 ``clk_ahb`` (2.5 ns), which is asynchronous to the core clock. It is implemented on ASAP7 with a
 seven-metal stack (M1 to M7) and eight 256 x 64 single-port SRAMs. The throughput is one element
-per core cycle against a worst load of 0.73 G elements/s, and the latency is 19 core cycles
-against a limit of 24.
+per core cycle for elements that collide with at most one neighbor, and one element every two
+cycles for elements that collide with both. The latency is 19 core cycles, and 20 for an
+element that collides with both neighbors, against a limit of 24.
 
 Ports, registers and handshakes are given in the interface specification. This document gives
 the function, the arithmetic, the pipeline, the memory organization, clocks, resets, modes and
@@ -205,7 +209,9 @@ where S is the LLR_SHIFT register and sat_6s clamps to [-31, 31]. out_k is bits 
 ``llr_data``. Bits k >= 2Q are 0.
 
 The winning hypothesis h* is the active hypothesis with the least N_h, the lowest index on a tie,
-and the decision x^ is its nearest point (x0_re, x0_im). Both go to the estimator.
+and the decision x^ is its nearest point (x0_re, x0_im). Both go to the estimator. These
+results do not depend on HYP_UNITS: with two units the minima and the winner are formed over two
+cycles (section 6.2) and equal those of four units bit for bit.
 
 4.4 Estimator
 -------------
@@ -301,7 +307,9 @@ is low until the estimator has processed that element, every collected word has 
 and the banks have swapped. At the swap the write bank becomes the read bank, and every valid
 bit of the new write bank is cleared. Because the pipeline never stalls, the next element is
 accepted only after the swap, so no element reads a bank that is still being written and no
-macro is read and written in one cycle. The hold lasts at most 32 core cycles.
+macro is read and written in one cycle. The hold lasts at most 32 core cycles with four
+hypothesis units and at most 33 with two, because an element that collides with both neighbors
+reaches the estimator's update one cycle later (section 6.2).
 
 The valid bits of both banks are also cleared by the core reset and by the CLEAR_ESTIMATES
 command.
@@ -309,10 +317,15 @@ command.
 6 Pipeline
 ==========
 
+6.1 Stages
+----------
+
 The pipeline has no stall. An element accepted at core edge 0 is loaded into the stage-1
 register (the input register) at that edge and into the stage-n register at edge n-1. Its LLRs
 stand in the output register (stage 19) after edge 18 and can be taken at edge 19, so the
-latency is 19 cycles when the output queue is empty and ``llr_ready`` is high.
+latency is 19 cycles when the output queue is empty and ``llr_ready`` is high. With two
+hypothesis units an element that collides with both neighbors leaves one cycle later (section
+6.2), so the largest latency is 20 cycles.
 
 Table 2 gives the logic in front of each stage's registers.
 
@@ -332,9 +345,69 @@ stage    logic
 =======  ======================================================================
 
 The estimator takes the decision from stage 18 and writes its collected words a few cycles
-later. The output queue holds 32 elements, at least the latency plus the two registered
+later. The output queue holds 32 elements, at least the largest latency plus the two registered
 handshakes, so ``eq_ready`` can stay high under any pattern of ``llr_ready`` without loss of an
 element.
+
+6.2 Hypothesis units
+--------------------
+
+HYP_UNITS is a parameter of the top module ``dmap`` with the values 2 (the design point) and 4.
+Any other value stops elaboration with an error. Table 2a gives which hypotheses the units score
+for each collision case (section 4.2). Hypothesis 0 is always active; hypothesis n + 1 is active
+when the element collides with neighbor n, and hypothesis 3 when it collides with both.
+
+==========================  ==============================  =========================================
+collision                   HYP_UNITS = 4                   HYP_UNITS = 2 (unit 0, unit 1)
+==========================  ==============================  =========================================
+none                        unit 0: h0                      cycle 1: h0, idle
+neighbor 0 only             units 0, 1: h0, h1              cycle 1: h0, h1
+neighbor 1 only             units 0, 2: h0, h2              cycle 1: h0, h2
+both                        units 0 to 3: h0 to h3          cycle 1: h0, h1; cycle 2: h2, h3
+==========================  ==============================  =========================================
+
+With two units, an element that collides with both neighbors passes stages 10 to 17 twice, in
+consecutive cycles. The stage-9 registers hold all four hypotheses' residuals and variances and
+keep them through the second cycle, because the cycle behind such an element carries no element
+(section 6.3) and its stage registers are not loaded. The units are fed from those registers
+through a two-way selection per unit, set by a second-cycle flag in a register.
+
+The minimum tree forms M(k, b) and the winner over the units of one cycle. In the first cycle of
+an element that collides with both neighbors it keeps these per-bit minima, the winning
+hypothesis, its N_h and its decision in its stage-17 registers and offers nothing to the output.
+In the second cycle it merges: each M(k, b) becomes the smaller of the kept and the new value,
+and the winner is replaced only when the new winner's N_h is strictly smaller than the kept one.
+Within a cycle the unit with the lower hypothesis index wins a tie, and the first cycle's
+hypotheses have the lower indices, so every tie resolves to the lowest index, as with four
+units. The LLR difference, saturation and the output register follow one cycle after the
+second cycle, so such an element reaches the output register one cycle after another element.
+
+The estimator's delay line (stage 10 to 18) holds an element until its decision arrives. It gives
+an element that collides with both neighbors one more stage: the element stays in the last delay
+stage for a second cycle, which the empty cycle behind it keeps free, and meets its merged
+decision there. Every decision meets the element that it was made for; the estimator asserts
+this in simulation. With four units no element takes the extra stage.
+
+Clock gating of the second cycle: the stage-9 registers are not clocked in it, the units and the
+minimum tree's first stage are clocked by their own valid bits as for any element, and the
+minimum tree's second stage and the output register are clocked only after the merge.
+
+A core reset between the two cycles of an element clears the second-cycle flag with every other
+valid bit, so the element is dropped as any element in flight is (interface specification,
+table 3), and no partial minimum is offered or merged after the reset.
+
+6.3 Input rate
+--------------
+
+``eq_ready`` stays a register output, and no input reaches it through logic that does not pass a
+register. Its next value is decoded from the element that the current edge accepts. With two
+units, after the edge that accepts an element that collides with both neighbors (the decoded
+collision of section 5.2: a DSS element of a CRS symbol, the tag bit set, the neighbor enabled and
+the CRS index at most 219, for both neighbors), ``eq_ready`` is low for exactly one cycle, and
+rises again unless another cause holds it low (interface specification, section 2.1). The block
+therefore accepts at most one such element every two cycles, and the cycle behind it carries no
+element, which section 6.2 uses. There is no element buffer at the input. With four units
+``eq_ready`` never falls for this reason.
 
 7 Clocks, resets and modes
 ==========================
