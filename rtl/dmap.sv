@@ -2,7 +2,9 @@
 // dmap.sv: Goldenseal-DMAP soft demapper top level
 // ----------------------------------------------------------------------------
 
-module dmap (
+module dmap #(
+  parameter int HYP_UNITS = 2
+) (
   input  logic               clk_core,
   input  logic               clk_ahb,
   input  logic               rst_core_n,
@@ -53,6 +55,10 @@ module dmap (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        [15:0] scan_out
 );
+
+  if (HYP_UNITS != 2 && HYP_UNITS != 4) begin : g_units_check
+    $fatal(1, "dmap: HYP_UNITS must be 2 or 4, not %0d", HYP_UNITS);
+  end
 
   // The chains are stitched after synthesis
   assign scan_out = 16'd0;
@@ -195,7 +201,7 @@ module dmap (
   logic       taken;
   logic       swap_done;
 
-  dmap_input u_input (
+  dmap_input #(.HYP_UNITS(HYP_UNITS)) u_input (
     .clk             (clk_core),
     .rst             (rst),
     .scan_en         (scan_en),
@@ -510,32 +516,99 @@ module dmap (
   // Hypotheses
   // ==========================================================================
 
-  logic [3:0]   hypothesis_valid;
-  logic [83:0]  metric_nearest16;
-  logic [671:0] metric_other16;
-  logic [31:0]  nearest_bits16;
-  logic [19:0]  nearest_re16;
-  logic [19:0]  nearest_im16;
+  typedef struct packed {
+    logic signed [19:0] residual_re;
+    logic signed [19:0] residual_im;
+    logic [17:0]        variance;
+    logic [7:0]         prior;
+  } score_t;
 
-  for (genvar h = 0; h < 4; h++) begin : g_hypothesis
+  // What each unit scores in a cycle, and the cycle's part of its element
+  typedef struct packed {
+    logic                 partial;
+    logic                 merge;
+    logic [2*HYP_UNITS-1:0] hypothesis;
+  } pass_t;
+
+  score_t [3:0]           score9;
+  score_t [HYP_UNITS-1:0] unit_score;
+  logic   [HYP_UNITS-1:0] unit_valid;
+  pass_t                  pass16;
+
+  for (genvar h = 0; h < 4; h++) begin : g_score
+    assign score9[h].residual_re = residual9[40*h +: 20];
+    assign score9[h].residual_im = residual9[40*h + 20 +: 20];
+    assign score9[h].variance    = variance9[18*h +: 18];
+    assign score9[h].prior       = prior[8*h +: 8];
+  end
+
+  if (HYP_UNITS == 4) begin : g_four_units
+    assign unit_score = score9;
+    assign unit_valid = active9;
+    assign pass16     = '{partial: 1'b0, merge: 1'b0, hypothesis: 8'b11_10_01_00};
+  end else begin : g_two_units
+
+    // An element that collides with both neighbors is scored for no CRS and
+    // neighbor 0 in its first cycle, and for neighbor 1 and both in its
+    // second. The stage-9 registers hold it through the second cycle, since
+    // the input lets no element follow it directly.
+    logic           second;
+    pass_t          pass9;
+    pass_t [16:10]  pass_tag;
+
+    always_ff @(posedge clk_core) begin
+      if (rst)
+        second <= 1'b0;
+      else
+        second <= active9[3];
+    end
+
+    assign unit_score[0] = second ? score9[2] : score9[0];
+    assign unit_score[1] = second ? score9[3] : (collide9[0] ? score9[1] : score9[2]);
+    assign unit_valid    = {active9[1] | active9[2] | second, active9[0] | second};
+    assign pass9         = '{partial:    active9[3],
+                             merge:      second,
+                             hypothesis: second ? 4'b11_10 : {collide9[0] ? 2'd1 : 2'd2, 2'd0}};
+
+    second_check: assert property (@(posedge clk_core) disable iff (rst) second |-> !valid9);
+
+    // The tags run beside the units, whose valid bits they follow
+    always_ff @(posedge clk_core) begin
+      if (rst)
+        pass_tag <= '0;
+      else
+        pass_tag <= {pass_tag[15:10], pass9};
+    end
+
+    assign pass16 = pass_tag[16];
+  end
+
+  logic [HYP_UNITS-1:0]     hypothesis_valid;
+  logic [21*HYP_UNITS-1:0]  metric_nearest16;
+  logic [168*HYP_UNITS-1:0] metric_other16;
+  logic [8*HYP_UNITS-1:0]   nearest_bits16;
+  logic [5*HYP_UNITS-1:0]   nearest_re16;
+  logic [5*HYP_UNITS-1:0]   nearest_im16;
+
+  for (genvar unit = 0; unit < HYP_UNITS; unit++) begin : g_hypothesis
     dmap_hypothesis u_hypothesis (
       .clk            (clk_core),
       .rst            (rst),
       .scan_en        (scan_en),
-      .in_valid       (active9[h]),
-      .residual_re    (residual9[40*h +: 20]),
-      .residual_im    (residual9[40*h + 20 +: 20]),
-      .variance       (variance9[18*h +: 18]),
+      .in_valid       (unit_valid[unit]),
+      .residual_re    (unit_score[unit].residual_re),
+      .residual_im    (unit_score[unit].residual_im),
+      .variance       (unit_score[unit].variance),
       .gain_norm      (gain_norm9),
       .norm_shift     (norm_shift9),
       .modulation     (middle9.modulation),
-      .prior          (prior[8*h +: 8]),
-      .out_valid      (hypothesis_valid[h]),
-      .metric_nearest (metric_nearest16[21*h +: 21]),
-      .metric_other   (metric_other16[168*h +: 168]),
-      .nearest_bits   (nearest_bits16[8*h +: 8]),
-      .nearest_re     (nearest_re16[5*h +: 5]),
-      .nearest_im     (nearest_im16[5*h +: 5])
+      .prior          (unit_score[unit].prior),
+      .out_valid      (hypothesis_valid[unit]),
+      .metric_nearest (metric_nearest16[21*unit +: 21]),
+      .metric_other   (metric_other16[168*unit +: 168]),
+      .nearest_bits   (nearest_bits16[8*unit +: 8]),
+      .nearest_re     (nearest_re16[5*unit +: 5]),
+      .nearest_im     (nearest_im16[5*unit +: 5])
     );
   end
 
@@ -586,13 +659,16 @@ module dmap (
   logic signed [4:0]  decision_re18;
   logic signed [4:0]  decision_im18;
 
-  // Hypothesis 0 is active for every element, so its valid marks stage 16
-  dmap_min_tree u_min_tree (
+  // Unit 0 is active in every cycle of every element, so its valid marks stage 16
+  dmap_min_tree #(.HYP_UNITS(HYP_UNITS)) u_min_tree (
     .clk            (clk_core),
     .rst            (rst),
     .scan_en        (scan_en),
     .in_valid       (hypothesis_valid[0]),
     .active         (hypothesis_valid),
+    .hypothesis     (pass16.hypothesis),
+    .partial        (pass16.partial),
+    .merge          (pass16.merge),
     .metric_nearest (metric_nearest16),
     .metric_other   (metric_other16),
     .nearest_bits   (nearest_bits16),
@@ -623,7 +699,7 @@ module dmap (
   // Estimator
   // ==========================================================================
 
-  dmap_estimator u_estimator (
+  dmap_estimator #(.HYP_UNITS(HYP_UNITS)) u_estimator (
     .clk              (clk_core),
     .rst              (rst),
     .scan_en          (scan_en),

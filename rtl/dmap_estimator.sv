@@ -2,7 +2,9 @@
 // dmap_estimator.sv: decision-directed neighbor estimate update
 // ----------------------------------------------------------------------------
 
-module dmap_estimator (
+module dmap_estimator #(
+  parameter int HYP_UNITS = 2
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic               scan_en,
@@ -375,8 +377,49 @@ module dmap_estimator (
 
   end
 
-  // Every element in the last delay stage meets its decision
-  decision_check: assert property (@(posedge clk) disable iff (rst) delay_valid[DELAY] |-> decision_valid);
+  // ----------------------------------------------------------------------------
+  // Stage 18: the element meets its decision
+  // ----------------------------------------------------------------------------
+
+  logic       both_waits;
+  logic       late_valid;
+  logic [1:0] late_active;
+  logic       decided_valid;
+  logic [1:0] decided_active;
+  logic [1:0] last_active;
+
+  // With two units the decision of an element that collides with both neighbors
+  // comes a cycle late. The element stays in the last delay stage, which the
+  // empty cycle behind it leaves untouched, and is decided there a cycle later.
+  if (HYP_UNITS == 2) begin : g_late
+    assign both_waits = &delay_active[DELAY];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        late_valid  <= 1'b0;
+        late_active <= '0;
+      end else begin
+        late_valid  <= delay_valid[DELAY] & both_waits;
+        late_active <= both_waits ? delay_active[DELAY] : 2'b00;
+      end
+    end
+
+    empty_behind_check: assert property (@(posedge clk) disable iff (rst)
+      delay_valid[DELAY] & both_waits |-> !delay_valid[DELAY - 1]);
+  end else begin : g_on_time
+    assign both_waits  = 1'b0;
+    assign late_valid  = 1'b0;
+    assign late_active = '0;
+  end
+
+  assign decided_valid  = (delay_valid[DELAY] & ~both_waits) | late_valid;
+  assign decided_active = (delay_active[DELAY] & ~{2{both_waits}}) | late_active;
+  assign last_active    = delay_active[DELAY] | late_active;
+
+  // Every element meets its decision, and no decision comes early
+  decision_check: assert property (@(posedge clk) disable iff (rst) decided_valid |-> decision_valid);
+  early_check: assert property (@(posedge clk) disable iff (rst)
+    delay_valid[DELAY] & both_waits |-> !decision_valid);
 
   // ----------------------------------------------------------------------------
   // Stage 19 to 23: update
@@ -405,8 +448,8 @@ module dmap_estimator (
       update_valid  <= '0;
       update_active <= '0;
     end else begin
-      update_valid  <= {update_valid[4:1], delay_valid[DELAY]};
-      update_active <= {update_active[4:1], delay_active[DELAY]};
+      update_valid  <= {update_valid[4:1], decided_valid};
+      update_active <= {update_active[4:1], decided_active};
     end
   end
 
@@ -418,7 +461,7 @@ module dmap_estimator (
       .clk      (clk),
       .rst      (rst),
       .scan_en  (scan_en),
-      .load     (k == 1 ? delay_valid[DELAY] : update_valid[k - 1]),
+      .load     (k == 1 ? decided_valid : update_valid[k - 1]),
       .data_in  (k == 1 ? common_decided : update_common[k - 1]),
       .data_out (update_common[k])
     );
@@ -465,7 +508,7 @@ module dmap_estimator (
         .clk      (clk),
         .rst      (rst),
         .scan_en  (scan_en),
-        .load     (k == 1 ? delay_active[DELAY][n] : update_active[k - 1][n]),
+        .load     (k == 1 ? decided_active[n] : update_active[k - 1][n]),
         .data_in  (k == 1 ? carry_decided[n] : update_carry[k - 1][n]),
         .data_out (update_carry[k][n])
       );
@@ -491,7 +534,7 @@ module dmap_estimator (
       .clk      (clk),
       .rst      (rst),
       .scan_en  (scan_en),
-      .load     (delay_active[DELAY][n]),
+      .load     (decided_active[n]),
       .data_in  (residual_next[n]),
       .data_out (residual[n])
     );
@@ -694,7 +737,7 @@ module dmap_estimator (
       word_changes   = '0;
       for (int k = 1; k <= DELAY; k++) begin
         slot_stream = {delay_element[k].layer, delay_neighbor[k][n].port};
-        if (delay_active[k][n]) begin
+        if (k == DELAY ? last_active[n] : delay_active[k][n]) begin
           found[slot_stream]          = 1'b1;
           first_new_word[slot_stream] = delay_neighbor[k][n].new_word;
           word_changes                = word_changes + 4'(delay_neighbor[k][n].new_word);
@@ -797,7 +840,8 @@ module dmap_estimator (
   // ----------------------------------------------------------------------------
 
   // The swap goes out with the last write, which the memory still takes into the old write bank
-  assign swap_next = flushing & ~accept & ~(|delay_valid) & ~(|update_valid) & (pending_next == '0);
+  assign swap_next = flushing & ~accept & ~(|delay_valid) & ~late_valid & ~(|update_valid) &
+                     (pending_next == '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin

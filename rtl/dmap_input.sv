@@ -2,7 +2,9 @@
 // dmap_input.sv: input register, tag decode and eq_ready credit
 // ----------------------------------------------------------------------------
 
-module dmap_input (
+module dmap_input #(
+  parameter int HYP_UNITS = 2
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic               scan_en,
@@ -68,9 +70,10 @@ module dmap_input (
   logic [5:0] credit_count;
   logic       room_next;
   logic [2:0] startup_count;
-  logic [1:0] collide_tag;
+  logic [1:0] collide_now;
   logic       stage_clk;
   logic       count_clk;
+  logic       pause_next;
 
   assign accept = eq_valid & eq_ready;
 
@@ -101,7 +104,6 @@ module dmap_input (
     crs_port       <= eq_crs_port;
     crs_index0     <= eq_crs_index0;
     crs_index1     <= eq_crs_index1;
-    collide_tag    <= eq_collide;
     symbol_end     <= symbol_end_now;
     crs_symbol     <= eq_dss & crs_symbol_now;
     slot           <= (eq_dss & eq_first) ? eq_slot : slot_held;
@@ -128,17 +130,33 @@ module dmap_input (
       valid <= accept;
   end
 
-  // Collision decode
-  assign collide[0] = valid & crs_symbol & collide_tag[0] & neighbor_enable[0]
-                    & (crs_index0 <= LAST_INDEX);
-  assign collide[1] = valid & crs_symbol & collide_tag[1] & neighbor_enable[1]
-                    & (crs_index1 <= LAST_INDEX);
+  // Collision decode, once, ahead of the input register, so that eq_ready
+  // and every stage behind see the same enables
+  assign collide_now[0] = eq_dss & crs_symbol_now & eq_collide[0] & neighbor_enable[0]
+                        & (eq_crs_index0 <= LAST_INDEX);
+  assign collide_now[1] = eq_dss & crs_symbol_now & eq_collide[1] & neighbor_enable[1]
+                        & (eq_crs_index1 <= LAST_INDEX);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      collide <= 2'b00;
+    else
+      collide <= {2{accept}} & collide_now;
+  end
 
   // ==========================================================================
   // eq_ready
   // ==========================================================================
 
   assign swap_pending_next = (accept & symbol_end_now) | (swap_pending & ~swap_done);
+
+  // With two units an element that collides with both neighbors takes two
+  // cycles, so the cycle after its acceptance takes no element
+  if (HYP_UNITS == 2) begin : g_pause
+    assign pause_next = accept & (&collide_now);
+  end else begin : g_no_pause
+    assign pause_next = 1'b0;
+  end
 
   // The credit counts elements accepted and not yet taken. The three cases
   // are compared ahead of the handshake inputs, which arrive late.
@@ -161,7 +179,7 @@ module dmap_input (
       credit_count  <= credit_count + {5'd0, accept} - {5'd0, taken};
       swap_pending  <= swap_pending_next;
       startup_count <= startup_count + {2'd0, ~startup_count[2]};
-      eq_ready      <= startup_count[2] & ~swap_pending_next & room_next;
+      eq_ready      <= startup_count[2] & ~swap_pending_next & room_next & ~pause_next;
     end
   end
 
