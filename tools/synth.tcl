@@ -2,7 +2,7 @@
 # synth.tcl: gatesyn script for the dmap netlist
 # ----------------------------------------------------------------------------
 
-lassign $argv out_dir threads platform rtl_dir
+lassign $argv out_dir threads platform rtl_dir hyp_units
 set lib_dir $platform/lib/NLDM
 
 set_thread_count $threads
@@ -41,6 +41,11 @@ set_dont_use {
 # Design
 # ----------------------------------------------------------------------------
 
+# The layout takes the RTL's default of two hypothesis units; four are
+# synthesized only to count their cells
+if {$hyp_units ne ""} {
+  read_rtl -parameter HYP_UNITS=$hyp_units
+}
 read_rtl -top dmap [lsort [glob $rtl_dir/*.sv]]
 
 # Registers keep their names, polarity and number for the RTL comparison

@@ -29,11 +29,11 @@ SLOW_LIBS = $(addprefix $(abspath $(PLATFORM))/lib/NLDM/, \
 
 # The RTL is copied first, so that the reference for the equivalence check
 # is read from the same text as the netlist
-# $(call synthesize,FOLDER)
+# $(call synthesize,FOLDER[,HYP_UNITS])
 define synthesize
 	@rm -rf $(1)/rtl && mkdir -p $(1)/rtl && cp $(RTL) $(1)/rtl/
 	@start=$$(date +%s); \
-	$(SYNTHESIS) tools/synth.tcl $(1) $(THREADS) $(PLATFORM) $(1)/rtl > $(1)/synth.log 2>&1 \
+	$(SYNTHESIS) tools/synth.tcl $(1) $(THREADS) $(PLATFORM) $(1)/rtl $(2) > $(1)/synth.log 2>&1 \
 	  || { tail -20 $(1)/synth.log; exit 1; }; \
 	grep -h 'FLOW-040' $(1)/synth.log; \
 	echo "synthesis: $$(( $$(date +%s) - start )) s"
