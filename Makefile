@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 PLATFORM   := build/platform
 SYNTH_DIR  := build/synth
+FOUR_DIR   := build/synth_four
 LAYOUT_DIR := build/layout
 VIEWS_DIR  := build/views
 CORNERS    := slow typical fast
@@ -17,7 +18,7 @@ FUNC_SDC := constraints/dmap_func.sdc
 
 include tools/tools.mk
 
-.PHONY: all stack synth floorplan place cts route eco gds views layout ci-flow equiv clean FORCE \
+.PHONY: all stack synth synth-four floorplan place cts route eco gds views layout ci-flow equiv clean FORCE \
         ci bench mutants model-check check-floorplan early signoff
 .DELETE_ON_ERROR:
 
@@ -25,6 +26,7 @@ all: place
 
 stack:     $(PLATFORM)/stack.done
 synth:     $(SYNTH_DIR)/dmap.v
+synth-four: $(FOUR_DIR)/dmap.v
 floorplan: $(LAYOUT_DIR)/power.odb
 place:     $(LAYOUT_DIR)/timing_placed.txt $(LAYOUT_DIR)/dmap_placed.png
 cts:       $(LAYOUT_DIR)/cts.odb
@@ -65,6 +67,10 @@ $(PLATFORM)/stack.done: $(STAMPS)/stack.sha
 
 $(SYNTH_DIR)/dmap.v: $(STAMPS)/synth.sha $(PLATFORM)/stack.done
 	$(call synthesize,$(SYNTH_DIR))
+
+# Four hypothesis units, synthesized only for their cell count
+$(FOUR_DIR)/dmap.v: $(STAMPS)/synth.sha $(PLATFORM)/stack.done
+	$(call synthesize,$(FOUR_DIR),4)
 
 # ----------------------------------------------------------------------------
 # Layout stages
