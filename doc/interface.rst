@@ -79,13 +79,17 @@ every element in flight and the next one, except in the following cases, where i
   second cycle. Elements that collide with one neighbor or none are accepted every cycle.
 
 An element collides with neighbor n when it is a DSS element of a CRS symbol, ``eq_collide[n]``
-is high, NEIGHBOR<n>_ENABLE is set and ``eq_crs_index<n>`` is at most 219. ``eq_ready`` is
-decoded from the accepted element's tags by a register, so it never depends combinationally on
-an input.
+is high, NEIGHBOR<n>_ENABLE is set and ``eq_crs_index<n>`` is at most 219. The collision is
+decoded with CONTROL as it stands before the accepting edge, and every stage uses that result.
+``eq_ready`` is a register whose next value is decoded from the accepted element's tags, so it
+never depends combinationally on an input.
 
-The latency from the accepting edge to the edge from which ``llr_valid`` shows the element's LLRs
-is 19 cycles, and 20 for an element that collides with both neighbors, when the output queue is
-empty and ``llr_ready`` is high.
+When the output queue is empty and ``llr_ready`` is high, an element accepted at edge 0 is shown
+with ``llr_valid`` high after edge 18 and taken at edge 19, so its latency is 19 cycles. An element
+that collides with both neighbors is shown after edge 19 and taken at edge 20 (latency 20).
+
+``eq_ready`` falls as soon as the core reset is asserted, without waiting for a clock edge, so no
+element is accepted at an edge at which the core is in reset.
 
 The tags given with ``eq_first`` are read only from DSS elements with ``eq_first`` high. A tag
 out of range (slot above 19, symbol above 6, CRS index above 219) gives a defined but
@@ -169,6 +173,8 @@ llr_ready low                                         The queue fills and eq_rea
 two elements that collide with both neighbors in a    The second is accepted no earlier than two cycles
 row                                                   after the first; each is scored in its own two
                                                       cycles.
+CONTROL write applied at the edge that accepts an     The element uses the value before the write in
+element                                               every stage.
 core reset between the two cycles of an element       The element is dropped with every other element in
 that collides with both neighbors                     flight; nothing of its first cycle survives.
 core reset in mid-stream                              Every element in flight and in the queue is dropped.

@@ -77,7 +77,10 @@ An element collides with neighbor n (n = 0, 1) when all of the following hold: `
 high, the current DSS symbol is a CRS symbol, ``eq_collide[n]`` is high, neighbor n is enabled in
 CONTROL, and the CRS index m = ``eq_crs_index<n>`` is at most 219. The element then meets CRS
 port p = ``eq_crs_port[n]`` of neighbor n at sequence index m. In every other case the element
-does not collide with neighbor n, whatever its tags say.
+does not collide with neighbor n, whatever its tags say. The collisions are decoded once, from
+the offered element and CONTROL as it stands before the accepting edge, and registered with the
+element, so that ``eq_ready`` and every stage see the same result even when a CONTROL write is
+applied at the accepting edge.
 
 Within one CRS symbol, the elements of each neighbor, layer and port must arrive in ascending
 order of m. The last DSS element of each CRS symbol has ``eq_crs_last`` high. That tag starts the
@@ -332,8 +335,8 @@ Table 2 gives the logic in front of each stage's registers.
 =======  ======================================================================
 stage    logic
 =======  ======================================================================
-1        input register at the west edge
-2        tag decode, collision, c_init, SRAM word address at the channel mouth
+1        collision decode and input register at the west edge
+2        tag decode, c_init, SRAM word address at the channel mouth
 3        Gold bits and QPSK symbol; macro access (clocked at edge 2)
 4        read word registered at the channel mouth
 5        valid bit and entry select, variances, gain normalization
@@ -401,9 +404,8 @@ table 3), and no partial minimum is offered or merged after the reset.
 
 ``eq_ready`` stays a register output, and no input reaches it through logic that does not pass a
 register. Its next value is decoded from the element that the current edge accepts. With two
-units, after the edge that accepts an element that collides with both neighbors (the decoded
-collision of section 5.2: a DSS element of a CRS symbol, the tag bit set, the neighbor enabled and
-the CRS index at most 219, for both neighbors), ``eq_ready`` is low for exactly one cycle, and
+units, after the edge that accepts an element that collides with both neighbors (section
+2.2, for both neighbors), ``eq_ready`` is low for exactly one cycle, and
 rises again unless another cause holds it low (interface specification, section 2.1). The block
 therefore accepts at most one such element every two cycles, and the cycle behind it carries no
 element, which section 6.2 uses. There is no element buffer at the input. With four units
@@ -425,7 +427,9 @@ two-stage synchronizer. Address and data are held stable while a toggle crosses.
 
 ``rst_core_n`` and ``rst_ahb_n`` are active low, asserted asynchronously and removed through a
 two-stage synchronizer in their own domain. All flip-flops then reset synchronously, and
-datapath registers have no reset. Each reset must be held low for at least 16 ``clk_core``
+datapath registers have no reset, except the ``eq_ready`` register. It is cleared asynchronously
+by the synchronizer's output, so that no element is accepted at the edge on which the reset
+first acts, and it is released synchronously. Like the synchronizers, it has no scan twin. Each reset must be held low for at least 16 ``clk_core``
 cycles and 4 ``clk_ahb`` cycles, which covers both synchronizers and the other domain's view of
 the reset.
 

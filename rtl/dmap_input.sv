@@ -174,13 +174,20 @@ module dmap_input #(
       credit_count  <= 6'd0;
       swap_pending  <= 1'b0;
       startup_count <= 3'd0;
-      eq_ready      <= 1'b0;
     end else begin
       credit_count  <= credit_count + {5'd0, accept} - {5'd0, taken};
       swap_pending  <= swap_pending_next;
       startup_count <= startup_count + {2'd0, ~startup_count[2]};
-      eq_ready      <= startup_count[2] & ~swap_pending_next & room_next & ~pause_next;
     end
+  end
+
+  // eq_ready falls with the reset itself, not at the next edge, so that no
+  // element is taken at the edge on which the reset first acts
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      eq_ready <= 1'b0;
+    else
+      eq_ready <= startup_count[2] & ~swap_pending_next & room_next & ~pause_next;
   end
 
   assign swap_busy = swap_pending;
