@@ -467,7 +467,7 @@ cloned by location so that no gate drives more than 32 registers.
 8.1 Outline
 -----------
 
-The outline is sized from the first synthesis of the full design. The starting utilization is
+The outline is sized from the first synthesis of the full design at two hypothesis units. The starting utilization is
 48%, counted as the standard-cell area after the scan swap plus the macro area, over the core
 area. Each flop is counted at the area of the SDFHx1 that replaces it. The core is a 3:2
 rectangle on the placement grid (0.432 um across, two rows of 0.270 um up), and the die adds
@@ -479,13 +479,16 @@ Table 3 derives the outline.
 ======================  ======================  ================================================
 item                    value                   derivation
 ======================  ======================  ================================================
-standard-cell area      16,249 um2              synthesis of the frozen RTL, flops at SDFHx1 size
+standard-cell area      11,889 um2              synthesis at two units, flops at SDFHx1 size
 macro area              5,618 um2               8 x 16.72 x 42.0 um
-core area at 48%        45,556 um2              (16,249 + 5,618) / 0.48
-core                    261.360 x 174.420 um    605 x 0.432 um across, 646 rows of 0.270 um
-utilization             47.97%                  21,867 um2 over 45,586 um2
-die                     267.192 x 178.200 um    3:2
+core area at 48%        36,472 um2              (11,889 + 5,618) / 0.48
+core                    233.712 x 156.060 um    541 x 0.432 um across, 578 rows of 0.270 um
+utilization             48.00%                  17,507 um2 over 36,473 um2
+die                     239.544 x 159.840 um    3:2, 38,289 um2
 ======================  ======================  ================================================
+
+The core must be at least 173.76 um wide for the SRAM band of four 43.44 um pairs (section 8.3),
+which leaves gaps of 19.98 um between the pairs at this width.
 
 8.2 Regions
 -----------
@@ -516,7 +519,7 @@ unmirrored (R0), so that both pin edges face a shared channel of 10 um. The macr
 vertical edge (M4), so a macro is never rotated by 90 degrees.
 
 A pair is 43.44 um wide (2 x 16.72 + 10.0 um). The outer pairs stand flush with the west and east
-core edges, and the three gaps between pairs share the rest of the width, 31.94 um each. The band
+core edges, and the three gaps between pairs share the rest of the width, 19.98 um each. The band
 is 42.0 um high, with a halo of 1.08 um around each macro.
 
 Along the pin edge the read data takes the lowest 18.2 um, next to the channel mouth. The write
@@ -695,30 +698,32 @@ the cells against the limit of 25%.
 10.4 Cells and area
 -------------------
 
-Table 9 gives the cells, registers and area of each unit in the first synthesis of the full
-design, before the scan swap. The area of the estimate memory includes the eight SRAMs.
+Table 9 gives the cells and area (um2) of each unit in the first synthesis of the two-unit RTL,
+at both values of HYP_UNITS, before the scan swap (run R010). The area of the estimate memory
+includes the eight SRAMs. A gate is counted in the unit of the nearest register that it feeds.
 
-=====================================  ===========  ===========  ============
-unit (module)                          cells        registers    area (um2)
-=====================================  ===========  ===========  ============
-``dmap_hypothesis`` (4)                68,531       5,760        8,967.8
-``dmap_estimator``                     18,244       5,670        2,805.2
-``dmap_estimate_memory``               9,334        2,988        6,955.2
-``dmap_min_tree``                      8,440        416          954.9
-``dmap_derotate`` (2)                  3,149        534          459.2
-``dmap_crs_pattern``                   2,952        178          334.8
-``dmap_output``                        2,614        1,552        590.6
-``dmap_residual``                      2,015        743          323.2
-``dmap``, top-level logic              1,192        580          197.5
-``dmap_registers``                     423          137          64.9
-``dmap_ahb_bridge``                    371          119          58.3
-``dmap_input``                         331          152          60.7
-``dmap_clock_gate`` at the top (17)    33           0            6.0
-``dmap_reset_sync`` (2)                6            4            1.6
-total                                  117,635      18,833       21,779.9
-=====================================  ===========  ===========  ============
+=================================  ==============  ==============  ==============  ==============
+unit (module)                      cells, 2 units  cells, 4 units  area, 2 units   area, 4 units
+=================================  ==============  ==============  ==============  ==============
+``dmap_hypothesis`` (all units)            27,596          54,715         3,785.1         7,506.6
+``dmap_estimator``                         16,878          17,264         2,710.5         2,739.2
+``dmap_estimate_memory``                    9,076           9,077         6,973.7         6,978.0
+``dmap_min_tree``                           5,902           8,085           718.0           917.3
+``dmap_derotate`` (2)                       3,298           3,326           477.4           482.0
+``dmap_output``                             2,820           2,700           618.5           605.3
+``dmap_residual``                           2,024           2,001           324.1           321.8
+``dmap_crs_pattern``                        1,552           1,532           203.5           202.6
+``dmap``, top-level logic                   1,300           1,218           218.9           202.8
+``dmap_registers``                            448             421            66.6            65.2
+``dmap_ahb_bridge``                           390             380            60.6            60.2
+``dmap_input``                                331             326            62.2            61.9
+``dmap_reset_sync`` (2)                        12              12             2.0             2.0
+total                                      71,627         101,057        16,221.0        20,145.0
+=================================  ==============  ==============  ==============  ==============
 
-The number of hypothesis units, HYP_UNITS, is 4, and this is the design point. Each unit takes
-about 17,100 cells. With 2 units the count would be about 83,000 cells, which is no nearer the
-planned size of 100,000 cells (a factor of 1.20 below it, against 1.18 above it with 4 units).
-A colliding element would then take two cycles, and the throughput target would be missed.
+The design point is two hypothesis units. Each unit takes about 13,800 cells, and the two take
+38% of the block's cells, against 54% with four. The minimum tree is about 2,200 cells smaller,
+because it compares two candidates a cycle and merges the second cycle of an element instead of
+comparing four. The planned size is the measured count at two units, about 72,000 synthesized
+cells, against the requirements' estimate of about 50,000. Four units remain a legal value,
+built and simulated but not laid out.
