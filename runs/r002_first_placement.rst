@@ -28,8 +28,9 @@ clk_ahb    +955.4     0
 
 The five worst clk_core paths lie in the hypothesis units: the reciprocal to product stage
 (+11.1 ps and +13.1 ps in units 1 and 2, a carry chain of about 27 cells) and the distance to
-square stage (+14.7 ps in units 1 and 3). No RTL change was needed to reach the target of about
--45 ps at this milestone.
+square stage (+14.7 ps in units 1 and 3). The first placement was to come within about 5% of
+the period of closing (a worst slack of about -45 ps), and it met the period outright, so the
+RTL was left as it was and the flow went on to the clock tree and routing (R003).
 
 2 Open
 ======
