@@ -104,99 +104,89 @@ reason = "read data is held from the core's access until the AHB half has taken 
 # Written by scripts/supply_sources.py from the routed DEF; do not edit
 [power]
 sources.VDD = [
-  ["M7", 3.916, 0.500], ["M7", 3.916, 177.700], ["M7", 7.756, 0.500],
-  ["M7", 7.756, 177.700], ["M7", 11.596, 0.500], ["M7", 11.596, 177.700],
-  ["M7", 15.436, 0.500], ["M7", 15.436, 177.700], ["M7", 19.276, 0.500],
-  ["M7", 19.276, 177.700], ["M7", 23.116, 0.500], ["M7", 23.116, 177.700],
-  ["M7", 26.956, 0.500], ["M7", 26.956, 177.700], ["M7", 30.796, 0.500],
-  ["M7", 30.796, 177.700], ["M7", 34.636, 0.500], ["M7", 34.636, 177.700],
-  ["M7", 38.476, 0.500], ["M7", 38.476, 177.700], ["M7", 42.316, 0.500],
-  ["M7", 42.316, 177.700], ["M7", 46.156, 0.500], ["M7", 46.156, 177.700],
-  ["M7", 49.996, 0.500], ["M7", 49.996, 177.700], ["M7", 53.836, 0.500],
-  ["M7", 53.836, 177.700], ["M7", 57.676, 0.500], ["M7", 57.676, 177.700],
-  ["M7", 61.516, 0.500], ["M7", 61.516, 177.700], ["M7", 65.356, 0.500],
-  ["M7", 65.356, 177.700], ["M7", 69.196, 0.500], ["M7", 69.196, 177.700],
-  ["M7", 73.036, 0.500], ["M7", 73.036, 177.700], ["M7", 76.876, 0.500],
-  ["M7", 76.876, 177.700], ["M7", 80.716, 0.500], ["M7", 80.716, 177.700],
-  ["M7", 84.556, 0.500], ["M7", 84.556, 177.700], ["M7", 88.396, 0.500],
-  ["M7", 88.396, 177.700], ["M7", 92.236, 0.500], ["M7", 92.236, 177.700],
-  ["M7", 96.076, 0.500], ["M7", 96.076, 177.700], ["M7", 99.916, 0.500],
-  ["M7", 99.916, 177.700], ["M7", 103.756, 0.500], ["M7", 103.756, 177.700],
-  ["M7", 107.596, 0.500], ["M7", 107.596, 177.700], ["M7", 111.436, 0.500],
-  ["M7", 111.436, 177.700], ["M7", 115.276, 0.500], ["M7", 115.276, 177.700],
-  ["M7", 119.116, 0.500], ["M7", 119.116, 177.700], ["M7", 122.956, 0.500],
-  ["M7", 122.956, 177.700], ["M7", 126.796, 0.500], ["M7", 126.796, 177.700],
-  ["M7", 130.636, 0.500], ["M7", 130.636, 177.700], ["M7", 134.476, 0.500],
-  ["M7", 134.476, 177.700], ["M7", 138.316, 0.500], ["M7", 138.316, 177.700],
-  ["M7", 142.156, 0.500], ["M7", 142.156, 177.700], ["M7", 145.996, 0.500],
-  ["M7", 145.996, 177.700], ["M7", 149.836, 0.500], ["M7", 149.836, 177.700],
-  ["M7", 153.676, 0.500], ["M7", 153.676, 177.700], ["M7", 157.516, 0.500],
-  ["M7", 157.516, 177.700], ["M7", 161.356, 0.500], ["M7", 161.356, 177.700],
-  ["M7", 165.196, 0.500], ["M7", 165.196, 177.700], ["M7", 169.036, 0.500],
-  ["M7", 169.036, 177.700], ["M7", 172.876, 0.500], ["M7", 172.876, 177.700],
-  ["M7", 176.716, 0.500], ["M7", 176.716, 177.700], ["M7", 180.556, 0.500],
-  ["M7", 180.556, 177.700], ["M7", 184.396, 0.500], ["M7", 184.396, 177.700],
-  ["M7", 188.236, 0.500], ["M7", 188.236, 177.700], ["M7", 192.076, 0.500],
-  ["M7", 192.076, 177.700], ["M7", 195.916, 0.500], ["M7", 195.916, 177.700],
-  ["M7", 199.756, 0.500], ["M7", 199.756, 177.700], ["M7", 203.596, 0.500],
-  ["M7", 203.596, 177.700], ["M7", 207.436, 0.500], ["M7", 207.436, 177.700],
-  ["M7", 211.276, 0.500], ["M7", 211.276, 177.700], ["M7", 215.116, 0.500],
-  ["M7", 215.116, 177.700], ["M7", 218.956, 0.500], ["M7", 218.956, 177.700],
-  ["M7", 222.796, 0.500], ["M7", 222.796, 177.700], ["M7", 226.636, 0.500],
-  ["M7", 226.636, 177.700], ["M7", 230.476, 0.500], ["M7", 230.476, 177.700],
-  ["M7", 234.316, 0.500], ["M7", 234.316, 177.700], ["M7", 238.156, 0.500],
-  ["M7", 238.156, 177.700], ["M7", 241.996, 0.500], ["M7", 241.996, 177.700],
-  ["M7", 245.836, 0.500], ["M7", 245.836, 177.700], ["M7", 249.676, 0.500],
-  ["M7", 249.676, 177.700], ["M7", 253.516, 0.500], ["M7", 253.516, 177.700],
-  ["M7", 257.356, 0.500], ["M7", 257.356, 177.700], ["M7", 261.196, 0.500],
-  ["M7", 261.196, 177.700],
+  ["M7", 3.916, 0.500], ["M7", 3.916, 159.340], ["M7", 7.756, 0.500],
+  ["M7", 7.756, 159.340], ["M7", 11.596, 0.500], ["M7", 11.596, 159.340],
+  ["M7", 15.436, 0.500], ["M7", 15.436, 159.340], ["M7", 19.276, 0.500],
+  ["M7", 19.276, 159.340], ["M7", 23.116, 0.500], ["M7", 23.116, 159.340],
+  ["M7", 26.956, 0.500], ["M7", 26.956, 159.340], ["M7", 30.796, 0.500],
+  ["M7", 30.796, 159.340], ["M7", 34.636, 0.500], ["M7", 34.636, 159.340],
+  ["M7", 38.476, 0.500], ["M7", 38.476, 159.340], ["M7", 42.316, 0.500],
+  ["M7", 42.316, 159.340], ["M7", 46.156, 0.500], ["M7", 46.156, 159.340],
+  ["M7", 49.996, 0.500], ["M7", 49.996, 159.340], ["M7", 53.836, 0.500],
+  ["M7", 53.836, 159.340], ["M7", 57.676, 0.500], ["M7", 57.676, 159.340],
+  ["M7", 61.516, 0.500], ["M7", 61.516, 159.340], ["M7", 65.356, 0.500],
+  ["M7", 65.356, 159.340], ["M7", 69.196, 0.500], ["M7", 69.196, 159.340],
+  ["M7", 73.036, 0.500], ["M7", 73.036, 159.340], ["M7", 76.876, 0.500],
+  ["M7", 76.876, 159.340], ["M7", 80.716, 0.500], ["M7", 80.716, 159.340],
+  ["M7", 84.556, 0.500], ["M7", 84.556, 159.340], ["M7", 88.396, 0.500],
+  ["M7", 88.396, 159.340], ["M7", 92.236, 0.500], ["M7", 92.236, 159.340],
+  ["M7", 96.076, 0.500], ["M7", 96.076, 159.340], ["M7", 99.916, 0.500],
+  ["M7", 99.916, 159.340], ["M7", 103.756, 0.500], ["M7", 103.756, 159.340],
+  ["M7", 107.596, 0.500], ["M7", 107.596, 159.340], ["M7", 111.436, 0.500],
+  ["M7", 111.436, 159.340], ["M7", 115.276, 0.500], ["M7", 115.276, 159.340],
+  ["M7", 119.116, 0.500], ["M7", 119.116, 159.340], ["M7", 122.956, 0.500],
+  ["M7", 122.956, 159.340], ["M7", 126.796, 0.500], ["M7", 126.796, 159.340],
+  ["M7", 130.636, 0.500], ["M7", 130.636, 159.340], ["M7", 134.476, 0.500],
+  ["M7", 134.476, 159.340], ["M7", 138.316, 0.500], ["M7", 138.316, 159.340],
+  ["M7", 142.156, 0.500], ["M7", 142.156, 159.340], ["M7", 145.996, 0.500],
+  ["M7", 145.996, 159.340], ["M7", 149.836, 0.500], ["M7", 149.836, 159.340],
+  ["M7", 153.676, 0.500], ["M7", 153.676, 159.340], ["M7", 157.516, 0.500],
+  ["M7", 157.516, 159.340], ["M7", 161.356, 0.500], ["M7", 161.356, 159.340],
+  ["M7", 165.196, 0.500], ["M7", 165.196, 159.340], ["M7", 169.036, 0.500],
+  ["M7", 169.036, 159.340], ["M7", 172.876, 0.500], ["M7", 172.876, 159.340],
+  ["M7", 176.716, 0.500], ["M7", 176.716, 159.340], ["M7", 180.556, 0.500],
+  ["M7", 180.556, 159.340], ["M7", 184.396, 0.500], ["M7", 184.396, 159.340],
+  ["M7", 188.236, 0.500], ["M7", 188.236, 159.340], ["M7", 192.076, 0.500],
+  ["M7", 192.076, 159.340], ["M7", 195.916, 0.500], ["M7", 195.916, 159.340],
+  ["M7", 199.756, 0.500], ["M7", 199.756, 159.340], ["M7", 203.596, 0.500],
+  ["M7", 203.596, 159.340], ["M7", 207.436, 0.500], ["M7", 207.436, 159.340],
+  ["M7", 211.276, 0.500], ["M7", 211.276, 159.340], ["M7", 215.116, 0.500],
+  ["M7", 215.116, 159.340], ["M7", 218.956, 0.500], ["M7", 218.956, 159.340],
+  ["M7", 222.796, 0.500], ["M7", 222.796, 159.340], ["M7", 226.636, 0.500],
+  ["M7", 226.636, 159.340], ["M7", 230.476, 0.500], ["M7", 230.476, 159.340],
+  ["M7", 234.316, 0.500], ["M7", 234.316, 159.340],
 ]
 sources.VSS = [
-  ["M7", 4.556, 0.500], ["M7", 4.556, 177.700], ["M7", 8.396, 0.500],
-  ["M7", 8.396, 177.700], ["M7", 12.236, 0.500], ["M7", 12.236, 177.700],
-  ["M7", 16.076, 0.500], ["M7", 16.076, 177.700], ["M7", 19.916, 0.500],
-  ["M7", 19.916, 177.700], ["M7", 23.756, 0.500], ["M7", 23.756, 177.700],
-  ["M7", 27.596, 0.500], ["M7", 27.596, 177.700], ["M7", 31.436, 0.500],
-  ["M7", 31.436, 177.700], ["M7", 35.276, 0.500], ["M7", 35.276, 177.700],
-  ["M7", 39.116, 0.500], ["M7", 39.116, 177.700], ["M7", 42.956, 0.500],
-  ["M7", 42.956, 177.700], ["M7", 46.796, 0.500], ["M7", 46.796, 177.700],
-  ["M7", 50.636, 0.500], ["M7", 50.636, 177.700], ["M7", 54.476, 0.500],
-  ["M7", 54.476, 177.700], ["M7", 58.316, 0.500], ["M7", 58.316, 177.700],
-  ["M7", 62.156, 0.500], ["M7", 62.156, 177.700], ["M7", 65.996, 0.500],
-  ["M7", 65.996, 177.700], ["M7", 69.836, 0.500], ["M7", 69.836, 177.700],
-  ["M7", 73.676, 0.500], ["M7", 73.676, 177.700], ["M7", 77.516, 0.500],
-  ["M7", 77.516, 177.700], ["M7", 81.356, 0.500], ["M7", 81.356, 177.700],
-  ["M7", 85.196, 0.500], ["M7", 85.196, 177.700], ["M7", 89.036, 0.500],
-  ["M7", 89.036, 177.700], ["M7", 92.876, 0.500], ["M7", 92.876, 177.700],
-  ["M7", 96.716, 0.500], ["M7", 96.716, 177.700], ["M7", 100.556, 0.500],
-  ["M7", 100.556, 177.700], ["M7", 104.396, 0.500], ["M7", 104.396, 177.700],
-  ["M7", 108.236, 0.500], ["M7", 108.236, 177.700], ["M7", 112.076, 0.500],
-  ["M7", 112.076, 177.700], ["M7", 115.916, 0.500], ["M7", 115.916, 177.700],
-  ["M7", 119.756, 0.500], ["M7", 119.756, 177.700], ["M7", 123.596, 0.500],
-  ["M7", 123.596, 177.700], ["M7", 127.436, 0.500], ["M7", 127.436, 177.700],
-  ["M7", 131.276, 0.500], ["M7", 131.276, 177.700], ["M7", 135.116, 0.500],
-  ["M7", 135.116, 177.700], ["M7", 138.956, 0.500], ["M7", 138.956, 177.700],
-  ["M7", 142.796, 0.500], ["M7", 142.796, 177.700], ["M7", 146.636, 0.500],
-  ["M7", 146.636, 177.700], ["M7", 150.476, 0.500], ["M7", 150.476, 177.700],
-  ["M7", 154.316, 0.500], ["M7", 154.316, 177.700], ["M7", 158.156, 0.500],
-  ["M7", 158.156, 177.700], ["M7", 161.996, 0.500], ["M7", 161.996, 177.700],
-  ["M7", 165.836, 0.500], ["M7", 165.836, 177.700], ["M7", 169.676, 0.500],
-  ["M7", 169.676, 177.700], ["M7", 173.516, 0.500], ["M7", 173.516, 177.700],
-  ["M7", 177.356, 0.500], ["M7", 177.356, 177.700], ["M7", 181.196, 0.500],
-  ["M7", 181.196, 177.700], ["M7", 185.036, 0.500], ["M7", 185.036, 177.700],
-  ["M7", 188.876, 0.500], ["M7", 188.876, 177.700], ["M7", 192.716, 0.500],
-  ["M7", 192.716, 177.700], ["M7", 196.556, 0.500], ["M7", 196.556, 177.700],
-  ["M7", 200.396, 0.500], ["M7", 200.396, 177.700], ["M7", 204.236, 0.500],
-  ["M7", 204.236, 177.700], ["M7", 208.076, 0.500], ["M7", 208.076, 177.700],
-  ["M7", 211.916, 0.500], ["M7", 211.916, 177.700], ["M7", 215.756, 0.500],
-  ["M7", 215.756, 177.700], ["M7", 219.596, 0.500], ["M7", 219.596, 177.700],
-  ["M7", 223.436, 0.500], ["M7", 223.436, 177.700], ["M7", 227.276, 0.500],
-  ["M7", 227.276, 177.700], ["M7", 231.116, 0.500], ["M7", 231.116, 177.700],
-  ["M7", 234.956, 0.500], ["M7", 234.956, 177.700], ["M7", 238.796, 0.500],
-  ["M7", 238.796, 177.700], ["M7", 242.636, 0.500], ["M7", 242.636, 177.700],
-  ["M7", 246.476, 0.500], ["M7", 246.476, 177.700], ["M7", 250.316, 0.500],
-  ["M7", 250.316, 177.700], ["M7", 254.156, 0.500], ["M7", 254.156, 177.700],
-  ["M7", 257.996, 0.500], ["M7", 257.996, 177.700], ["M7", 261.836, 0.500],
-  ["M7", 261.836, 177.700],
+  ["M7", 4.556, 0.500], ["M7", 4.556, 159.340], ["M7", 8.396, 0.500],
+  ["M7", 8.396, 159.340], ["M7", 12.236, 0.500], ["M7", 12.236, 159.340],
+  ["M7", 16.076, 0.500], ["M7", 16.076, 159.340], ["M7", 19.916, 0.500],
+  ["M7", 19.916, 159.340], ["M7", 23.756, 0.500], ["M7", 23.756, 159.340],
+  ["M7", 27.596, 0.500], ["M7", 27.596, 159.340], ["M7", 31.436, 0.500],
+  ["M7", 31.436, 159.340], ["M7", 35.276, 0.500], ["M7", 35.276, 159.340],
+  ["M7", 39.116, 0.500], ["M7", 39.116, 159.340], ["M7", 42.956, 0.500],
+  ["M7", 42.956, 159.340], ["M7", 46.796, 0.500], ["M7", 46.796, 159.340],
+  ["M7", 50.636, 0.500], ["M7", 50.636, 159.340], ["M7", 54.476, 0.500],
+  ["M7", 54.476, 159.340], ["M7", 58.316, 0.500], ["M7", 58.316, 159.340],
+  ["M7", 62.156, 0.500], ["M7", 62.156, 159.340], ["M7", 65.996, 0.500],
+  ["M7", 65.996, 159.340], ["M7", 69.836, 0.500], ["M7", 69.836, 159.340],
+  ["M7", 73.676, 0.500], ["M7", 73.676, 159.340], ["M7", 77.516, 0.500],
+  ["M7", 77.516, 159.340], ["M7", 81.356, 0.500], ["M7", 81.356, 159.340],
+  ["M7", 85.196, 0.500], ["M7", 85.196, 159.340], ["M7", 89.036, 0.500],
+  ["M7", 89.036, 159.340], ["M7", 92.876, 0.500], ["M7", 92.876, 159.340],
+  ["M7", 96.716, 0.500], ["M7", 96.716, 159.340], ["M7", 100.556, 0.500],
+  ["M7", 100.556, 159.340], ["M7", 104.396, 0.500], ["M7", 104.396, 159.340],
+  ["M7", 108.236, 0.500], ["M7", 108.236, 159.340], ["M7", 112.076, 0.500],
+  ["M7", 112.076, 159.340], ["M7", 115.916, 0.500], ["M7", 115.916, 159.340],
+  ["M7", 119.756, 0.500], ["M7", 119.756, 159.340], ["M7", 123.596, 0.500],
+  ["M7", 123.596, 159.340], ["M7", 127.436, 0.500], ["M7", 127.436, 159.340],
+  ["M7", 131.276, 0.500], ["M7", 131.276, 159.340], ["M7", 135.116, 0.500],
+  ["M7", 135.116, 159.340], ["M7", 138.956, 0.500], ["M7", 138.956, 159.340],
+  ["M7", 142.796, 0.500], ["M7", 142.796, 159.340], ["M7", 146.636, 0.500],
+  ["M7", 146.636, 159.340], ["M7", 150.476, 0.500], ["M7", 150.476, 159.340],
+  ["M7", 154.316, 0.500], ["M7", 154.316, 159.340], ["M7", 158.156, 0.500],
+  ["M7", 158.156, 159.340], ["M7", 161.996, 0.500], ["M7", 161.996, 159.340],
+  ["M7", 165.836, 0.500], ["M7", 165.836, 159.340], ["M7", 169.676, 0.500],
+  ["M7", 169.676, 159.340], ["M7", 173.516, 0.500], ["M7", 173.516, 159.340],
+  ["M7", 177.356, 0.500], ["M7", 177.356, 159.340], ["M7", 181.196, 0.500],
+  ["M7", 181.196, 159.340], ["M7", 185.036, 0.500], ["M7", 185.036, 159.340],
+  ["M7", 188.876, 0.500], ["M7", 188.876, 159.340], ["M7", 192.716, 0.500],
+  ["M7", 192.716, 159.340], ["M7", 196.556, 0.500], ["M7", 196.556, 159.340],
+  ["M7", 200.396, 0.500], ["M7", 200.396, 159.340], ["M7", 204.236, 0.500],
+  ["M7", 204.236, 159.340], ["M7", 208.076, 0.500], ["M7", 208.076, 159.340],
+  ["M7", 211.916, 0.500], ["M7", 211.916, 159.340], ["M7", 215.756, 0.500],
+  ["M7", 215.756, 159.340], ["M7", 219.596, 0.500], ["M7", 219.596, 159.340],
+  ["M7", 223.436, 0.500], ["M7", 223.436, 159.340], ["M7", 227.276, 0.500],
+  ["M7", 227.276, 159.340], ["M7", 231.116, 0.500], ["M7", 231.116, 159.340],
+  ["M7", 234.956, 0.500], ["M7", 234.956, 159.340],
 ]
 # End of the written part
