@@ -62,17 +62,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=throughput",
+      "+test=collide +seed=14",
       "+test=traffic +seed=1",
       "+test=registers +seed=2",
-      "+test=resets +seed=3",
-      "+test=reset_lengths +seed=4",
-      "+test=carriers +seed=5",
-      "+test=allocation +seed=6",
+      "+test=resets,reset_lengths +seed=3",
+      "+test=carriers,allocation +seed=5",
       "+test=close_symbols +seed=7",
       "+test=ports +seed=8",
       "+test=word_share +seed=9",
-      "+test=four_port +seed=10",
-      "+test=mbsfn +seed=11"
+      "+test=four_port,mbsfn +seed=10",
+      "+test=pair_ready,pair_last,pair_resets,pair_mix +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
