@@ -48,6 +48,31 @@ define simulate
 	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
 
+# The bench with its probe as a second top, which sets HYP_UNITS of the design
+BENCH_SIMULATOR := $(SIMULATOR) sim --threads 4 --build-threads 4 --timescale 1ns/1ps \
+                   --top dmap_tb --top dmap_tb_probe
+
+# Each run is one quoted set of plusargs, with its log named after them. A run
+# passes with exit status 0, BENCH PASS as its last line and no ERROR line,
+# which the simulator also prints for a failed assertion.
+# $(call bench_units,UNITS,FOLDER,RUNS)
+define bench_units
+	@mkdir -p $(2)
+	@failed=0; \
+	for run in $(3); do \
+	  log=$(2)/$$(echo "$$run" | tr -d '+' | tr ' ' ',').log; \
+	  $(BENCH_SIMULATOR) --cache $(2)/cache -GHYP_UNITS=$(1) $(BENCH_SOURCES) $$run > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q '^ERROR' $$log; then \
+	    echo "PASS $(1) units: $$run: $$(grep -h '^FIGURE' $$log | cut -d' ' -f2- | paste -sd' ')"; \
+	  else \
+	    echo "FAIL $(1) units: $$run: status $$status, log $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+endef
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
