@@ -18,7 +18,7 @@ FUNC_SDC := constraints/dmap_func.sdc
 include tools/tools.mk
 
 .PHONY: all stack synth floorplan place cts route eco gds views layout ci-flow equiv clean FORCE \
-        ci bench mutants model-check check-floorplan early signoff
+        ci bench bench-two bench-four mutants model-check check-floorplan early signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -164,6 +164,22 @@ bench:
 mutants:
 	$(SIGNOFF) --only coverage,mutants --out $(SIGNOFF_DIR)/dmap-mutants
 
+# The simulator's runs with the estimator probe, which the sign-off bench may not
+# hold: every sign-off run at the design point, and short runs at four units
+BENCH_DIR       := build/bench
+BENCH_SOURCES   := $(RTL) $(sort $(wildcard tb/cells/*.sv)) model/dmap_model_pkg.sv tb/dmap_tb_pkg.sv \
+                   tb/dmap_tb.sv tb/dmap_tb_probe.sv
+BENCH_RUNS      := $(shell python3 -c 'import json; \
+                     print(" ".join(chr(34) + run + chr(34) for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_FOUR_RUNS := "+test=traffic +seed=1" "+test=collide +seed=14 +symbols=2" "+test=resets +seed=3" \
+                   "+test=pair_last,pair_mix +seed=12"
+
+bench-two:
+	$(call bench_units,2,$(BENCH_DIR)/two,$(BENCH_RUNS))
+
+bench-four:
+	$(call bench_units,4,$(BENCH_DIR)/four,$(BENCH_FOUR_RUNS))
+
 model-check:
 	SIMULATOR_COMMAND="$(MODEL_SIMULATOR)" scripts/model_check.sh
 
@@ -177,6 +193,7 @@ early: $(LAYOUT_DIR)/legalize.odb
 # Everything that continuous integration runs
 ci:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/dmap-ci
+	$(MAKE) bench-two bench-four
 	$(MAKE) model-check
 	$(MAKE) place equiv
 	$(MAKE) check-floorplan early
