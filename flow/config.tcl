@@ -100,6 +100,11 @@ set clock_tap_cell     BUFx16f_ASAP7_75t_L
 set leaf_skew          30
 set clock_gate_cell    ICGx5_ASAP7_75t_L
 set gate_span          40.0
+set clock_tap_cells    {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_delay_cell   BUFx6f_ASAP7_75t_L
+set clock_stages_max   8
+set subtree_tolerance  9
+set subtree_rounds     8
 set sram_clock_cell    BUFx12f_ASAP7_75t_L
 set sram_clock_cells   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
                         BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}

@@ -338,10 +338,114 @@ proc balance_sram_clocks {} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Subtree latencies
+# ----------------------------------------------------------------------------
+
+# Register clock pins below a net, through buffers and gates, SRAM clocks
+# aside, and the most cells on the way to one of them
+proc subtree_pins {net} {
+  set pins {}
+  set depth 0
+  set pending [list [list $net 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending end] net level
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        lappend pins [sta_pin $iterm]
+        set depth [expr {max($depth, $level)}]
+      } elseif {[regexp {^(BUF|ICG)} $master] && ![string match *_clock_buffer [$inst getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] [expr {$level + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return [list $pins $depth]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [late_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Cells from the clock port to the tap buffer's input
+proc stages_above {inst} {
+  set count 0
+  set net [[$inst findITerm A] getNet]
+  while {![llength [$net getBTerms]]} {
+    incr count
+    set net [[[driver_of $net] getInst] findITerm A]
+    set net [$net getNet]
+  }
+  return $count
+}
+
+# The builder times each tap's tree on its own, so the quadrants and the
+# ungated registers' tree end tens of picoseconds apart. The earlier trees
+# are slowed towards the mean arrival of the latest, which stays the target:
+# first by a smaller tap buffer, then by a buffer in front of it where the
+# tree is shallow enough to take one more stage. The tolerance is about half
+# a step, so that no tree is pushed past the target.
+proc balance_subtrees {} {
+  global block tap_nets free_net clock_delay_cell clock_tap_cells clock_stages_max
+  global subtree_tolerance subtree_rounds
+  set roots [concat $tap_nets [list $free_net]]
+  set target ""
+  for {set round 0} {$round < $subtree_rounds} {incr round} {
+    set means {}
+    set depths {}
+    foreach net $roots {
+      lassign [subtree_pins $net] pins depth
+      lappend means [mean_arrival $pins]
+      lappend depths $depth
+    }
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}$means]
+    }
+    set moved 0
+    foreach net $roots mean $means depth $depths {
+      if {$target - $mean <= $subtree_tolerance} continue
+      set root [[driver_of $net] getInst]
+      set size [lsearch $clock_tap_cells [[$root getMaster] getName]]
+      if {$size >= 0 && $size + 1 < [llength $clock_tap_cells]} {
+        $root swapMaster [[ord::get_db] findMaster [lindex $clock_tap_cells [expr {$size + 1}]]]
+        incr moved
+        continue
+      }
+      if {[stages_above $root] + 1 + $depth + 1 > $clock_stages_max} continue
+      set input [$root findITerm A]
+      set feed [$input getNet]
+      set delayed [odb::dbNet_create $block [$root getName]_delay_$round]
+      lassign [centre_of [$root getBBox]] x y
+      add_buffer [$root getName]_delay_$round $clock_delay_cell $feed $delayed $x $y
+      $input disconnect
+      $input connect $delayed
+      incr moved
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "cts: subtree means %s ps, depths %s, %d slowed" [join [lmap mean $means {format %.1f $mean}] " "] \
+      [join $depths " "] $moved]
+    if {!$moved} break
+  }
+}
+
 set ::clock_tree_built 1
 load_constraints $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+balance_subtrees
+
 set candidates [lrange [tree_nets $htree_net] 1 end]
 balance_sram_clocks
 
