@@ -178,7 +178,7 @@ BENCH_SOURCES   := $(RTL) $(sort $(wildcard tb/cells/*.sv)) model/dmap_model_pkg
 BENCH_RUNS      := $(shell python3 -c 'import json; \
                      print(" ".join(chr(34) + run + chr(34) for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_FOUR_RUNS := "+test=traffic +seed=1" "+test=collide +seed=14 +symbols=2" "+test=resets +seed=3" \
-                   "+test=pair_last,pair_mix +seed=12"
+                   "+test=pair_last,pair_mix,pair_control +seed=12"
 
 bench-two:
 	$(call bench_units,2,$(BENCH_DIR)/two,$(BENCH_RUNS))
