@@ -62,7 +62,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=throughput",
       "+test=collide +seed=14",
       "+test=traffic +seed=1",
       "+test=registers +seed=2",
