@@ -174,6 +174,42 @@ space := $(empty) $(empty)
 comma := ,
 
 # ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+
+# A mutant that no bench run can tell apart, written as a patch of the RTL, is
+# proved against the RTL at the level of its module. Both texts are
+# synthesized alike, with every register kept, and synthesis proves each
+# netlist against its own text (PROOF-001). The two netlists are then compared
+# register by register. The checker refuses paths through links, so it runs in
+# the real folder behind FOLDER.
+MUTANT_SYNTHESIS = $(SYNTHESIS) --threads 4 --registers keep --same-polarity $(addprefix --lib ,$(SLOW_LIBS))
+
+# $(call prove_mutant,PATCH,MODULE,FOLDER)
+define prove_mutant
+	@rm -rf $(3) && mkdir -p $(3)/design $(3)/mutant $(3)/in
+	@cp $(RTL) $(3)/design/ && cp $(RTL) $(3)/mutant/ && patch -s -d $(3)/mutant -p2 < $(1)
+	@for text in design mutant; do \
+	  $(MUTANT_SYNTHESIS) --top $(2) -o $(3)/in/$$text.v $(3)/$$text/*.sv > $(3)/$$text.log 2>&1 \
+	    || { tail -20 $(3)/$$text.log; exit 1; }; \
+	  grep -q 'PROOF-001.*proved' $(3)/$$text.log || { echo "$(3)/$$text.log: synthesis did not prove its netlist"; exit 1; }; \
+	done
+	@work=$$(realpath $(3)); \
+	{ echo "input_paths: ['in/design.v', 'in/mutant.v']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
+	  echo "mode: strict"; \
+	  echo "clock: [clk]"; \
+	  echo "threads: 4"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: checker.log"; } > $$work/job.yaml; \
+	cd $$work && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
+	grep -h 'Verdict' run.log | sed 's/.*Verdict/$(notdir $(1)): Verdict/'; \
+	exit $$status
+endef
+
+# ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
 
