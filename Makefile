@@ -19,7 +19,7 @@ FUNC_SDC := constraints/dmap_func.sdc
 include tools/tools.mk
 
 .PHONY: all stack synth synth-four floorplan place cts route eco gds views layout ci-flow equiv clean FORCE \
-        ci bench bench-two bench-four mutants model-check check-floorplan early signoff
+        ci bench bench-two bench-four mutants mutant-proofs model-check check-floorplan early signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -186,6 +186,12 @@ bench-two:
 bench-four:
 	$(call bench_units,4,$(BENCH_DIR)/four,$(BENCH_FOUR_RUNS))
 
+# Equivalence proofs of surviving mutants that no port can show
+MUTANT_DIR := build/mutant_proofs
+
+mutant-proofs: $(PLATFORM)/stack.done
+	$(call prove_mutant,tb/mutants/residual_gain_bit7.patch,dmap_residual,$(MUTANT_DIR)/residual_gain_bit7)
+
 model-check:
 	SIMULATOR_COMMAND="$(MODEL_SIMULATOR)" scripts/model_check.sh
 
@@ -199,7 +205,7 @@ early: $(LAYOUT_DIR)/legalize.odb
 # Everything that continuous integration runs
 ci:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/dmap-ci
-	$(MAKE) bench-two bench-four
+	$(MAKE) bench-two bench-four mutant-proofs
 	$(MAKE) model-check
 	$(MAKE) place equiv
 	$(MAKE) check-floorplan early
