@@ -62,7 +62,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=throughput",
       "+test=collide +seed=14",
       "+test=traffic +seed=1",
       "+test=registers +seed=2",
@@ -72,7 +71,7 @@
       "+test=ports +seed=8",
       "+test=word_share +seed=9",
       "+test=four_port,mbsfn +seed=10",
-      "+test=pair_ready,pair_last,pair_resets,pair_mix +seed=12"
+      "+test=pair_ready,pair_last,pair_resets,pair_mix,pair_control +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
