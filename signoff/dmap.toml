@@ -190,3 +190,10 @@ sources.VSS = [
   ["M7", 234.956, 0.500], ["M7", 234.956, 159.340],
 ]
 # End of the written part
+
+# The workload run plays the worst load for the throughput figure first, and
+# the mixed DSS load with collisions and MBSFN subframes after it; power is
+# taken over the mixed load alone
+workload = "test=workload"
+from_ns  = "mixed_start_ns"
+to_ns    = "mixed_end_ns"
