@@ -14,7 +14,8 @@ cases were worked through the plan step by step: area and pin counts against the
 timing budgets across boundaries and corners, the clock and power plans, and the hazards of the
 design itself. The budgets were recomputed, and only faults that could be shown with a failing
 case were kept. The plan was then fixed. A second review of the fixed plan found six more cases
-(S1 to S6), which the specification now answers.
+(S1 to S6), which the specification now answers. The change to two hypothesis units was
+reviewed twice more (section 3).
 
 Bench runs are named by their ``test`` plusarg. Layout checks name the run of the run log in
 which they passed.
@@ -178,3 +179,98 @@ run that covers it.
      - The winning hypothesis goes to the estimator, and a valid entry of a neighbor that it
        leaves out is copied unchanged (specification 4.4).
      - ``test=mbsfn``.
+
+3 Two hypothesis units
+======================
+
+The move from four hypothesis units to two was reviewed before the RTL changed (T1 to T5), and
+the changed specification was read again by a reviewer given only the requirements and the
+specification, who worked ordinary traffic, limits, errors and mode changes, and the budgets
+through it cycle by cycle (U1 to U4). Table 2 lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - T1
+     - The estimator's fixed nine-stage delay met an element that collides with both neighbors
+       one cycle before its merged decision. It took the previous element's winner, and the
+       real decision met an empty cycle, so no estimate was updated on such a stream.
+     - serious
+     - The element stays a second cycle in the last delay stage, which the empty cycle behind
+       it keeps free, and meets its decision there (specification 6.2).
+     - RTL assertions in the estimator (a decided element has its decision, no decision comes
+       early, the cycle behind a late element is empty) and at the top (no element behind a
+       second cycle). The bench's probe compares each decision at the estimator with the
+       model's for the element beside it in every run of ``make bench-two``. ``test=collide``
+       and ``test=pair_mix`` compare every LLR with the model, which the estimates feed.
+   * - T2
+     - With N elements a symbol that collide with both neighbors the rate is
+       1105.92 N / (2N + 31), which reaches 540 only for N of 646 or more, so a goal stated for
+       any symbol failed small ones.
+     - serious
+     - The collide goal is defined on symbols of 100 RBs and four layers, 1,600 such elements a
+       symbol, and the swap hold bound is 33 cycles (specification 5.3, interface 2.1).
+     - ``test=collide`` prints the figure over four swaps (548.7 Meps). Every run checks each
+       swap hold against the bound.
+   * - T3
+     - A two-entry input buffer gave the fifth element of a colliding stream a latency of 24,
+       and three entries gave 26.
+     - serious
+     - No buffer. The registered ``eq_ready`` falls for exactly one cycle after an element that
+       collides with both neighbors, so the largest latency is 20 (specification 6.3).
+     - Every run checks ``eq_ready`` in every cycle and prints the largest latency without
+       backpressure (20 in the workload run). ``test=pair_ready`` runs such elements under
+       ``llr_ready`` backpressure.
+   * - T4
+     - At four units the merge logic is absent, and at two the four-unit branches are, so one
+       netlist never holds the other's code.
+     - minor
+     - Kept. The requirements name both values, and four units are built and simulated, never
+       laid out.
+     - ``make bench-four`` in CI (traffic, collide, resets and the pair cases at four units),
+       and the four-unit synthesis of ``make synth-four``.
+   * - T5
+     - The two-unit estimate of 83,000 cells mixed two counts.
+     - minor
+     - One count. The first synthesis of the two-unit RTL was run at both values (71,627 and
+       101,057 cells), and the specification gives the planned size as the measured count.
+     - Specification 10.4, run R010.
+   * - U1
+     - The collisions were decoded twice: for ``eq_ready`` from the offered element and
+       CONTROL before the accepting edge, and in stage 2 from CONTROL after it. A CONTROL write
+       applied at that edge made an element collide with one neighbor for ``eq_ready`` and with
+       both in the pipeline, so the element behind it overwrote the held stage 9 and was lost.
+     - serious
+     - The collisions are decoded once, ahead of the input register, and carried with the
+       element (specification 2.2, interface 2.1 and table 3).
+     - ``test=pair_control``: a CONTROL write sweeps across accepting edges and pauses, and
+       each element must use the enables of its accepting edge. The probe confirms the edge at
+       which the write lands.
+   * - U2
+     - The outline and the cell table still described four units, so the two-unit design
+       would start at 38% utilization.
+     - serious
+     - The outline is derived again at 48% from the two-unit synthesis, 239.544 x 159.840 um
+       (specification 8.1 and 10.4).
+     - Floorplan check in CI (48.00%, aspect 1.4986), run R010.
+   * - U3
+     - The interface gave the latency to the edge after which ``llr_valid`` rises, one cycle
+       later than the specification.
+     - minor
+     - The interface now gives the edge after which ``llr_valid`` is high and the edge at
+       which the element is taken (19, and 20 for an element that collides with both).
+     - Every run checks that each element is offered exactly when due.
+   * - U4
+     - ``eq_ready`` stayed high from the fall of ``rst_core_n`` until the next edge, so an
+       element could be taken at an edge at which the core was already in reset.
+     - minor
+     - The ``eq_ready`` register is cleared asynchronously by the synchronized reset and
+       released synchronously (specification 7.2).
+     - ``test=pair_resets`` drops the core reset at points across the cycle while an element
+       is offered, and every run fails an element taken at an edge with the reset asserted.
