@@ -75,7 +75,8 @@ $(LAYOUT_DIR)/macros.odb:       $(LAYOUT_DIR)/floorplan.odb    $(STAMPS)/macros.
 $(LAYOUT_DIR)/pins.odb:         $(LAYOUT_DIR)/macros.odb       $(STAMPS)/pins.sha
 $(LAYOUT_DIR)/taps.odb:         $(LAYOUT_DIR)/pins.odb         $(STAMPS)/taps.sha
 $(LAYOUT_DIR)/power.odb:        $(LAYOUT_DIR)/taps.odb         $(STAMPS)/power.sha
-$(LAYOUT_DIR)/scan_swap.odb:    $(LAYOUT_DIR)/power.odb        $(STAMPS)/scan_swap.sha
+$(LAYOUT_DIR)/spares.odb:       $(LAYOUT_DIR)/power.odb        $(STAMPS)/spares.sha
+$(LAYOUT_DIR)/scan_swap.odb:    $(LAYOUT_DIR)/spares.odb       $(STAMPS)/scan_swap.sha
 $(LAYOUT_DIR)/global_place.odb: $(LAYOUT_DIR)/scan_swap.odb    $(STAMPS)/global_place.sha
 $(LAYOUT_DIR)/scan_stitch.odb:  $(LAYOUT_DIR)/global_place.odb $(STAMPS)/scan_stitch.sha
 $(LAYOUT_DIR)/gate_clone.odb:   $(LAYOUT_DIR)/scan_stitch.odb  $(STAMPS)/gate_clone.sha

@@ -545,6 +545,42 @@ clocks and resets            4     west   2 to 10 um                            
 The densest group, AHB-Lite, has 0.30 um of edge for each pin, against a least pitch of
 0.096 um (two M5 tracks).
 
+8.5 Spare cells
+---------------
+
+Clusters of spare cells stand on a grid of 16 um in both directions over the rows, so that a
+later logic fix can be made in the metal layers alone. They are placed and fixed before global
+placement, which places the design around them, and held by dont_touch. Each grid point takes the
+nearest row span that no tap, end cap or blockage occupies, within half a pitch along the row and
+three rows across. The SRAM band and its channels hold no rows and so no clusters. Table 5a gives
+the cells of one cluster, which stand side by side in one row.
+
+=========================  =====  ===========
+cell                       count  inputs on
+=========================  =====  ===========
+INVx2                      2      TIELOx1
+BUFx2                      2      TIELOx1
+NAND2xp5                   2      TIEHIx1
+NOR2xp33                   2      TIELOx1
+AO22x1                     1      TIELOx1
+SDFHx1                     1      TIELOx1
+TIEHIx1, TIELOx1           1 each
+=========================  =====  ===========
+
+The kit has no mux cell, so AO22x1 with one of the inverters on its select serves as one. Every
+output is left open. Each instance is named ``spare_<row>_<column>_<kind><n>``, with the grid row
+counted from the south, the column from the west, and the kind one of inv, buf, nand, nor, mux
+and flop (for example ``spare_2_5_nand1``). The tie cells end in ``tiehigh`` and ``tielow``.
+The spare flop is in no scan chain. Its clock, data, scan-in and scan-enable pins are tied low,
+so it is no timing endpoint. The sign-off timing checks count a register whose clock pin is tied
+to a constant neither as unclocked nor as unconstrained. The flow's own constraint check after
+global placement lists such a clock pin as unclocked, and accepts that for spare flops alone.
+
+On the two-unit outline the rows below the SRAM band take a grid of 14 by 7 clusters, 98 in all,
+with 1,176 cells and 105.7 um2 of cell area, 0.89% of the synthesized standard-cell area (run
+R010). The spares count in the placed cell area and the utilization, not in the starting area of
+section 8.1.
+
 9 Clock and power structure
 ===========================
 

@@ -75,6 +75,25 @@ set supply_pin_length  1.0
 set track_share        35
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Kind, cell, count and the tie that holds the inputs. The kit has no mux
+# cell, so AO22 with one of the inverters makes one.
+set spare_prefix       spare_
+set spare_pitch        16.0
+set spare_cluster      {
+  inv   INVx2_ASAP7_75t_L     2  low
+  buf   BUFx2_ASAP7_75t_L     2  low
+  nand  NAND2xp5_ASAP7_75t_L  2  high
+  nor   NOR2xp33_ASAP7_75t_L  2  low
+  mux   AO22x1_ASAP7_75t_L    1  low
+  flop  SDFHx1_ASAP7_75t_L    1  low
+}
+set spare_tie_high     TIEHIx1_ASAP7_75t_L
+set spare_tie_low      TIELOx1_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
 # Placement and scan
 # ----------------------------------------------------------------------------
 

@@ -392,6 +392,7 @@ set register_pins {}
 set deepest 0
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  if {[string match $spare_prefix* [$inst getName]]} continue
   set iterm [$inst findITerm CLK]
   set net [$iterm getNet]
   while {![llength [$net getBTerms]]} {

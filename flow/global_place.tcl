@@ -26,10 +26,21 @@ report_tns -max -digits 1
 set block  [ord::get_db_block]
 set faults {}
 
-# Every endpoint is constrained
+# Every endpoint is constrained. A spare flop keeps its clock on a tie cell
+# until an ECO wires it, so its clock pin is the one unclocked pin allowed.
 tee -variable setup_report {check_setup -verbose}
-if {[regexp {[1-9]} $setup_report]} {
-  lappend faults "check_setup reports gaps in the constraints"
+set unclocked 0
+foreach line [split $setup_report \n] {
+  if {[regexp {^Warning: There (is|are) \d+ unclocked register} $line]} {
+    set unclocked 1
+  } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+    if {!$unclocked || ![string match $spare_prefix*/CLK $pin]} {
+      lappend faults "check_setup lists $pin"
+    }
+  } elseif {[regexp {[1-9]} $line]} {
+    set unclocked 0
+    lappend faults "check_setup: [string trim $line]"
+  }
 }
 
 # Macros lie inside the core, on the grid, unturned and apart

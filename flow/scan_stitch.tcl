@@ -41,7 +41,7 @@ proc clock_port {net} {
 set core_flops {}
 set ahb_flops  {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $scan_master} continue
+  if {[[$inst getMaster] getName] ne $scan_master || [string match $spare_prefix* [$inst getName]]} continue
   switch -- [clock_port [[$inst findITerm CLK] getNet]] {
     clk_core { lappend core_flops $inst }
     clk_ahb  { lappend ahb_flops $inst }

@@ -6,7 +6,7 @@ source flow/config.tcl
 source flow/setup.tcl
 set_thread_count $threads
 
-read_db $layout_dir/power.odb
+read_db $layout_dir/spares.odb
 
 set block       [ord::get_db_block]
 set scan_cell   [[ord::get_db] findMaster $scan_master]

@@ -42,10 +42,11 @@ write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.
 # Clock figures
 # ----------------------------------------------------------------------------
 
-# Register and SRAM clock pins; gates are not sinks
+# Register and SRAM clock pins; gates and the tied-off spare flops are not sinks
 set figures [dict create]
 foreach pin [concat [get_pins -hierarchical */CLK] [get_pins */clk]] {
   if {![get_property $pin is_register_clock]} continue
+  if {[string match $spare_prefix* [get_full_name $pin]]} continue
   if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
   set clock [get_name [get_property $pin clocks]]
   set arrival [get_property $pin arrival_max_rise]

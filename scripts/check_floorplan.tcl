@@ -255,9 +255,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lengths $length
   incr stitched $length
 }
+# Spare flops stay out of the chains
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $scan_master} {
+  if {[[$inst getMaster] getName] eq $scan_master && ![string match $spare_prefix* [$inst getName]]} {
     incr scan_flops
   }
 }

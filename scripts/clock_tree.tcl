@@ -105,10 +105,18 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 # Clock network
 # ----------------------------------------------------------------------------
 
+# Spare flops hold their clock pin on a tie cell until an ECO wires them,
+# so they are no sinks
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {![string match $spare_prefix* [get_full_name $pin]]} {
+    lappend register_clock_pins $pin
+  }
+}
+
 # Walks from each clock port through every cell on the way to the register
 # and macro clock pins, which end the walk. The database escapes brackets in
 # instance names and the timer's names do not.
-set register_clock_pins [all_registers -clock_pins]
 foreach pin $register_clock_pins {
   set name [get_full_name $pin]
   set sink_pin($name) $pin

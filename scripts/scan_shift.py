@@ -17,6 +17,7 @@ CHAINS = 16
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+SPARE = "spare_"
 CELL_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 DECLARATIONS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "supply0", "supply1",
                 "tri"}
@@ -260,7 +261,9 @@ def main():
         lengths.append(len(flops))
         inverting.append(int(inverted))
         stitched += len(flops)
-    scan_flops = sum(1 for cell in netlist.cells.values() if SCAN_FLOP.match(cell))
+    # Spare flops stay out of the chains
+    scan_flops = sum(1 for instance, cell in netlist.cells.items()
+                     if SCAN_FLOP.match(cell) and not instance.startswith(SPARE))
     if stitched != scan_flops:
         fail(f"{stitched} of {scan_flops} scan flops lie in the chains")
     print(f"scan_shift: {arguments.netlist}, {len(netlist.cells)} cells, {scan_flops} scan flops "
