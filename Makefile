@@ -83,11 +83,12 @@ $(LAYOUT_DIR)/gate_clone.odb:   $(LAYOUT_DIR)/scan_stitch.odb  $(STAMPS)/gate_cl
 $(LAYOUT_DIR)/legalize.odb:     $(LAYOUT_DIR)/gate_clone.odb   $(STAMPS)/legalize.sha
 
 $(LAYOUT_DIR)/cts.odb:          $(LAYOUT_DIR)/legalize.odb     $(STAMPS)/cts.sha
+$(LAYOUT_DIR)/scan_order.odb:   $(LAYOUT_DIR)/cts.odb          $(STAMPS)/scan_order.sha
 
 $(LAYOUT_DIR)/%.odb:
 	$(call lay_out,$*,$(LAYOUT_DIR))
 
-$(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def &: $(LAYOUT_DIR)/cts.odb $(STAMPS)/route.sha
+$(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def &: $(LAYOUT_DIR)/scan_order.odb $(STAMPS)/route.sha
 	$(call lay_out,route,$(LAYOUT_DIR))
 
 # The hold ECO, the views and the own clock check time the routed wires as

@@ -449,6 +449,14 @@ output) are inserted after synthesis and stitched by location into 16 chains: ch
 ``clk_ahb`` domain and chains 0 to 14 the ``clk_core`` domain, balanced within 5%. No chain ends
 on the first stage of a synchronizer.
 
+Once the clock tree is built, each chain is put in the order of the tree. The flops of one clock
+gate or leaf buffer follow each other, and the groups below one buffer of the tree follow each
+other, so that a shift hop rarely joins two registers whose clocks part high in the tree. A hop
+between such registers loses the derates of both clock branches below the parting point, and
+its hold then needs delay cells. Chains 0 to 14 fill strips of the core from west to east, each
+running north through the west half of its strip and back south through the east half, so that
+both ends lie near the south edge and the scan pins.
+
 7.4 Clock gating
 ----------------
 

@@ -100,6 +100,7 @@ set spare_tie_low      TIELOx1_ASAP7_75t_L
 set place_density      0.60
 set scan_master        SDFHx1_ASAP7_75t_L
 set scan_chains        16
+set scan_branch        128
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 24
 set gate_fanout        32

@@ -7,7 +7,7 @@ set corners {slow fast}
 source flow/setup.tcl
 set_thread_count $threads
 
-read_db $layout_dir/cts.odb
+read_db $layout_dir/scan_order.odb
 set ::clock_tree_built 1
 load_constraints $func_sdc
 set_propagated_clock [all_clocks]

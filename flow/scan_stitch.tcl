@@ -67,20 +67,6 @@ proc strip_order {flops} {
   return [lmap entry [concat $north $south] {lindex $entry 0}]
 }
 
-# A chain must not end on the first stage of a synchronizer
-proc synchronizer_input {inst} {
-  string match {*.first_stage$*} [$inst getName]
-}
-proc settle_end {chain} {
-  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    set flop [lindex $chain $index]
-    if {![synchronizer_input $flop]} {
-      return [concat [lreplace $chain $index $index] [list $flop]]
-    }
-  }
-  error "a chain holds synchronizer stages alone"
-}
-
 # clk_core flops fill chains 0 to 14 in strips from west to east
 set core_chains [expr {$scan_chains - 1}]
 set by_x [lsort -integer -index 1 [lmap inst $core_flops {
@@ -99,26 +85,6 @@ set chains($core_chains) [settle_end [strip_order $ahb_flops]]
 # Stitch
 # ----------------------------------------------------------------------------
 
-# Removes a tie or buffer that no longer drives anything, and what fed it
-proc drop_unloaded {net} {
-  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
-  set driver [[lindex [$net getITerms] 0] getInst]
-  if {![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} return
-  set inputs {}
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  foreach input $inputs {
-    drop_unloaded $input
-  }
-}
-
-set report [open $layout_dir/scan_chains.txt w]
-puts $report [format "%-6s %-9s %7s  %s" chain clock flops "first ... last"]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set flops $chains($chain)
   if {![llength $flops]} {
@@ -157,12 +123,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       odb::dbInst_destroy $driver
     }
   }
-  set clock [expr {$chain < $core_chains ? "clk_core" : "clk_ahb"}]
-  puts $report [format "%-6d %-9s %7d  %s ... %s" $chain $clock [llength $flops] \
-    [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
-close $report
-puts [exec cat $layout_dir/scan_chains.txt]
+report_chains $layout_dir/scan_chains_placed.txt chains
 
 # ----------------------------------------------------------------------------
 # Scan enable tree

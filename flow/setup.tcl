@@ -111,6 +111,16 @@ proc extract_routed {spef} {
   }
 }
 
+# The output pin that drives a net, or nothing for a port's net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # Mean place of a group of sinks, each {iterm x y}
 proc group_centre {group} {
   set count [llength $group]
@@ -149,4 +159,57 @@ proc copy_clock_gate {gate master groups suffix scale} {
     $copy setPlacementStatus PLACED
   }
   return $index
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# A chain must not end on the first stage of a synchronizer
+proc synchronizer_input {inst} {
+  string match {*.first_stage$*} [$inst getName]
+}
+proc settle_end {chain} {
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $chain $index]
+    if {![synchronizer_input $flop]} {
+      return [concat [lreplace $chain $index $index] [list $flop]]
+    }
+  }
+  error "a chain holds synchronizer stages alone"
+}
+
+# Removes a tie, buffer, inverter or delay cell that no longer drives
+# anything, and what fed it
+proc drop_unloaded {net} {
+  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
+  set driver [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(TIE|BUF|INV|HB)} [[$driver getMaster] getName]]} return
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    drop_unloaded $input
+  }
+}
+
+# Clock, length and ends of each chain, chains(N) holding its flops
+proc report_chains {file chains_name} {
+  global scan_chains
+  upvar 1 $chains_name chains
+  set handle [open $file w]
+  puts $handle [format "%-6s %-9s %7s  %s" chain clock flops "first ... last"]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set flops $chains($chain)
+    set clock [expr {$chain < $scan_chains - 1 ? "clk_core" : "clk_ahb"}]
+    puts $handle [format "%-6d %-9s %7d  %s ... %s" $chain $clock [llength $flops] \
+      [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+  }
+  close $handle
+  puts [exec cat $file]
 }
