@@ -48,6 +48,7 @@ $(STAMPS)/synth.sha: STAMPED = $(RTL) $(FUNC_SDC) tools/synth.tcl
 $(STAMPS)/equiv.sha: STAMPED = tools/tools.mk
 $(STAMPS)/gds.sha:   STAMPED = flow/gds.py
 $(STAMPS)/cts.sha:   STAMPED = flow/cts.tcl tools/cts_options.tcl $(LAYOUT_INPUTS)
+$(STAMPS)/eco.sha:   STAMPED = flow/eco.tcl flow/hold_cells.tcl $(LAYOUT_INPUTS)
 $(STAMPS)/%.sha:     STAMPED = flow/$*.tcl $(LAYOUT_INPUTS)
 
 $(STAMPS)/%.sha: FORCE

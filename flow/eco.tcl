@@ -5,6 +5,7 @@
 source flow/config.tcl
 set corners {slow fast}
 source flow/setup.tcl
+source flow/hold_cells.tcl
 set_thread_count $threads
 
 read_db $layout_dir/routed.odb
@@ -146,6 +147,7 @@ foreach line [list \
   puts $handle $line
 }
 close $handle
+report_hold_cells $report_file
 tee -file $report_file -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 # Worst and total negative slack over all endpoints, by corner and check
