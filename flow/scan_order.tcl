@@ -186,8 +186,9 @@ proc nearest_order {flops from_name} {
 
 # Flops of one part in tree order: the flops of a leaf group follow each
 # other, and the groups below one cell follow each other, each next group
-# the nearest one below that cell
-proc tree_order {root flops from_name} {
+# the nearest one below that cell. The lead flop, if one is named, comes
+# first.
+proc tree_order {root flops from_name lead} {
   global flop_of
   upvar 1 $from_name from
   set members [dict create]
@@ -208,16 +209,30 @@ proc tree_order {root flops from_name} {
     if {[info exists flop_of($only)]} break
     set top $only
   }
-  return [walk_part $top $members from]
+  return [walk_part $top $members from $lead]
 }
 
-proc walk_part {node members from_name} {
+proc walk_part {node members from_name lead} {
+  global place
   upvar 1 $from_name from
   lassign [flops_and_cells [dict get $members $node]] own kids
-  set order [nearest_order $own from]
+  set order {}
+  foreach kid $kids {
+    if {$lead in [part_flops $kid $members]} {
+      lappend order {*}[walk_part $kid $members from $lead]
+      set kids [lsearch -all -inline -not -exact $kids $kid]
+      break
+    }
+  }
+  if {$lead in $own} {
+    set own [lsearch -all -inline -not -exact $own $lead]
+    lappend order $lead
+    set from $place($lead)
+  }
+  lappend order {*}[nearest_order $own from]
   while {[llength $kids]} {
     set best [nearest $from [lmap kid $kids {mean_place [part_flops $kid $members]}]]
-    lappend order {*}[walk_part [lindex $kids $best] $members from]
+    lappend order {*}[walk_part [lindex $kids $best] $members from ""]
     set kids [lreplace $kids $best $best]
   }
   return $order
@@ -248,7 +263,7 @@ proc sort_groups {groups axis order} {
 # branches of its west half and back south through those of its east half,
 # so that both ends lie near the south edge.
 proc order_chains {root count limit} {
-  global domains
+  global domains place
   set total [llength [dict get $domains $root]]
   set strip 0
   set dealt 0
@@ -283,11 +298,44 @@ proc order_chains {root count limit} {
       }
       incr taken [llength $part]
     }
-    set parts [concat [sort_groups $west 1 -increasing] [sort_groups $east 1 -decreasing]]
-    set from [list [lindex [mean_place [lindex $parts 0]] 0] 0]
-    set chain {}
-    foreach part $parts {
-      lappend chain {*}[tree_order $root $part from]
+    set west [sort_groups $west 1 -increasing]
+    set east [sort_groups $east 1 -decreasing]
+
+    # The chain starts on the southernmost flop of the west half and ends on
+    # that of the east half, so the parts that hold them go first and last
+    set west_flops [concat {*}$west]
+    set east_flops [concat {*}$east]
+    if {![llength $west_flops]} {
+      set west_flops $east_flops
+    }
+    if {![llength $east_flops]} {
+      set east_flops $west_flops
+    }
+    set start [lindex [sort_along $west_flops 1] 0]
+    set end   [lindex [sort_along $east_flops 1] 0]
+    set first  ""
+    set last   ""
+    set middle {}
+    foreach part [concat $west $east] {
+      if {$start in $part} {
+        set first $part
+      }
+      if {$end in $part} {
+        set last $part
+      }
+      if {$start ni $part && $end ni $part} {
+        lappend middle $part
+      }
+    }
+
+    set from $place($start)
+    set chain [tree_order $root $first from $start]
+    foreach part $middle {
+      lappend chain {*}[tree_order $root $part from ""]
+    }
+    if {$last ne $first} {
+      set from $place($end)
+      lappend chain {*}[lreverse [tree_order $root $last from $end]]
     }
     lappend chains $chain
   }
