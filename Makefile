@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 PLATFORM   := build/platform
 SYNTH_DIR  := build/synth
+FOUR_DIR   := build/synth_four
 LAYOUT_DIR := build/layout
 VIEWS_DIR  := build/views
 CORNERS    := slow typical fast
@@ -17,14 +18,15 @@ FUNC_SDC := constraints/dmap_func.sdc
 
 include tools/tools.mk
 
-.PHONY: all stack synth floorplan place cts route eco gds views layout ci-flow equiv clean FORCE \
-        ci bench mutants model-check check-floorplan early signoff
+.PHONY: all stack synth synth-four floorplan place cts route eco gds views layout ci-flow equiv clean FORCE \
+        ci bench bench-two bench-four mutants model-check check-floorplan early signoff
 .DELETE_ON_ERROR:
 
 all: place
 
 stack:     $(PLATFORM)/stack.done
 synth:     $(SYNTH_DIR)/dmap.v
+synth-four: $(FOUR_DIR)/dmap.v
 floorplan: $(LAYOUT_DIR)/power.odb
 place:     $(LAYOUT_DIR)/timing_placed.txt $(LAYOUT_DIR)/dmap_placed.png
 cts:       $(LAYOUT_DIR)/cts.odb
@@ -66,6 +68,10 @@ $(PLATFORM)/stack.done: $(STAMPS)/stack.sha
 
 $(SYNTH_DIR)/dmap.v: $(STAMPS)/synth.sha $(PLATFORM)/stack.done
 	$(call synthesize,$(SYNTH_DIR))
+
+# Four hypothesis units, synthesized only for their cell count
+$(FOUR_DIR)/dmap.v: $(STAMPS)/synth.sha $(PLATFORM)/stack.done
+	$(call synthesize,$(FOUR_DIR),4)
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -167,6 +173,22 @@ bench:
 mutants:
 	$(SIGNOFF) --only coverage,mutants --out $(SIGNOFF_DIR)/dmap-mutants
 
+# The simulator's runs with the estimator probe, which the sign-off bench may not
+# hold: every sign-off run at the design point, and short runs at four units
+BENCH_DIR       := build/bench
+BENCH_SOURCES   := $(RTL) $(sort $(wildcard tb/cells/*.sv)) model/dmap_model_pkg.sv tb/dmap_tb_pkg.sv \
+                   tb/dmap_tb.sv tb/dmap_tb_probe.sv
+BENCH_RUNS      := $(shell python3 -c 'import json; \
+                     print(" ".join(chr(34) + run + chr(34) for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_FOUR_RUNS := "+test=traffic +seed=1" "+test=collide +seed=14 +symbols=2" "+test=resets +seed=3" \
+                   "+test=pair_last,pair_mix +seed=12"
+
+bench-two:
+	$(call bench_units,2,$(BENCH_DIR)/two,$(BENCH_RUNS))
+
+bench-four:
+	$(call bench_units,4,$(BENCH_DIR)/four,$(BENCH_FOUR_RUNS))
+
 model-check:
 	SIMULATOR_COMMAND="$(MODEL_SIMULATOR)" scripts/model_check.sh
 
@@ -180,6 +202,7 @@ early: $(LAYOUT_DIR)/legalize.odb
 # Everything that continuous integration runs
 ci:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/dmap-ci
+	$(MAKE) bench-two bench-four
 	$(MAKE) model-check
 	$(MAKE) place equiv
 	$(MAKE) check-floorplan early
