@@ -416,7 +416,7 @@ proc balance_subtrees {} {
       if {[stages_above $root] + 1 + $depth + 1 > $clock_stages_max} continue
       set input [$root findITerm A]
       set feed [$input getNet]
-      set delayed [odb::dbNet_create $block [$root getName]_delay_$round]
+      set delayed [odb::dbNet_create $block [$root getName]_delayed_$round]
       lassign [centre_of [$root getBBox]] x y
       add_buffer [$root getName]_delay_$round $clock_delay_cell $feed $delayed $x $y
       $input disconnect
