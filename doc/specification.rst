@@ -579,7 +579,8 @@ NAND2xp5                   2      TIEHIx1
 NOR2xp33                   2      TIELOx1
 AO22x1                     1      TIELOx1
 SDFHx1                     1      TIELOx1
-TIEHIx1, TIELOx1           1 each
+TIEHIx1                    1
+TIELOx1                    1
 =========================  =====  ===========
 
 The kit has no mux cell, so AO22x1 with one of the inverters on its select serves as one. Every
@@ -593,7 +594,7 @@ global placement lists such a clock pin as unclocked, and accepts that for spare
 
 On the two-unit outline the rows below the SRAM band take a grid of 14 by 7 clusters, 98 in all,
 with 1,176 cells and 105.7 um2 of cell area, 0.89% of the synthesized standard-cell area (run
-R010). The spares count in the placed cell area and the utilization, not in the starting area of
+R011). The spares count in the placed cell area and the utilization, not in the starting area of
 section 8.1.
 
 9 Clock and power structure

@@ -27,6 +27,7 @@ R006  4be27d1  whole sign-off   +20.7      0         +11.5      0         0    2
 R007  473d48d  whole sign-off   +20.3      0         +7.7       0         0    23,784 (7)  r007_hold_in_eco.rst
 R008  9a5c244  whole sign-off   +20.3      0         +7.7       0         0    23,784 (7)  r008_fresh_machine.rst
 R009  c028faa  whole sign-off   +19.2      0         +7.2       0         0    23,093 (7)  r009_hold_on_signoff_parasitics.rst
+R011  87f31c4  sign-off checks  +22.7      0         +6.5       0         0    18,528 (8)  r011_scan_order_and_spares.rst
 ====  =======  ===============  =========  ========  =========  ========  ===  ==========  ===================================
 
 Notes to the table:
@@ -41,3 +42,5 @@ Notes to the table:
 7. Placed standard-cell area as sign-off counts it (R006 18,477 um2, R007 18,166 um2, R009
    17,475 um2) plus macro area. R006 to R009 ran ``make signoff`` in one call from a clean
    checkout.
+8. Two hypothesis units with 98 spare-cell clusters. Placed standard-cell area as sign-off counts
+   it (12,910 um2) plus macro area.

@@ -80,14 +80,15 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 | `make bench` | the testbench's twelve runs under the sign-off command |
 | `make place` | synthesis to legal placement, timing report and picture |
 | `make equiv` | proves the stitched netlist equal to the RTL |
-| `make layout` | clock tree, routing, the hold ECO stage on the routed database, GDS, the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC in build/views) and the routed picture |
+| `make layout` | clock tree, scan chains in the tree's order, routing, the hold ECO stage on the routed database, GDS, the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC in build/views) and the routed picture |
 | `make own-checks` | the project's own checks on the final layout |
 | `make signoff` | the layout, the check of the supply sources, the whole sign-off run and the own checks (45 to 60 minutes, up to 36 GB); `RECORD=1` writes the figures into runs/signoff.csv |
 
 ## Open items
 
-- The layout holds 4,606 hold cells among 115,754 standard cells, against about 1,000 in the
-  plan. Most drive scan-in pins. The ECO stage keeps a margin of 8 ps for flat timing at the
-  top; at 4 ps a trial layout held 2,357 (runs/r009_hold_on_signoff_parasitics.rst).
+- Hold cells: R009 held 4,606 against about 1,000 in the plan, most of them on scan-in pins of
+  chains stitched by location. With the chains put in the clock tree's order, the two-unit
+  layout of R011 holds 881, 172 of them on scan-in pins, with the ECO's margin of 8 ps kept
+  (runs/r011_scan_order_and_spares.rst).
 - The grid takes 34.2% of the M7 tracks by the own check, 0.8 points under the limit.
 - Size: 103,949 synthesized cells against the requirements' figure of about 50,000.
