@@ -50,6 +50,7 @@ $(STAMPS)/synth.sha: STAMPED = $(RTL) $(FUNC_SDC) tools/synth.tcl
 $(STAMPS)/equiv.sha: STAMPED = tools/tools.mk
 $(STAMPS)/gds.sha:   STAMPED = flow/gds.py
 $(STAMPS)/cts.sha:   STAMPED = flow/cts.tcl tools/cts_options.tcl $(LAYOUT_INPUTS)
+$(STAMPS)/eco.sha:   STAMPED = flow/eco.tcl flow/hold_cells.tcl $(LAYOUT_INPUTS)
 $(STAMPS)/%.sha:     STAMPED = flow/$*.tcl $(LAYOUT_INPUTS)
 
 $(STAMPS)/%.sha: FORCE
@@ -81,18 +82,20 @@ $(LAYOUT_DIR)/macros.odb:       $(LAYOUT_DIR)/floorplan.odb    $(STAMPS)/macros.
 $(LAYOUT_DIR)/pins.odb:         $(LAYOUT_DIR)/macros.odb       $(STAMPS)/pins.sha
 $(LAYOUT_DIR)/taps.odb:         $(LAYOUT_DIR)/pins.odb         $(STAMPS)/taps.sha
 $(LAYOUT_DIR)/power.odb:        $(LAYOUT_DIR)/taps.odb         $(STAMPS)/power.sha
-$(LAYOUT_DIR)/scan_swap.odb:    $(LAYOUT_DIR)/power.odb        $(STAMPS)/scan_swap.sha
+$(LAYOUT_DIR)/spares.odb:       $(LAYOUT_DIR)/power.odb        $(STAMPS)/spares.sha
+$(LAYOUT_DIR)/scan_swap.odb:    $(LAYOUT_DIR)/spares.odb       $(STAMPS)/scan_swap.sha
 $(LAYOUT_DIR)/global_place.odb: $(LAYOUT_DIR)/scan_swap.odb    $(STAMPS)/global_place.sha
 $(LAYOUT_DIR)/scan_stitch.odb:  $(LAYOUT_DIR)/global_place.odb $(STAMPS)/scan_stitch.sha
 $(LAYOUT_DIR)/gate_clone.odb:   $(LAYOUT_DIR)/scan_stitch.odb  $(STAMPS)/gate_clone.sha
 $(LAYOUT_DIR)/legalize.odb:     $(LAYOUT_DIR)/gate_clone.odb   $(STAMPS)/legalize.sha
 
 $(LAYOUT_DIR)/cts.odb:          $(LAYOUT_DIR)/legalize.odb     $(STAMPS)/cts.sha
+$(LAYOUT_DIR)/scan_order.odb:   $(LAYOUT_DIR)/cts.odb          $(STAMPS)/scan_order.sha
 
 $(LAYOUT_DIR)/%.odb:
 	$(call lay_out,$*,$(LAYOUT_DIR))
 
-$(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def &: $(LAYOUT_DIR)/cts.odb $(STAMPS)/route.sha
+$(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def &: $(LAYOUT_DIR)/scan_order.odb $(STAMPS)/route.sha
 	$(call lay_out,route,$(LAYOUT_DIR))
 
 # The hold ECO, the views and the own clock check time the routed wires as

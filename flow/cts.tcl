@@ -226,15 +226,6 @@ foreach iterm $macros {
 }
 detailed_placement
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc sta_pin {iterm} {
   return [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
 }
@@ -425,7 +416,7 @@ proc balance_subtrees {} {
       if {[stages_above $root] + 1 + $depth + 1 > $clock_stages_max} continue
       set input [$root findITerm A]
       set feed [$input getNet]
-      set delayed [odb::dbNet_create $block [$root getName]_delay_$round]
+      set delayed [odb::dbNet_create $block [$root getName]_delayed_$round]
       lassign [centre_of [$root getBBox]] x y
       add_buffer [$root getName]_delay_$round $clock_delay_cell $feed $delayed $x $y
       $input disconnect
@@ -496,6 +487,7 @@ set register_pins {}
 set deepest 0
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  if {[string match $spare_prefix* [$inst getName]]} continue
   set iterm [$inst findITerm CLK]
   set net [$iterm getNet]
   while {![llength [$net getBTerms]]} {
