@@ -9,8 +9,8 @@ Goldenseal-DMAP run log
 1 Runs
 ======
 
-Each row is one run of the flow on the full design (four hypothesis units, eight
-fakeram_256x64 macros). Timing is clk_core at SS 0.63 V 100 C with 5% derates and 27 ps setup
+Each row is one run of the flow on the full design with eight fakeram_256x64 macros, at four
+hypothesis units up to R009 and at two from R010. Timing is clk_core at SS 0.63 V 100 C with 5% derates and 27 ps setup
 uncertainty. Before the clock tree it is taken with ideal clocks. A dash marks a figure that the
 stage does not produce. The records in this folder give the cause and the fix behind each run
 that decided something.
@@ -27,6 +27,7 @@ R006  4be27d1  whole sign-off   +20.7      0         +11.5      0         0    2
 R007  473d48d  whole sign-off   +20.3      0         +7.7       0         0    23,784 (7)  r007_hold_in_eco.rst
 R008  9a5c244  whole sign-off   +20.3      0         +7.7       0         0    23,784 (7)  r008_fresh_machine.rst
 R009  c028faa  whole sign-off   +19.2      0         +7.2       0         0    23,093 (7)  r009_hold_on_signoff_parasitics.rst
+R010  1d63ca9  whole sign-off   +30.3      0         +6.5       0         0    18,549 (9)  r010_two_units.rst
 R011  87f31c4  sign-off checks  +22.7      0         +6.5       0         0    18,528 (8)  r011_scan_order_and_spares.rst
 ====  =======  ===============  =========  ========  =========  ========  ===  ==========  ===================================
 
@@ -44,3 +45,6 @@ Notes to the table:
    checkout.
 8. Two hypothesis units with 98 spare-cell clusters. Placed standard-cell area as sign-off counts
    it (12,910 um2) plus macro area.
+9. The first layout at two hypothesis units, without spare cells. Placed standard-cell area as
+   sign-off counts it (12,931 um2) plus macro area. The bench still expected four units, so the
+   function, power and IR-drop checks did not pass (record).
