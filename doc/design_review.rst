@@ -15,7 +15,8 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 design itself. The budgets were recomputed, and only faults that could be shown with a failing
 case were kept. The plan was then fixed. A second review of the fixed plan found six more cases
 (S1 to S6), which the specification now answers. The change to two hypothesis units was
-reviewed twice more (section 3).
+reviewed twice more (section 3), and the signed-off four-unit design was read again as a block
+owner reads it before hand-off (section 4).
 
 Bench runs are named by their ``test`` plusarg. Layout checks name the run of the run log in
 which they passed.
@@ -274,3 +275,64 @@ through it cycle by cycle (U1 to U4). Table 2 lists the findings.
        released synchronously (specification 7.2).
      - ``test=pair_resets`` drops the core reset at points across the cycle while an element
        is offered, and every run fails an element taken at an edge with the reset asserted.
+
+4 Review of the four-unit hand-off
+==================================
+
+The four-unit design signed off in R009 was read as a block owner reads it before hand-off.
+Table 3 lists what was found and where each answer stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - finding
+     - severity
+     - fix or reason for none
+     - covered by
+   * - V1
+     - The block held 103,949 synthesized and 115,754 placed cells against the requirements'
+       estimate of about 50,000, because the specification compared the units with the
+       sign-off's ceiling of 100,000 cells instead of the planned size.
+     - serious
+     - Two hypothesis units are the design point. The first synthesis at two units counts
+       71,627 cells (71,619 by the sign-off's count), and the planned size is that count
+       (specification 10.4).
+     - Run R010, and the sign-off's size check in every whole run.
+   * - V2
+     - 4,606 hold cells against about 1,000 in the plan, 3,756 of them on scan-in pins, because
+       the chains were stitched by location before the clock tree.
+     - serious
+     - The chains are put in the clock tree's order after the tree is built, balanced within
+       5% and with their ends near the south edge (specification 7.3). The ECO stage counts
+       its hold cells by the pin that ends them.
+     - Run R011: 881 hold cells, 172 on scan-in pins, with the ECO's 8 ps margin kept.
+   * - V3
+     - The block had no spare cells, so a metal-only change at the top could not be made.
+     - minor
+     - 98 clusters on a 16 um grid, placed and fixed before global placement and named for a
+       query (specification 8.5).
+     - Run R011, and the equivalence, structure and timing checks of every whole run with the
+       spares in the netlist.
+   * - V4
+     - The mutants that survived (two of 30 and four of 20) were listed nowhere.
+     - minor
+     - Each survivor is listed with its mutation and fate in the testbench's description
+       (section 5). Two got tests that catch them, one is proved equivalent at the level of
+       its module, and four change only registers that are reloaded before anything reads them
+       and stay listed as test gaps.
+     - ``make mutants`` (29 of 30 and 16 of 20 caught) and ``make mutant-proofs`` in CI.
+   * - V5
+     - The estimator's swap guard (no swap while an element is accepted) was never exercised.
+     - minor
+     - None. From the acceptance of the element that ends a CRS symbol ``eq_ready`` stays low
+       until the swap, and the pipeline never stalls, so no stimulus at the ports reaches the
+       guard. It stays listed as unreachable in the testbench's description.
+     - Reasoning from specification 5.3 and 6.1; no run.
+   * - V6
+     - Run record R002 spoke of a milestone without saying what was decided.
+     - minor
+     - The record now says that the first placement met the period outright, so the RTL stayed
+       as it was and the flow went on to the clock tree.
+     - Run record R002.
