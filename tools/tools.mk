@@ -52,9 +52,11 @@ endef
 BENCH_SIMULATOR := $(SIMULATOR) sim --threads 4 --build-threads 4 --timescale 1ns/1ps \
                    --top dmap_tb --top dmap_tb_probe
 
-# Each run is one quoted set of plusargs, with its log named after them. A run
-# passes with exit status 0, BENCH PASS as its last line and no ERROR line,
-# which the simulator also prints for a failed assertion.
+# A run passes with exit status 0, BENCH PASS as its last line and no ERROR
+# line, which the simulator also prints for a failed assertion
+bench_passed = [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q '^ERROR' $$log
+
+# Each run is one quoted set of plusargs, with its log named after them
 # $(call bench_units,UNITS,FOLDER,RUNS)
 define bench_units
 	@mkdir -p $(2)
@@ -63,13 +65,33 @@ define bench_units
 	  log=$(2)/$$(echo "$$run" | tr -d '+' | tr ' ' ',').log; \
 	  $(BENCH_SIMULATOR) --cache $(2)/cache -GHYP_UNITS=$(1) $(BENCH_SOURCES) $$run > $$log 2>&1; \
 	  status=$$?; \
-	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q '^ERROR' $$log; then \
+	  if $(bench_passed); then \
 	    echo "PASS $(1) units: $$run: $$(grep -h '^FIGURE' $$log | cut -d' ' -f2- | paste -sd' ')"; \
 	  else \
 	    echo "FAIL $(1) units: $$run: status $$status, log $$log"; \
 	    failed=1; \
 	  fi; \
 	done; \
+	exit $$failed
+endef
+
+# Each list of tests again for every draw, with +seed and the simulator's own
+# seed both set to the draw, so that the scene and the clock jitter change
+# together. The worst score of each check over the draws follows the runs.
+# $(call bench_draws,UNITS,FOLDER,TESTS,DRAWS)
+define bench_draws
+	@mkdir -p $(2) && rm -f $(2)/test=*.log
+	@failed=0; \
+	for tests in $(3); do \
+	  for draw in $(4); do \
+	    log=$(2)/test=$$tests,seed=$$draw.log; \
+	    $(BENCH_SIMULATOR) --cache $(2)/cache -GHYP_UNITS=$(1) --seed $$draw $(BENCH_SOURCES) \
+	      +test=$$tests +seed=$$draw > $$log 2>&1; \
+	    status=$$?; \
+	    $(bench_passed) || { echo "FAIL $(1) units: +test=$$tests +seed=$$draw: status $$status, log $$log"; failed=1; }; \
+	  done; \
+	done; \
+	scripts/lowest_scores.py $(2) || failed=1; \
 	exit $$failed
 endef
 
