@@ -19,7 +19,7 @@ FUNC_SDC := constraints/dmap_func.sdc
 include tools/tools.mk
 
 .PHONY: all stack synth synth-four floorplan place cts route eco gds views layout ci-flow equiv clean FORCE \
-        ci bench bench-two bench-four mutants mutant-proofs model-check check-floorplan early signoff
+        ci bench bench-two bench-four bench-draws mutants mutant-proofs model-check check-floorplan early signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -188,6 +188,16 @@ bench-two:
 
 bench-four:
 	$(call bench_units,4,$(BENCH_DIR)/four,$(BENCH_FOUR_RUNS))
+
+# Every sign-off run's tests over 40 draws, which must all pass with each score
+# at least 5 points from its limit
+BENCH_DRAWS      := $(shell seq 1 40)
+BENCH_DRAW_UNITS := 2
+BENCH_DRAW_TESTS := $(shell python3 -c 'import json; \
+                      print(" ".join(run.split()[0].removeprefix("+test=") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+bench-draws:
+	$(call bench_draws,$(BENCH_DRAW_UNITS),$(BENCH_DIR)/draws_$(BENCH_DRAW_UNITS),$(BENCH_DRAW_TESTS),$(BENCH_DRAWS))
 
 # Equivalence proofs of surviving mutants that no port can show
 MUTANT_DIR := build/mutant_proofs
