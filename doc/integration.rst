@@ -12,7 +12,8 @@ Goldenseal-DMAP integration notes
 These notes tell the chip integration what the hardened ``dmap`` block gives and expects at its
 boundary. The ports and registers are specified in the Goldenseal-DMAP interface specification,
 and the design, floorplan, clocks and grid in the Goldenseal-DMAP specification. Figures come
-from the whole sign-off run R009 (commit c028faa) unless another run is named. Paths that touch
+from the whole sign-off run R012 (commit 65dfbec) of the two-unit design unless another run is
+named. Paths that touch
 the SRAMs, the power and the IR drop rest on the SRAM's typical-only views and on its fixed
 3 mW, and are estimates.
 
@@ -49,7 +50,7 @@ rules serves every corner, so the three SPEF files are the same.
 3 Outline and pins
 ==================
 
-The block is 267.192 x 178.200 um (``CLASS BLOCK``), with its origin at the southwest corner.
+The block is 239.544 x 159.840 um (``CLASS BLOCK``), with its origin at the southwest corner.
 It uses M1 to M7 only; the die has no M8 and M9 (specification, section 9.3). Table 2 gives the
 pins by edge. Each signal pin is a minimum-width shape at the die edge, and each supply pin has
 the width of its strap.
@@ -71,12 +72,13 @@ resets and the AHB port sit together at the southwest corner (specification, sec
 4 Supply
 ========
 
-The supply pins are the ends of the vertical M7 straps at the north and south edges: 68 VDD and
-68 VSS straps, 0.544 um wide, each pair 3.840 um apart (specification, section 9.2). With no
+The supply pins are the ends of the vertical M7 straps at the north and south edges: 61 VDD and
+61 VSS straps, 0.544 um wide, each pair 3.840 um apart (specification, section 9.2). With no
 chip grid above M7, the chip's supply must reach these strap ends on M7 at both edges; a strap
 fed at one end only doubles the drop along it. The block's own static drop, from the strap ends
-to every cell and SRAM pin, is 2.62% on VDD and 2.61% on VSS at the workload's power of
-78.6 mW (TT), against its limit of 3%. The drop of the chip's grid down to the strap ends comes
+to every cell and SRAM pin, is 1.99% on VDD and 1.99% on VSS (14.0 mV) at the workload's power
+of 77.1 mW (TT), against its limit of 3%. That leaves 1.0% of the rail, 6.9 mV at 0.7 V, to the
+chip's grid down to the strap ends, if the rail's whole budget is 3%. The drop of the chip's grid down to the strap ends comes
 on top of that, so the two levels share the rail's total budget.
 
 5 Clocks
@@ -85,22 +87,21 @@ on top of that, so the two levels share the rail's total budget.
 ``clk_core`` (904.2 ps, 1105.92 MHz) and ``clk_ahb`` (2.5 ns, 400 MHz) are asynchronous to each
 other; only the register bridge crosses between them (specification, section 7.1). Each has its
 own tree from its pin. Table 3 gives the insertion delay from the pin and the skew over every
-register and SRAM clock pin (18,836 on clk_core, 85 on clk_ahb), as the views' timer reads them
-in R009. The top balances the
-block's clock against its neighbours with these figures.
+register and SRAM clock pin (16,023 on clk_core, 85 on clk_ahb), as the views' timer reads them.
+The top balances the block's clock against its neighbours with these figures.
 
 ======  ================  ============  ===============  ===========
 corner  clk_core          clk_core      clk_ahb          clk_ahb
         insertion (ps)    skew (ps)     insertion (ps)   skew (ps)
 ======  ================  ============  ===============  ===========
-SS      324.9             75.2          93.1             6.2
-TT      254.2             56.3          69.2             5.2
-FF      214.2             50.6          55.9             5.3
+SS      304.6             67.6          96.3             2.9
+TT      236.4             46.8          70.7             2.9
+FF      197.1             34.8          56.3             3.0
 ======  ================  ============  ===============  ===========
 
-The project's own clock check, on the same parasitics, reads 326.4 ps and 71.6 ps at SS. The
-layout stages' own extraction gives the 0.16 um trunk wires a third of this resistance, and read
-the far taps' clocks up to 12 ps early at FF (run record R009).
+The project's own clock check, on the same parasitics and without derates, reads 307.4 ps and
+64.4 ps at SS, 236.5 ps and 44.6 ps at TT, and 195.6 ps and 33.2 ps at FF. The layout stages' own
+extraction gives the 0.16 um trunk wires a third of this resistance (run record R009).
 
 6 Port timing
 =============
@@ -120,8 +121,9 @@ ports                              clock              delay outside the block (m
 =================================  =================  =======================================
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF in these constraints. Hold
-inside the block was met with 7.2 ps to spare at FF (R009); flat timing at the top adds the
-neighbours' wires, so that margin is the block's whole reserve.
+inside the block was met with 6.5 ps to spare at FF, on an input-port path; flat timing at the
+top adds the neighbours' wires, so that margin is the block's whole reserve. The hold ECO
+stage pads to 8 ps on its own timing of the block.
 
 7 Resets and modes
 ==================
@@ -129,25 +131,36 @@ neighbours' wires, so that margin is the block's whole reserve.
 Both resets are active low, asserted asynchronously and released through a two-stage
 synchronizer in their own domain. Each must be held low for at least 16 ``clk_core`` and 4
 ``clk_ahb`` cycles, and either reset clears both halves of the bridge (specification,
-section 7.2). In the functional mode ``scan_mode`` and ``scan_en`` are tied to 0.
+section 7.2). ``eq_ready`` falls as soon as the core reset is asserted. In the functional mode
+``scan_mode`` and ``scan_en`` are tied to 0.
 
 8 Test
 ======
 
 The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``. Chains 0 to 14 hold the
-``clk_core`` registers (1,255 or 1,256 flip-flops each), and chain 15 the 83 ``clk_ahb``
+``clk_core`` registers (1,067 or 1,068 flip-flops each), and chain 15 the 83 ``clk_ahb``
 registers. In the shift mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns
 (``constraints/dmap_shift.sdc``). ``scan_mode`` bypasses the reset synchronizers, and
 ``scan_en`` enables every clock gate. The scan flip-flop (SDFHx1) has only an inverting output,
 so a bit changes its sense at each flip-flop of a chain; the routed netlist gives the order.
 ``make layout`` lists each chain's clock, length and ends in ``build/layout/scan_chains.txt``.
 No scan pattern set is delivered; the project's own shift simulation pushes a pattern through
-every chain of the routed netlist.
+every chain of the routed netlist. The chains are put in the clock tree's order after the tree
+is built, so the first and last flops of a chain change with the layout.
 
-9 Known limits
-==============
+9 Spare cells
+=============
+
+98 clusters of spare cells stand on a grid of 16 um over the standard-cell rows (specification,
+section 8.5), 1,176 cells in all. Each holds two INVx2, two BUFx2, two NAND2xp5, two NOR2xp33,
+an AO22x1 for a multiplexer, an SDFHx1, and a TIEHI and a TIELO that tie every input. The
+instances are named ``spare_<row>_<column>_<kind><n>``, so an ECO finds the nearest ones by
+name and location. The spare flip-flops are in no scan chain.
+
+10 Known limits
+===============
 
 - The SRAM views are typical only; the constraints double their derates (0.90 and 1.10).
-- The block holds 4,606 hold cells among 115,754 standard cells (R009).
+- The block holds 881 hold cells among 80,406 standard cells, against about 1,000 in the plan.
 - The grid takes 34.2% of the M7 tracks, by the project's own count, against 35%.
 - The block's antennas are not judged: the kit gives no antenna rules.

@@ -29,6 +29,7 @@ R008  9a5c244  whole sign-off   +20.3      0         +7.7       0         0    2
 R009  c028faa  whole sign-off   +19.2      0         +7.2       0         0    23,093 (7)  r009_hold_on_signoff_parasitics.rst
 R010  1d63ca9  whole sign-off   +30.3      0         +6.5       0         0    18,549 (9)  r010_two_units.rst
 R011  87f31c4  sign-off checks  +22.7      0         +6.5       0         0    18,528 (8)  r011_scan_order_and_spares.rst
+R012  65dfbec  whole sign-off   +22.7      0         +6.5       0         0    18,528 (8)  r012_two_unit_signoff.rst
 ====  =======  ===============  =========  ========  =========  ========  ===  ==========  ===================================
 
 Notes to the table:
@@ -44,7 +45,7 @@ Notes to the table:
    17,475 um2) plus macro area. R006 to R009 ran ``make signoff`` in one call from a clean
    checkout.
 8. Two hypothesis units with 98 spare-cell clusters. Placed standard-cell area as sign-off counts
-   it (12,910 um2) plus macro area.
+   it (12,910 um2) plus macro area. R012 ran ``make signoff`` in one call from a clean checkout.
 9. The first layout at two hypothesis units, without spare cells. Placed standard-cell area as
    sign-off counts it (12,931 um2) plus macro area. The bench still expected four units, so the
    function, power and IR-drop checks did not pass (record).

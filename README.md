@@ -4,50 +4,59 @@ Goldenseal-DMAP (`dmap`) is the modem's interference-aware soft demapper. It tak
 equalized resource element per cycle from the MIMO equalizer and returns eight 6-bit max-log
 LLRs to the LDPC decoder. On the dynamic-spectrum-sharing carrier it regenerates the CRS of up
 to two LTE neighbours, keeps a per-tone estimate of each neighbour's gain in eight 256 x 64
-SRAMs, and scores every element under four hypotheses (no CRS, either neighbour, both). The
-block is one flat level on ASAP7 with a seven-metal stack (M8 and M9 removed), clocked at
+SRAMs, and scores every element under up to four hypotheses (no CRS, either neighbour, both) in
+two hypothesis units, so that an element that collides with both neighbours takes two cycles.
+The block is one flat level on ASAP7 with a seven-metal stack (M8 and M9 removed), clocked at
 1105.92 MHz, with an AHB-Lite register port on an asynchronous 400 MHz clock.
 
 ![Routed layout](doc/dmap_routed.png)
 
-The picture shows the routed, signed-off layout (R009, drawn by `make layout` from its final
+The picture shows the routed, signed-off layout (R012, drawn by `make layout` from its final
 DEF with the supply straps hidden): the SRAM pairs along the north edge with their pin edges
 facing the shared channels, the equalizer pins on the west edge and the LLR pins on the east
-edge. The legally placed design, the same in R008 and R009, is in `doc/dmap_layout.png`.
+edge. The legally placed design is in `doc/dmap_layout.png`.
 
 ## Status
 
-The design is **signed off**: `make signoff`, run in one call from a clean checkout of commit
-c028faa, rebuilt every result to the GDS and the hand-off views, and the sign-off command gave
-SIGNOFF PASS (27 checks passed) in both modes, with the project's own checks passing too (run
-R009). The hold ECO of R009 times the routed wires as the sign-off extracts them, which took the
-hold cells from 12,905 (R008) to 4,606. The RTL is frozen at commit 17d9109. The frozen outline
-is a die of 267.192 x 178.200 um (47,613 um2; core 261.360 x 174.420 um), a 3:2 rectangle at a
-starting utilization of 47.97%. The layout is routed on M2 to M7 with 0 router markers and
-streamed to GDS. The workload power is 78.6 mW at TT. Each figure below names its run (runs/)
-and the commit that made it.
+The two-unit design is **signed off**: `make signoff`, run in one call from a clean checkout of
+commit 65dfbec, rebuilt every result to the GDS and the hand-off views, and the sign-off command
+gave SIGNOFF PASS (27 checks passed) in both modes, with the project's own checks passing too
+(run R012). The
+design point is two hypothesis units (`HYP_UNITS` = 2, the RTL's default); four units remain a
+legal value that is built and simulated in CI but never laid out. The frozen outline is a die
+of 239.544 x 159.840 um (38,289 um2; core 233.712 x 156.060 um), a 3:2 rectangle at a starting
+utilization of 48.00%, derived from the first synthesis at two units (R010). The RTL is
+frozen at commit 0cc2e53, the last change to rtl/. The layout is
+routed on M2 to M7 with 0 router markers and streamed to GDS. Each figure below names its run
+(runs/) and the commit that made it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup slack at SS | >= 0 at 904.2 ps | +19.2 ps, sign-off, func and shift | R009, c028faa |
-| hold slack at SS and FF | >= 0 | +7.2 ps at FF, func and shift | R009, c028faa |
-| throughput, sustained workload | >= 1100 Meps | 1103.4 Meps | R009 bench, c028faa |
-| latency, input to LLR | <= 24 cycles | 19 cycles | R009 bench, c028faa |
-| clock skew at SS | <= 80 ps | 71.6 ps (own check, sign-off's extraction) | R009, c028faa |
-| clock insertion at SS | <= 350 ps | 326.4 ps (own check, sign-off's extraction) | R009, c028faa |
-| clock-pin slew at TT | <= 60 ps | passed (sign-off clocks) | R009, c028faa |
-| SLVT share | <= 25% of cells | 0% of 115,754 cells | R009, c028faa |
-| grid share of M6 / M7 tracks | <= 35% | 30.3% / 34.2% (own check) | R009, c028faa |
-| starting utilization, aspect | 48%, 3:2 | 47.97%, 1.499 | R009, c028faa |
-| static IR drop per rail | <= 3% | VDD 2.62%, VSS 2.61% (estimate: SRAMs at a fixed 3 mW) | R009, c028faa |
-| signals on M2 to M7 | M2 to M7 | passed (own check and sign-off routing) | R009, c028faa |
-| scan chains | 16, chain 15 clk_ahb | 16 chains of 83 to 1,256 flops shift (own check) | R009, c028faa |
-| control outputs after reset | never unknown | passed (own four-state check) | R009, c028faa |
-| mutants caught | 85% of all, 70% of control | 28 of 30, 16 of 20 | R009, c028faa |
-| line and branch coverage | 90% | 99.5% of lines, 99.4% of branches | R009, c028faa |
-| planned size (specification) | 100,000 cells, synthesis <= 150,000 | 103,949 synthesized (sign-off's count), 115,754 placed | R009, c028faa |
+| core clock, setup slack at SS | >= 0 at 904.2 ps | +22.7 ps, sign-off, func and shift | R012, 65dfbec |
+| hold slack at SS and FF | >= 0 | +6.5 ps at FF, func and shift | R012, 65dfbec |
+| throughput, worst load (two 100 MHz carriers, four layers, no collision) | >= 1100 Meps | 1106.0 Meps | R012 bench, 65dfbec |
+| throughput, both neighbours colliding, 100 RBs x 4 layers, 3+ swaps | >= 540 Meps | 548.7 Meps | R012 bench, 65dfbec |
+| latency, input to LLR, every run without backpressure | <= 24 cycles | 20 cycles (19 without a double collision) | R012 bench, 65dfbec |
+| die area | <= 47,614 um2 | 38,289 um2 (239.544 x 159.840 um) | R012, 65dfbec |
+| clock skew at SS | <= 80 ps | 64.4 ps (own check, sign-off's extraction) | R012, 65dfbec |
+| clock insertion at SS | <= 350 ps | 307.4 ps (own check, sign-off's extraction) | R012, 65dfbec |
+| clock-pin slew at TT | <= 60 ps | 55.7 ps (sign-off clocks) | R012, 65dfbec |
+| SLVT share | <= 25% of cells | 0% of 80,406 cells | R012, 65dfbec |
+| grid share of M6 / M7 tracks | <= 35% | 29.7% / 34.2% (own check) | R012, 65dfbec |
+| starting utilization, aspect | 48%, 3:2 | 48.00%, 1.4986 | R012, 65dfbec |
+| static IR drop per rail | <= 3% | VDD 1.99%, VSS 1.99% (estimate: SRAMs at a fixed 3 mW) | R012, 65dfbec |
+| power, mixed workload at TT | - | 77.1 mW (estimate) | R012, 65dfbec |
+| signals on M2 to M7 | M2 to M7 | passed (own check and sign-off routing) | R012, 65dfbec |
+| scan chains | 16, chain 15 clk_ahb, balanced within 5% | 16 chains of 83 and 1,067 to 1,068 flops shift (own check) | R012, 65dfbec |
+| control outputs after reset | never unknown | passed (own four-state check) | R012, 65dfbec |
+| hold cells | about 1,000 (plan) | 881, 172 of them on scan-in pins | R012, 65dfbec |
+| spare cells | (plan) | 98 clusters of 12 cells on a 16 um grid | R012, 65dfbec |
+| mutants caught | 85% of all, 70% of control | 29 of 30, 16 of 20 | R012, 65dfbec |
+| line and branch coverage | 90% | 99.5% of lines, 99.3% of branches | R012, 65dfbec |
+| planned size (specification) | the two-unit count; requirements about 50,000 | 71,619 synthesized (sign-off's count), 80,406 placed | R012, 65dfbec |
 
-Paths that touch the SRAMs are estimates, since their timing views are typical only.
+Paths that touch the SRAMs, the power and the IR drop are estimates, since the SRAM's timing
+view is typical only and its power a fixed 3 mW.
 
 The skew, insertion, grid share, Vt mix, scan shift and four-state figures come from the
 project's own checks (`make own-checks`), which stand in for targets that the sign-off command
@@ -76,19 +85,30 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants on the RTL, the model check, the flow to legal placement, equivalence of the stitched netlist, the floorplan check and early sign-off |
-| `make bench` | the testbench's twelve runs under the sign-off command |
-| `make place` | synthesis to legal placement, timing report and picture |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants on the RTL, the bench with the estimator probe at two units and short runs at four, the mutant proof, the model check, the flow to legal placement, equivalence of the stitched netlist, the floorplan check and early sign-off (about 8 minutes) |
+| `make bench` | the testbench's eleven runs under the sign-off command (tb/README.rst) |
+| `make bench-two`, `make bench-four` | the bench in the simulator with the estimator probe, every run at two units, short runs at four |
+| `make bench-draws` | every bench run over 40 stimulus draws, failing near any score limit (not in CI) |
+| `make synth-four` | synthesis at four hypothesis units, for the cell count only |
+| `make place` | synthesis to legal placement, with spare cells, timing report and picture |
 | `make equiv` | proves the stitched netlist equal to the RTL |
 | `make layout` | clock tree, scan chains in the tree's order, routing, the hold ECO stage on the routed database, GDS, the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC in build/views) and the routed picture |
 | `make own-checks` | the project's own checks on the final layout |
-| `make signoff` | the layout, the check of the supply sources, the whole sign-off run and the own checks (45 to 60 minutes, up to 36 GB); `RECORD=1` writes the figures into runs/signoff.csv |
+| `make signoff` | the layout, the check of the supply sources, the whole sign-off run and the own checks (about 45 minutes, up to 36 GB); `RECORD=1` writes the figures into runs/signoff.csv |
 
 ## Open items
 
-- Hold cells: R009 held 4,606 against about 1,000 in the plan, most of them on scan-in pins of
-  chains stitched by location. With the chains put in the clock tree's order, the two-unit
-  layout of R011 holds 881, 172 of them on scan-in pins, with the ECO's margin of 8 ps kept
-  (runs/r011_scan_order_and_spares.rst).
+- Hold slack at FF is +6.5 ps at sign-off, on an input-port path, against the ECO stage's margin
+  of 8 ps, which is meant as the reserve for flat timing at the top. Sign-off passes.
 - The grid takes 34.2% of the M7 tracks by the own check, 0.8 points under the limit.
-- Size: 103,949 synthesized cells against the requirements' figure of about 50,000.
+- Size: 71,619 synthesized cells at two units against the requirements' estimate of about
+  50,000; the planned size is now that count (specification, section 10.4).
+- Four mutants of control logic (91, 92, 94 and 107) survive as listed test gaps: they change
+  only registers that are reloaded before anything reads them (tb/README.rst, section 5).
+  Mutant 23 is caught only by a stream that steps back within a word, outside the ascending
+  order that the specification asks for.
+- The estimator's swap guard cannot be reached from the ports and stays unexercised.
+- The ECO stage's closing report times the final layout on the layout stages' own extraction,
+  which reads setup about 20 ps worse than the sign-off at SS.
+- The hand-off views are built by make but not yet committed or compared by the sign-off, and
+  the metal-only ECO stage on the spare cells is not yet written.
