@@ -21,13 +21,12 @@ edge. The legally placed design is in `doc/dmap_layout.png`.
 The two-unit design is **signed off**: `make signoff`, run in one call from a clean checkout of
 commit 65dfbec, rebuilt every result to the GDS and the hand-off views, and the sign-off command
 gave SIGNOFF PASS (27 checks passed) in both modes, with the project's own checks passing too
-(run R012). The
-design point is two hypothesis units (`HYP_UNITS` = 2, the RTL's default); four units remain a
-legal value that is built and simulated in CI but never laid out. The frozen outline is a die
+(run R012). The design point is two hypothesis units (`HYP_UNITS` = 2, the RTL's default);
+four units remain a legal value that is built and simulated in CI but never laid out. The frozen outline is a die
 of 239.544 x 159.840 um (38,289 um2; core 233.712 x 156.060 um), a 3:2 rectangle at a starting
 utilization of 48.00%, derived from the first synthesis at two units (R010). The RTL is
-frozen at commit 0cc2e53, the last change to rtl/. The layout is
-routed on M2 to M7 with 0 router markers and streamed to GDS. Each figure below names its run
+frozen at commit 0cc2e53, the last change to rtl/. The layout is routed on M2 to M7 with 0
+router markers and streamed to GDS. Each figure below names its run
 (runs/) and the commit that made it.
 
 | target | limit | measured | run, commit |
