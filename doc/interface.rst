@@ -168,7 +168,18 @@ AHB reset during an access                            The access is dropped. A w
 bank swap against the estimator's writes              The swap waits for the last write, with eq_ready
                                                       low.
 CLEAR_ESTIMATES while elements are in flight          Words written by those elements after the clear stay
-                                                      valid.
+                                                      valid, and so does a word written in the cycle of the
+                                                      clear.
+CLEAR_ESTIMATES at the edge at which an element       The element uses the valid bit from before the clear.
+samples its valid bit                                 Every later element sees both banks cleared.
+CLEAR_ESTIMATES in the cycle of the bank swap         Both banks are cleared and the swap takes place.
+words of several streams due for one neighbor's       One word is written each cycle. A word that the
+write bank in one cycle                               element just collected completes goes first, then the
+                                                      lowest stream {layer, port}. The others wait, and
+                                                      the bank swap waits for all of them.
+read and write of one SRAM macro                      Never in one cycle. Elements read the read bank, the
+                                                      estimator writes the write bank, and no element is
+                                                      accepted until the swap is done.
 llr_ready low                                         The queue fills and eq_ready falls. Nothing is lost.
 two elements that collide with both neighbors in a    The second is accepted no earlier than two cycles
 row                                                   after the first; each is scored in its own two
@@ -183,4 +194,9 @@ core reset in mid-stream                              Every element in flight an
 cell ID change between CRS symbols                    Takes effect at the next DSS first element.
 two streams returning to one word                     The later write of the word replaces the earlier
                                                       one.
+two hypotheses with equal N_h                         The lower hypothesis index wins, with two units and
+                                                      with four.
+AHB accesses back to back                             One access at a time. The next address phase is
+                                                      taken only when the data phase before it completes,
+                                                      so accesses are applied in the bus order.
 ====================================================  ====================================================

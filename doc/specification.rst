@@ -604,8 +604,8 @@ section 8.1.
 --------------
 
 ``clk_core`` enters on the west edge next to the southwest corner. A root buffer placed at the pin
-drives a trunk on M7 and M6 to the core centre, about 225 um of wire, in 0.16 um wires with
-double spacing. The width of 0.16 um is in the kit's width table for M6 and M7, and a
+drives a trunk on M7 and M6 to the centre of the rows below the SRAM band, about 160 um of wire
+(run R012), in 0.16 um wires with double spacing. The width of 0.16 um is in the kit's width table for M6 and M7, and a
 double-width wire of 0.064 um is not. An H-tree splits the trunk to four region taps, one for
 each quarter of the core, and the tree builder builds the leaves below the taps. The clock gates,
 cloned by location (section 7.4), are the last stage of the tree. Each SRAM clock pin is driven by
@@ -622,7 +622,7 @@ insertion delay from the pin                   350 ps, design aim 300 ps
 skew over all register and SRAM clock pins     80 ps
 stages from the pin to a register              8
 registers driven by one clock gate             32
-SRAM clock pin ahead of its input registers    20 to 40 ps
+SRAM clock pin ahead of its input registers    20 to 40 ps, design aim
 =============================================  ==============================
 
 Eight stages within the design aim leave about 37 ps for each stage, wire included. The early
@@ -630,13 +630,19 @@ SRAM clocks take up to 40 ps of the 80 ps skew limit, which leaves at least 40 p
 registers. The cycle budget counts 20 ps of it as local skew between registers of one path
 (section 10.1).
 
+The released layout meets the first four rules at SS on the sign-off's parasitics: 307.4 ps of
+insertion, 64.4 ps of skew and at most 8 stages (run R012). The tree stage reads the SRAM clocks
+14.5 to 37.2 ps ahead of their input registers on the layout tool's own estimate, so two of the
+eight macros fall short of the 20 ps aim. Their input paths meet hold with delay cells, which
+are counted among the 171 hold cells on SRAM inputs (run R012).
+
 9.2 Power grid
 --------------
 
 The grid uses M1 and M2 follow-pin rails, vertical M5 straps, horizontal M6 straps and vertical
 M7 straps. Over each SRAM, M5 straps join the macro's M4 supply pins to the M6 straps. Table 7
 gives the rails and straps, with the pitch of one VDD and VSS pair and the share of tracks
-measured on the routed grid.
+measured on the routed grid by the project's own check (run R012).
 
 =====  ==========  ========  ========  ===================================================
 layer  direction   width     pitch     use
@@ -644,8 +650,8 @@ layer  direction   width     pitch     use
 M1     horizontal  0.018 um  0.540 um  follow-pin rails on every row
 M2     horizontal  0.018 um  0.540 um  follow-pin rails on every row
 M5     vertical    0.216 um  5.400 um  core straps; 0.120 um at 2.160 um over each SRAM
-M6     horizontal  0.416 um  3.456 um  straps, 29.3% of the tracks
-M7     vertical    0.544 um  3.840 um  straps, 32.6% of the tracks, supply pins at the ends
+M6     horizontal  0.416 um  3.456 um  straps, 29.7% of the tracks
+M7     vertical    0.544 um  3.840 um  straps, 34.2% of the tracks, supply pins at the ends
 =====  ==========  ========  ========  ===================================================
 
 The grid may take at most 35% of the M6 and M7 tracks, with a design aim of 25%.
@@ -661,7 +667,7 @@ at the typical corner (0.7 V, 21 mV). The eight SRAMs alone draw 24 mW, which is
 A first estimate, from the M7 resistance of the kit's extraction setup (12.5 ohm/um for a
 0.032 um wire), puts one 0.288 um strap at about 250 ohm from end to end. A strap fed at both
 ends and loaded evenly drops I R / 8 at its middle, so it carries 0.60 mA within 18.9 mV (3% of
-0.63 V), and the 78 VDD straps carry about 47 mA. The M5 straps add a little in parallel. The
+0.63 V), and the 78 VDD straps of the four-unit outline carry about 47 mA. The M5 straps add a little in parallel. The
 SRAMs sit next to the north pins, but the logic current is known only from the workload's
 activity, so the sign-off IR-drop analysis decides. A second estimate, at 15% switching activity on every net,
 gave a block power of about 93 mW and a drop of 40 mV (5.7%) with the straps at 0.416 um, the
@@ -676,8 +682,10 @@ the horizontal M6 straps only share current between neighbouring M7 straps. Sign
 straps (run R004, 79.6 mW), worst at mid-height. The M7 straps then went to the next width of
 the kit's table, 0.544 um, at a pitch of 3.840 um that keeps them under the 35% share, and the
 M5 straps to the next width, 0.216 um. Together they raise the vertical conductance by about
-26%. Sign-off then measured 2.67% on VDD and 2.64% on VSS (run R005). The SRAMs' share of these
-figures is an estimate, since it rests on the fixed 3 mW that the requirements give them.
+26%. Sign-off then measured 2.67% on VDD and 2.64% on VSS (run R005). On the two-unit outline
+the same straps give 61 VDD and 61 VSS straps, and sign-off measured 1.99% on each rail at
+77.1 mW (run R012). The SRAMs' share of these figures is an estimate, since it rests on the
+fixed 3 mW that the requirements give them.
 
 9.3 Metal stack
 ---------------
