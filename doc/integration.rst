@@ -51,20 +51,26 @@ rules serves every corner, so the three SPEF files are the same.
 ==================
 
 The block is 239.544 x 159.840 um (``CLASS BLOCK``), with its origin at the southwest corner.
-It uses M1 to M7 only; the die has no M8 and M9 (specification, section 9.3). Table 2 gives the
-pins by edge. Each signal pin is a minimum-width shape at the die edge, and each supply pin has
-the width of its strap.
+It uses M1 to M7 only; the die has no M8 and M9 (specification, section 9.3). Each signal pin is
+a minimum-width shape at the die edge, and each supply pin has the width of its strap. Table 2
+gives the pins by group, with spans along the edge measured from the southwest corner, as the
+LEF abstract of run R012 places them.
 
-=====  ========  ============================================================================
-edge   layers    pins
-=====  ========  ============================================================================
-west   M4, M6    ``eq_*`` (equalizer stream and ``eq_ready``); ``clk_core``, ``clk_ahb``,
-                 ``rst_core_n`` and ``rst_ahb_n`` 10 um above the southwest corner
-east   M4, M6    ``llr_*``
-south  M5        ``ahb_*`` 20 to 28 um from the southwest corner, ``scan_*`` in the west half;
-                 ``VDD`` and ``VSS`` on M7 at each strap end
-north  M7        ``VDD`` and ``VSS`` at each strap end
-=====  ========  ============================================================================
+=================================  ====  =====  ======  ==========================================
+ports                              pins  edge   layers  span along the edge
+=================================  ====  =====  ======  ==========================================
+``clk_core``, ``clk_ahb``,         4     west   M4, M6  7.6 to 10.0 um
+``rst_core_n``, ``rst_ahb_n``
+``ahb_*``                          86    south  M5      2.0 to 27.9 um
+``scan_mode``, ``scan_in[*]``      17    south  M5      32.1 to 33.2 um, and ``scan_in[6]`` to
+                                                        ``scan_in[9]`` at 119.4 to 119.7 um
+``scan_en``                        1     south  M5      48.6 um
+``scan_out[*]``                    16    south  M5      92.6 to 94.4 um
+``eq_*``                           102   west   M4, M6  32.0 to 107.0 um
+``llr_*``                          50    east   M4, M6  32.0 to 49.7 um
+``VDD``, ``VSS``                   2     north  M7      the last 1 um of each strap at both
+                                         south          edges, 3.9 to 235.0 um
+=================================  ====  =====  ======  ==========================================
 
 The pins that time against the equalizer and the decoder face their neighbours, and the clocks,
 resets and the AHB port sit together at the southwest corner (specification, section 8.4).
@@ -73,13 +79,18 @@ resets and the AHB port sit together at the southwest corner (specification, sec
 ========
 
 The supply pins are the ends of the vertical M7 straps at the north and south edges: 61 VDD and
-61 VSS straps, 0.544 um wide, each pair 3.840 um apart (specification, section 9.2). With no
-chip grid above M7, the chip's supply must reach these strap ends on M7 at both edges; a strap
-fed at one end only doubles the drop along it. The block's own static drop, from the strap ends
-to every cell and SRAM pin, is 1.99% on VDD and 1.99% on VSS (14.0 mV) at the workload's power
-of 77.1 mW (TT), against its limit of 3%. That leaves 1.0% of the rail, 6.9 mV at 0.7 V, to the
-chip's grid down to the strap ends, if the rail's whole budget is 3%. The drop of the chip's grid down to the strap ends comes
-on top of that, so the two levels share the rail's total budget.
+61 VSS straps, 0.544 um wide, each pair 3.840 um apart (specification, section 9.2). The last 1 um
+of each strap at the die edge is its pin. With no chip grid above M7, the chip's supply must
+reach every strap end on M7, at both the north and the south edge, with M7 wires at least
+0.544 um wide that abut the pins. A strap fed at one end only carries its current the whole
+height of the block, and under an even load its worst drop is then four times that of a strap
+fed at both ends.
+
+The block's own static drop, from the strap ends to every cell and SRAM pin, is 1.99% on VDD and
+1.99% on VSS (14.0 mV at 0.7 V) at the workload's power of 77.1 mW at TT, against the block's
+limit of 3% (run R012, an estimate, since each SRAM is taken at a fixed 3 mW). The drops of the
+block and of the chip's grid add. If the rail's whole static budget is the 3% of the
+specification, the chip's grid may drop at most 1.0% (7 mV) down to the strap ends.
 
 5 Clocks
 ========
@@ -106,47 +117,66 @@ extraction gives the 0.16 um trunk wires a third of this resistance (run record 
 6 Port timing
 =============
 
-The functional constraints (``constraints/dmap_func.sdc``) give each port a share of the cycle,
-counted from the mean arrival of the block's own clock at its registers, so that the budget of
-the top does not depend on the block's tree:
+The constraints give each port a share of the cycle, counted from the mean arrival of the
+block's own clock at its registers, so that the budget of the top does not depend on the block's
+tree. Table 4 gives the delay outside the block in each mode.
 
-=================================  =================  =======================================
-ports                              clock              delay outside the block (max / min)
-=================================  =================  =======================================
-``eq_*`` inputs and ``eq_ready``   ``clk_core``       360 / 0 ps
-``llr_*``                          ``clk_core``       450 / 0 ps
-``ahb_*``                          ``clk_ahb``        1250 / 0 ps
-``scan_*``                         own chain's clock  half a period / 0
-``rst_core_n``, ``rst_ahb_n``      own clock          ``set_max_delay`` of one period
-=================================  =================  =======================================
+=================================  =================  =====================  ====================
+ports                              clock              functional (max/min)   shift (max/min)
+=================================  =================  =====================  ====================
+``eq_*`` inputs and ``eq_ready``   ``clk_core``       360 / 0 ps             3,000 / 0 ps
+``llr_*``                          ``clk_core``       450 / 0 ps             3,000 / 0 ps
+``ahb_*``                          ``clk_ahb``        1,250 / 0 ps           3,000 / 0 ps
+``scan_*`` of chains 0 to 14       ``clk_core``       452.1 / 0 ps           3,000 / 0 ps
+``scan_in[15]``, ``scan_out[15]``  ``clk_ahb``        1,250 / 0 ps           3,000 / 0 ps
+``rst_core_n``, ``rst_ahb_n``      own clock          one period, no hold    one period, no hold
+=================================  =================  =====================  ====================
 
-Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF in these constraints. Hold
-inside the block was met with 6.5 ps to spare at FF, on an input-port path; flat timing at the
-top adds the neighbours' wires, so that margin is the block's whole reserve. The hold ECO
-stage pads to 8 ps on its own timing of the block.
+In the functional mode ``clk_core`` has 904.2 ps and ``clk_ahb`` 2.5 ns. In the shift mode both
+clocks have 10 ns. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF in both
+modes. Hold inside the block was met with 6.5 ps to spare at FF, on an input-port path
+(``eq_crs_index1[5]``, run R012). Flat timing at the top adds the neighbours' wires, so that
+margin is the block's whole reserve. The hold ECO stage pads to 8 ps on its own timing of the
+block.
 
 7 Resets and modes
 ==================
 
 Both resets are active low, asserted asynchronously and released through a two-stage
 synchronizer in their own domain. Each must be held low for at least 16 ``clk_core`` and 4
-``clk_ahb`` cycles, and either reset clears both halves of the bridge (specification,
-section 7.2). ``eq_ready`` falls as soon as the core reset is asserted. In the functional mode
-``scan_mode`` and ``scan_en`` are tied to 0.
+``clk_ahb`` cycles with both clocks running, and either reset clears both halves of the bridge
+(specification, section 7.2). The resets may be asserted and released in any order, alone or
+together. At power-up both are asserted. After the core reset's release, ``eq_ready`` stays low
+for 4 more ``clk_core`` cycles, and the AHB port answers ERROR until the release has crossed to
+the AHB side. ``eq_ready`` falls as soon as the core reset is asserted, so no element is taken
+at an edge at which the core is in reset.
+
+In the functional mode ``scan_mode`` and ``scan_en`` must be tied to 0. In the shift mode both
+are 1, and the tester drives both resets directly, because ``scan_mode`` bypasses the
+synchronizers.
 
 8 Test
 ======
 
-The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``. Chains 0 to 14 hold the
-``clk_core`` registers (1,067 or 1,068 flip-flops each), and chain 15 the 83 ``clk_ahb``
-registers. In the shift mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns
-(``constraints/dmap_shift.sdc``). ``scan_mode`` bypasses the reset synchronizers, and
-``scan_en`` enables every clock gate. The scan flip-flop (SDFHx1) has only an inverting output,
-so a bit changes its sense at each flip-flop of a chain; the routed netlist gives the order.
-``make layout`` lists each chain's clock, length and ends in ``build/layout/scan_chains.txt``.
-No scan pattern set is delivered; the project's own shift simulation pushes a pattern through
-every chain of the routed netlist. The chains are put in the clock tree's order after the tree
-is built, so the first and last flops of a chain change with the layout.
+The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``. In the shift mode
+``scan_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns. ``scan_en`` enables every clock
+gate. Table 5 gives the chains of run R012.
+
+=======  ============  ==============  ==========================================================
+chain    clock         flip-flops      ends
+=======  ============  ==============  ==========================================================
+0 to 14  ``clk_core``  1,067 or 1,068  first and last flip-flop within the chain's strip of the
+                                       core, both near the south edge
+15       ``clk_ahb``   83              AHB half of the register bridge, southwest corner
+=======  ============  ==============  ==========================================================
+
+The scan flip-flop (SDFHx1) has only an inverting output, so a bit changes its sense at each
+flip-flop of a chain. The routed netlist gives the order, and ``make layout`` lists each chain's
+clock, length, first and last flip-flop in ``build/layout/scan_chains.txt``. No chain ends on a
+synchronizer's first stage, and the spare flip-flops are in no chain. The chains are put in the
+clock tree's order after the tree is built, so their ends change with the layout. No scan
+pattern set is delivered; the project's own shift simulation pushes a pattern through every
+chain of the routed netlist.
 
 9 Spare cells
 =============
