@@ -55,5 +55,8 @@ if vias == 0:
 
 if faults:
     sys.exit("gds: %d faults, %s not written" % (faults, out))
-merged.write(os.path.abspath(out))
+# No time stamps, so that the same layout always gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(os.path.abspath(out), save_options)
 print("gds: wrote %s with %d cells, %d of them vias" % (out, merged.cells(), vias))

@@ -103,11 +103,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
   # The port's buffer, which held it at 0, now takes the last flop
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set driver ""
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
+  set driver [driver_of $port_net]
+  if {$driver ne ""} {
+    set driver [$driver getInst]
   }
   if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
     set feed [$driver findITerm A]
