@@ -18,6 +18,22 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)
 
+# Without its date line the same wires always give the same file
+set spef   $::env(EXTRACT_SPEF)
+set source [open $spef]
+set target [open $spef.undated w]
+while {[gets $source line] >= 0} {
+  if {[string match {[*]DATE *} $line]} {
+    puts $target {*DATE ""}
+    break
+  }
+  puts $target $line
+}
+fcopy $source $target
+close $source
+close $target
+file rename -force $spef.undated $spef
+
 if {![file exists $::env(EXTRACT_SPEF)] || [file size $::env(EXTRACT_SPEF)] == 0} {
   puts "extract: no SPEF written"
   exit 1
