@@ -108,14 +108,18 @@ define lay_out
 	echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-# $(call lay_out_corner,STAGE,CORNER,FOLDER)
-define lay_out_corner
-	@mkdir -p $(3)
+# One session with a setting in its environment, logged under the setting's value
+# $(call lay_out_with,STAGE,VARIABLE,VALUE,FOLDER)
+define lay_out_with
+	@mkdir -p $(4)
 	@start=$$(date +%s); \
-	CORNER=$(2) $(LAYOUT) flow/$(1).tcl > $(3)/$(1)_$(2).log 2>&1 \
-	  || { grep -v '^ ' $(3)/$(1)_$(2).log | tail -20; exit 1; }; \
-	echo "$(1) $(2): $$(( $$(date +%s) - start )) s"
+	$(2)=$(3) $(LAYOUT) flow/$(1).tcl > $(4)/$(1)_$(3).log 2>&1 \
+	  || { grep -v '^ ' $(4)/$(1)_$(3).log | tail -20; exit 1; }; \
+	echo "$(1) $(3): $$(( $$(date +%s) - start )) s"
 endef
+
+# $(call lay_out_corner,STAGE,CORNER,FOLDER)
+lay_out_corner = $(call lay_out_with,$(1),CORNER,$(2),$(3))
 
 # $(call draw,STAGE,DEF,IMAGE)
 define draw
