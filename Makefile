@@ -10,6 +10,7 @@ FOUR_DIR   := build/synth_four
 LAYOUT_DIR := build/layout
 VIEWS_DIR  := build/views
 CORNERS    := slow typical fast
+MODES      := func shift
 EQUIV_DIR  := build/equiv
 STAMPS     := build/stamps
 
@@ -33,7 +34,8 @@ cts:       $(LAYOUT_DIR)/cts.odb
 route:     $(LAYOUT_DIR)/routed.odb
 eco:       $(LAYOUT_DIR)/final.odb
 gds:       $(LAYOUT_DIR)/final.gds
-views:     $(foreach corner,$(CORNERS),$(VIEWS_DIR)/dmap_$(corner).lib)
+views:     $(foreach corner,$(CORNERS),$(VIEWS_DIR)/dmap_$(corner).lib) \
+           $(foreach mode,$(MODES),$(VIEWS_DIR)/dmap_$(mode).sdc)
 layout:    gds views $(LAYOUT_DIR)/dmap_routed.png
 ci-flow:   $(LAYOUT_DIR)/scan_stitch.odb
 equiv:     $(EQUIV_DIR)/proved
@@ -51,6 +53,9 @@ $(STAMPS)/equiv.sha: STAMPED = tools/tools.mk
 $(STAMPS)/gds.sha:   STAMPED = flow/gds.py
 $(STAMPS)/cts.sha:   STAMPED = flow/cts.tcl tools/cts_options.tcl $(LAYOUT_INPUTS)
 $(STAMPS)/eco.sha:   STAMPED = flow/eco.tcl flow/hold_cells.tcl $(LAYOUT_INPUTS)
+$(STAMPS)/views.sha: STAMPED = flow/views.tcl flow/view_files.tcl $(LAYOUT_INPUTS)
+$(STAMPS)/handoff_sdc.sha: STAMPED = flow/handoff_sdc.tcl flow/view_files.tcl constraints/dmap_shift.sdc \
+                                     $(LAYOUT_INPUTS)
 $(STAMPS)/%.sha:     STAMPED = flow/$*.tcl $(LAYOUT_INPUTS)
 
 $(STAMPS)/%.sha: FORCE
@@ -149,6 +154,10 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(STAMPS)/gds.sha
 # One session for each corner; the typical one also writes LEF, netlist and SDC
 $(VIEWS_DIR)/dmap_%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAMPS)/views.sha
 	$(call lay_out_corner,views,$*,$(VIEWS_DIR))
+
+# One session for each mode, with every corner loaded
+$(VIEWS_DIR)/dmap_%.sdc: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAMPS)/handoff_sdc.sha
+	$(call lay_out_with,handoff_sdc,MODE,$*,$(VIEWS_DIR))
 
 # ----------------------------------------------------------------------------
 # Equivalence of the stitched netlist with the RTL

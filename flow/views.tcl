@@ -8,6 +8,7 @@ source flow/config.tcl
 set corner  $::env(CORNER)
 set corners [list $corner]
 source flow/setup.tcl
+source flow/view_files.tcl
 set_thread_count $threads
 
 read_db $layout_dir/final.odb
@@ -33,10 +34,19 @@ set_propagated_clock [all_clocks]
 # Parasitics and timing model
 # ----------------------------------------------------------------------------
 
+set corner_code [dict get $corner_codes $corner]
+
 # The wires as the sign-off extracts them, one set of rules for every corner
-file copy -force $layout_dir/final.spef $views_dir/${design}_$corner.spef
-read_spef $views_dir/${design}_$corner.spef
-write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+set spef $views_dir/${design}_$corner.spef
+publish_view $layout_dir/final.spef $spef \
+  [view_banner slash [file tail $spef] "parasitics of the routed $design block" flow/views.tcl]
+read_spef $spef
+
+set model $views_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $model.raw
+publish_view $model.raw $model \
+  [view_banner star [file tail $model] "timing model of the routed $design block at $corner_code" flow/views.tcl]
+file delete $model.raw
 
 # ----------------------------------------------------------------------------
 # Clock figures
@@ -72,7 +82,20 @@ puts [exec cat $views_dir/clocks_$corner.txt]
 # ----------------------------------------------------------------------------
 
 if {$corner eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  write_verilog -remove_cells [concat $tap_master $fill_cells] $views_dir/$design.v
-  write_sdc $views_dir/$design.sdc
+  set abstract $views_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $abstract.raw
+  publish_view $abstract.raw $abstract \
+    [view_banner hash [file tail $abstract] "abstract of the routed $design block" flow/views.tcl]
+  check_stack $abstract
+
+  set netlist $views_dir/$design.v
+  write_verilog -remove_cells [concat $tap_master $fill_cells] $netlist.raw
+  publish_view $netlist.raw $netlist \
+    [view_banner slash [file tail $netlist] "netlist of the routed $design block" flow/views.tcl]
+
+  set written_sdc $views_dir/$design.sdc
+  write_sdc $written_sdc.raw
+  publish_view $written_sdc.raw $written_sdc \
+    [view_banner hash [file tail $written_sdc] "model constraints as the timer holds them at TT" flow/views.tcl]
+  file delete $abstract.raw $netlist.raw $written_sdc.raw
 }
