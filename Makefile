@@ -19,7 +19,7 @@ FUNC_SDC := constraints/dmap_func.sdc
 
 include tools/tools.mk
 
-.PHONY: all stack synth synth-four floorplan place cts route eco gds views layout ci-flow equiv clean FORCE \
+.PHONY: all stack synth synth-four floorplan place cts route eco gds views views-commit layout ci-flow equiv clean FORCE \
         ci bench bench-two bench-four bench-draws mutants mutant-proofs model-check check-floorplan early signoff
 .DELETE_ON_ERROR:
 
@@ -158,6 +158,13 @@ $(VIEWS_DIR)/dmap_%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAM
 # One session for each mode, with every corner loaded
 $(VIEWS_DIR)/dmap_%.sdc: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAMPS)/handoff_sdc.sha
 	$(call lay_out_with,handoff_sdc,MODE,$*,$(VIEWS_DIR))
+
+# The committed copies, which the sign-off compares with the built ones
+HANDOFF_VIEWS := dmap.lef $(foreach corner,$(CORNERS),dmap_$(corner).lib) $(foreach mode,$(MODES),dmap_$(mode).sdc)
+
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) views/
 
 # ----------------------------------------------------------------------------
 # Equivalence of the stitched netlist with the RTL

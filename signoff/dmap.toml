@@ -49,6 +49,35 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# make views writes each of them from the final layout
+[[rebuilt]]
+committed = "views/dmap.lef"
+built     = "build/views/dmap.lef"
+
+[[rebuilt]]
+committed = "views/dmap_slow.lib"
+built     = "build/views/dmap_slow.lib"
+
+[[rebuilt]]
+committed = "views/dmap_typical.lib"
+built     = "build/views/dmap_typical.lib"
+
+[[rebuilt]]
+committed = "views/dmap_fast.lib"
+built     = "build/views/dmap_fast.lib"
+
+[[rebuilt]]
+committed = "views/dmap_func.sdc"
+built     = "build/views/dmap_func.sdc"
+
+[[rebuilt]]
+committed = "views/dmap_shift.sdc"
+built     = "build/views/dmap_shift.sdc"
+
+# ------------------------------------------------------------------------------
 # Supply sources
 # ------------------------------------------------------------------------------
 
