@@ -257,12 +257,13 @@ endef
 SHIFT_SIMULATOR := $(SIMULATOR) sim --threads 4 --build-threads 4 -nospecify --top scan_shift_tb
 XPROP_SIMULATOR := $(SIMULATOR) sim --threads 4 --build-threads 4 --top xprop_tb
 CHECK_LAYOUT    := laypnr -threads 4 -no_splash -exit
+CHECK_TIMER     := openroad -threads 4 -no_init -no_splash -exit
 CHECK_TIMEOUT   := 1800
 
 # Shell words that run a layout check with its settings in the environment,
-# print its verdict lines and fail with it
-# $(call check_run,SCRIPT,LOG,SETTINGS)
+# print its verdict lines and fail with it; the layout tool unless another is given
+# $(call check_run,SCRIPT,LOG,SETTINGS[,TOOL])
 check_run = mkdir -p $(dir $(2)) && { \
-  timeout $(CHECK_TIMEOUT) env $(3) $(CHECK_LAYOUT) $(1) > $(2) 2>&1; status=$$?; \
+  timeout $(CHECK_TIMEOUT) env $(3) $(or $(4),$(CHECK_LAYOUT)) $(1) > $(2) 2>&1; status=$$?; \
   grep -hE '^(PASS|FAIL|INFO) ' $(2); \
   [ $$status -eq 0 ] || { grep -hE '^Error' $(2); echo "failed with status $$status, log $(2)"; false; }; }
