@@ -253,7 +253,7 @@ SPEF          := $(LAYOUT_DIR)/final.spef
 RTL_DIR       := rtl
 CHECK_CORNERS := SS TT FF
 CHECK_MODES   := func shift
-OWN_CHECKS    := scan-shift xprop vt-mix grid-share clock-tree layers
+OWN_CHECKS    := scan-shift xprop vt-mix grid-share clock-tree layers lef-gds liberty-ports handoff-sdc
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -283,6 +283,54 @@ clock-tree:
 
 layers:
 	scripts/layers.py $(DEF)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+PYTHON_EXE     ?= python3
+NLDM           := $(PLATFORM)/lib/NLDM
+VIEW_LEFS      := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(addprefix $(PLATFORM)/lef/, \
+                  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+TYPICAL_LIBS   := $(addprefix $(NLDM)/, asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz \
+                  asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz \
+                  asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz \
+                  asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz fakeram_256x64.lib)
+SIGNOFF_TIMING := $(SIGNOFF_DIR)/dmap/timing/func
+VIEW_CORNERS   := SS:slow TT:typical FF:fast
+
+# Port checks whose worst path the sign-off lists under the port. The setup
+# of eq_crs_index1[5] is left out: its worst endpoint has a worse path from
+# another port, so the sign-off's list never names it there.
+LIBERTY_ARCS      := eq_crs_index1[5]:hold llr_ready:setup llr_ready:hold ahb_wdata[0]:setup \
+                     ahb_wdata[0]:hold llr_valid:setup llr_valid:hold ahb_readyout:setup ahb_readyout:hold
+LIBERTY_TOLERANCE := 18
+
+lef-gds:
+	$(PYTHON_EXE) scripts/lef_gds.py $(VIEWS_DIR)/dmap.lef $(LAYOUT_DIR)/final.gds $(DEF) \
+	  $(PLATFORM)/KLayout/asap7.lyt
+
+liberty-ports:
+	@failed=0; \
+	for pair in $(VIEW_CORNERS); do \
+	  code=$${pair%%:*}; corner=$${pair#*:}; \
+	  $(call check_run,scripts/liberty_ports.tcl,$(CHECKS_DIR)/liberty_ports/$$code.log,CHECK_CORNER=$$code \
+	    CHECK_LIB=$(VIEWS_DIR)/dmap_$$corner.lib CHECK_DRIVER_LIB=$(NLDM)/asap7sc7p5t_INVBUF_RVT_$${code}_nldm_220122.lib.gz \
+	    CHECK_LEFS="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(VIEWS_DIR)/dmap.lef" CHECK_NETLIST=$(NETLIST) \
+	    CHECK_TSV=$(SIGNOFF_TIMING)/$$code/sta.tsv CHECK_WORK=$(CHECKS_DIR)/liberty_ports \
+	    CHECK_ARCS='$(LIBERTY_ARCS)' CHECK_TOLERANCE=$(LIBERTY_TOLERANCE)) || failed=1; \
+	done; \
+	exit $$failed
+
+handoff-sdc:
+	@failed=0; \
+	for mode in $(MODES); do \
+	  $(call check_run,scripts/read_handoff_sdc.tcl,$(CHECKS_DIR)/read_handoff_sdc/$$mode.log, \
+	    CHECK_SDC=$(VIEWS_DIR)/dmap_$$mode.sdc CHECK_NETLIST=$(NETLIST) CHECK_LIBS="$(TYPICAL_LIBS)" \
+	    CHECK_LEFS="$(VIEW_LEFS)",$(CHECK_TIMER)) || failed=1; \
+	done; \
+	exit $$failed
 
 own-checks:
 	@failed=""; \
