@@ -20,38 +20,122 @@ the SRAMs, the power and the IR drop rest on the SRAM's typical-only views and o
 2 Hand-off views
 ================
 
-``make layout`` builds every view from the committed files into ``build/``. Table 1 lists them.
+``make views`` (part of ``make layout``) writes the views of the final layout into
+``build/views/``. The LEF, the three timing models and the two mode SDCs are also committed in
+``views/`` at the root of the repository, written there by ``make views-commit``. Table 1 lists
+the files. Each view starts with a banner that names ``make views`` and the script that writes
+it, and none carries a date or a path of the build machine, so a rebuilt view equals the
+committed one.
 
-============================  ==================================================================
-file                          contents
-============================  ==================================================================
-``layout/final.gds``          the block's layout on M1 to M7; each SRAM is a black box
-                              ``fakeram_256x64`` cell with no layout, to be replaced by the
-                              macro's own layout at the merge
-``layout/final.def``          the routed design, supply nets as special nets
-``views/dmap.lef``            abstract on the seven-layer stack: size, pins, obstructions
-``views/dmap_slow.lib``       timing model at SS 0.63 V 100 C
-``views/dmap_typical.lib``    timing model at TT 0.7 V 25 C
-``views/dmap_fast.lib``       timing model at FF 0.77 V 0 C
-``views/dmap.v``              netlist without taps and fill
-``views/dmap_CORNER.spef``    parasitics of the routed wires, one file for each corner
-``views/dmap.sdc``            the constraints as the layout tool writes them
-``views/dmap_views.sdc``      the constraints from which the timing models were written
-============================  ==================================================================
+=============================  =================================================================
+file                           contents
+=============================  =================================================================
+``views/dmap.lef``             abstract on the seven-layer stack: size, signal pins, the supply
+                               pins at the strap ends, and an obstruction over the die on every
+                               layer from M1 to M7
+``views/dmap_slow.lib``        timing model at SS 0.63 V 100 C
+``views/dmap_typical.lib``     timing model at TT 0.7 V 25 C
+``views/dmap_fast.lib``        timing model at FF 0.77 V 0 C
+``views/dmap_func.sdc``        functional mode constraints for the top, readable by any SDC
+                               reader
+``views/dmap_shift.sdc``       scan shift mode constraints, likewise
+``build/layout/final.gds``     the block's layout on M1 to M7; each SRAM is a black box
+                               ``fakeram_256x64`` cell with no layout, to be replaced by the
+                               macro's own layout at the merge
+``build/layout/final.def``     the routed design, supply nets as special nets
+``build/views/dmap.v``         netlist without taps and fill
+``build/views/dmap_*.spef``    parasitics of the routed wires, one file for each corner
+``build/views/dmap.sdc``       the model's constraints as the timer holds them at TT
+=============================  =================================================================
 
-Each timing model is written in a session that loads only its own corner, so that the fast
-model does not take the slow clock-to-output delays, which would hide hold misses at the top.
-The models are written from the functional constraints without ``set_driving_cell``, since a
-driving cell on the clock port would count into every arc; the top gives the real drivers. The
-parasitics are extracted from the routed DEF as the sign-off extracts them, with the kit's
-extraction rules and each cut layer given the resistance of the kit's RC setup. One set of
-rules serves every corner, so the three SPEF files are the same.
+The files under ``build/`` are not committed. Each timing model is written in a session that
+loads only its own corner, so that the fast model does not take the slow clock-to-output
+delays, which would hide hold misses at the top. The models are written from the functional
+constraints without ``set_driving_cell``, since a driving cell on the clock port would count
+into every arc. The parasitics are extracted from the routed DEF as the sign-off extracts them,
+with the kit's extraction rules and each cut layer given the resistance of the kit's RC setup.
+
+2.1 Hand-off constraints
+------------------------
+
+Each mode SDC is the mode's file from ``constraints/`` with the sign-off's arrival procedures
+resolved. The port budgets count from the mean clock arrival at the block's registers, which
+the sign-off finds with ``at_mean_arrival``. For the hand-off, that call is replaced by
+``-clock CLOCK -reference_pin PIN``, where PIN is the register nearest the mean arrival with SS,
+TT and FF loaded in one session, so that one pin serves every corner. ``set_driving_cell`` and
+``set_load`` stay in, because they are part of the budgets. Table 2 gives the pins chosen on the
+R012 layout, which the banner of each SDC repeats.
+
+=========  ========================================  =======  =======  =======  =============
+clock      reference pin                             SS (ps)  TT (ps)  FF (ps)  off the mean
+=========  ========================================  =======  =======  =======  =============
+clk_core   ``u_input.gain[6]$_DFF_P_/CLK``           279.7    214.7    177.1    0.1 ps
+clk_ahb    ``u_ahb_bridge.address[3]$_DFF_P_/CLK``   108.3    77.2     59.4     0.2 ps
+=========  ========================================  =======  =======  =======  =============
+
+The arrivals are midway between the early and the late arrival, as the layout tool times the
+final layout with the derates of the constraints.
+
+2.2 Rebuilt and checked
+-----------------------
+
+The sign-off's rebuilt check compares each committed view with the one just built (entries
+``[[rebuilt]]`` in ``signoff/dmap.toml``). Text must be equal, and Liberty figures may differ by
+1% or 0.5 ps. After a change of the layout, ``make views-commit`` copies the new views and they
+are committed with the layout. Three own checks, run by ``make own-checks`` after the sign-off,
+judge the views themselves, as Table 3 shows.
+
+=================  ===========================================================================
+check              what it compares
+=================  ===========================================================================
+``lef-gds``        LEF against ``final.gds``: SIZE equals the top cell's box, every LEF pin
+                   shape lies within a GDS pin shape (datatype 251) of its layer that holds a
+                   label (datatype 2) of the pin's name, every metal drawn in the GDS is
+                   blocked in the LEF, neither file has M8, M9, V7 or V8 (layer numbers from
+                   the kit's KLayout layer map), and the LEF has the DEF's 278 pins
+``liberty-ports``  each corner's model, instantiated alone under the sign-off's clocks,
+                   uncertainty, drivers, loads and budgets, against the sign-off's port slack
+                   in the func mode, from ``sta.tsv`` of that corner, for nine port checks
+``handoff-sdc``    each hand-off SDC read with ``build/views/dmap.v`` and the typical libraries
+                   in a fresh OpenROAD session without the arrival procedures: no message while
+                   reading, and a setup and a hold slack
+=================  ===========================================================================
+
+Table 4 gives the model's slack and the sign-off's for the R012 layout (model / sign-off, in
+ps). The setup of ``eq_crs_index1[5]`` is not compared, because its worst path ends at a
+register whose worst path starts at another port, and the sign-off lists one path for each
+endpoint.
+
+=================================  =================  =================  =================
+port and check                     SS                 TT                 FF
+=================================  =================  =================  =================
+``eq_crs_index1[5]`` hold          38.2 / 29.0        21.2 / 15.4        11.5 / 6.5
+``llr_ready`` setup                90.4 / 80.4        180.5 / 174.1      229.9 / 224.3
+``llr_ready`` hold                 31.4 / 23.9        19.7 / 15.2        14.2 / 10.0
+``ahb_wdata[0]`` setup             1100.5 / 1095.7    1138.9 / 1135.8    1158.1 / 1155.7
+``ahb_wdata[0]`` hold              50.4 / 47.0        30.0 / 27.9        20.1 / 18.4
+``llr_valid`` setup                261.5 / 252.7      318.2 / 311.0      350.8 / 345.3
+``llr_valid`` hold                 150.7 / 135.0      101.7 / 89.0       71.8 / 62.6
+``ahb_readyout`` setup             1060.6 / 1053.2    1112.8 / 1107.3    1143.1 / 1139.0
+``ahb_readyout`` hold              155.1 / 143.1      103.3 / 94.7       73.0 / 66.9
+=================================  =================  =================  =================
+
+The model reads every check 1.7 to 15.7 ps more optimistic than the sign-off. Most of that comes
+from the reference arrival: the sign-off counts a budget from the reference register's late
+arrival for setup and its early one for hold, and ``sta.tsv`` gives only the midway value. The
+check splits it by the design derates (5%), while the timer's own spread at that register is
+about 8% (254.9 and 301.1 ps around 278.0 ps at SS on clk_core, as the open timer reports it on
+the inputs of the R012 sign-off). That leaves about 3% of the arrival, 9 ps on clk_core and
+3 ps on clk_ahb at SS. Output hold differs most, because the model's early clock-to-output is
+longer than the sign-off's early path to the port. The cause of that was not traced. The
+tolerance of 18 ps is 2% of the clk_core period, the sign-off's own tolerance for a recorded
+slack. The slow model put in place of the fast one reads 31 to 181 ps off at FF and fails.
 
 3 Outline and pins
 ==================
 
 The block is 239.544 x 159.840 um (``CLASS BLOCK``), with its origin at the southwest corner.
-It uses M1 to M7 only; the die has no M8 and M9 (specification, section 9.3). Table 2 gives the
+It uses M1 to M7 only; the die has no M8 and M9 (specification, section 9.3). Table 5 gives the
 pins by edge. Each signal pin is a minimum-width shape at the die edge, and each supply pin has
 the width of its strap.
 
@@ -86,7 +170,7 @@ on top of that, so the two levels share the rail's total budget.
 
 ``clk_core`` (904.2 ps, 1105.92 MHz) and ``clk_ahb`` (2.5 ns, 400 MHz) are asynchronous to each
 other; only the register bridge crosses between them (specification, section 7.1). Each has its
-own tree from its pin. Table 3 gives the insertion delay from the pin and the skew over every
+own tree from its pin. Table 6 gives the insertion delay from the pin and the skew over every
 register and SRAM clock pin (16,023 on clk_core, 85 on clk_ahb), as the views' timer reads them.
 The top balances the block's clock against its neighbours with these figures.
 
@@ -160,7 +244,19 @@ name and location. The spare flip-flops are in no scan chain.
 10 Known limits
 ===============
 
-- The SRAM views are typical only; the constraints double their derates (0.90 and 1.10).
+- The SRAM views are typical only; the constraints double their derates (0.90 and 1.10), and
+  every timing model holds the SRAM paths at the typical view.
+- One set of extraction rules serves every corner, so the three SPEF files are the same and the
+  slow and fast models differ only by the cells.
+- The block's antennas are not judged, and the LEF carries no antenna values: the kit gives no
+  antenna rules.
+- ``write_timing_model`` leaves out path exceptions with ``-through`` or ``-to``. The
+  ``set_max_delay`` bounds and false hold paths into the bridge's synchronizers and held words
+  are then timed in the models as ordinary one-cycle paths, which makes those arcs too tight.
+- The hand-off SDCs name registers inside the block as reference pins, so they serve flat
+  timing with ``views/dmap.v`` only. A top that reads the block by its timing model counts the
+  budgets from the clock edge plus the arrivals of Table 2.
+- The timing models read port slack up to 15.7 ps more optimistic than the sign-off (Table 4),
+  most on output hold. Hold at the block's outputs should be judged by flat timing.
 - The block holds 881 hold cells among 80,406 standard cells, against about 1,000 in the plan.
 - The grid takes 34.2% of the M7 tracks, by the project's own count, against 35%.
-- The block's antennas are not judged: the kit gives no antenna rules.

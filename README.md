@@ -92,7 +92,8 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 | `make place` | synthesis to legal placement, with spare cells, timing report and picture |
 | `make equiv` | proves the stitched netlist equal to the RTL |
 | `make layout` | clock tree, scan chains in the tree's order, routing, the hold ECO stage on the routed database, GDS, the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC in build/views) and the routed picture |
-| `make own-checks` | the project's own checks on the final layout |
+| `make views-commit` | copies the LEF, the three timing models and the two hand-off SDCs from build/views into views/, to be committed |
+| `make own-checks` | the project's own checks on the final layout and its hand-off views |
 | `make signoff` | the layout, the check of the supply sources, the whole sign-off run and the own checks (about 45 minutes, up to 36 GB); `RECORD=1` writes the figures into runs/signoff.csv |
 
 ## Open items
@@ -109,5 +110,7 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 - The estimator's swap guard cannot be reached from the ports and stays unexercised.
 - The ECO stage's closing report times the final layout on the layout stages' own extraction,
   which reads setup about 20 ps worse than the sign-off at SS.
-- The hand-off views are built by make but not yet committed or compared by the sign-off, and
-  the metal-only ECO stage on the spare cells is not yet written.
+- The hand-off views are committed in views/ and compared with the rebuilt ones by the
+  sign-off. The timing models read port slack up to 15.7 ps more optimistic than the sign-off,
+  most on output hold (integration notes, section 2.2).
+- The metal-only ECO stage on the spare cells is not yet written.
