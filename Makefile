@@ -10,6 +10,7 @@ FOUR_DIR   := build/synth_four
 LAYOUT_DIR := build/layout
 VIEWS_DIR  := build/views
 CORNERS    := slow typical fast
+MODES      := func shift
 EQUIV_DIR  := build/equiv
 STAMPS     := build/stamps
 
@@ -18,7 +19,7 @@ FUNC_SDC := constraints/dmap_func.sdc
 
 include tools/tools.mk
 
-.PHONY: all stack synth synth-four floorplan place cts route eco gds views layout ci-flow equiv clean FORCE \
+.PHONY: all stack synth synth-four floorplan place cts route eco gds views views-commit layout ci-flow equiv clean FORCE \
         ci bench bench-two bench-four bench-draws mutants mutant-proofs model-check check-floorplan early signoff
 .DELETE_ON_ERROR:
 
@@ -33,7 +34,8 @@ cts:       $(LAYOUT_DIR)/cts.odb
 route:     $(LAYOUT_DIR)/routed.odb
 eco:       $(LAYOUT_DIR)/final.odb
 gds:       $(LAYOUT_DIR)/final.gds
-views:     $(foreach corner,$(CORNERS),$(VIEWS_DIR)/dmap_$(corner).lib)
+views:     $(foreach corner,$(CORNERS),$(VIEWS_DIR)/dmap_$(corner).lib) \
+           $(foreach mode,$(MODES),$(VIEWS_DIR)/dmap_$(mode).sdc)
 layout:    gds views $(LAYOUT_DIR)/dmap_routed.png
 ci-flow:   $(LAYOUT_DIR)/scan_stitch.odb
 equiv:     $(EQUIV_DIR)/proved
@@ -51,6 +53,9 @@ $(STAMPS)/equiv.sha: STAMPED = tools/tools.mk
 $(STAMPS)/gds.sha:   STAMPED = flow/gds.py
 $(STAMPS)/cts.sha:   STAMPED = flow/cts.tcl tools/cts_options.tcl $(LAYOUT_INPUTS)
 $(STAMPS)/eco.sha:   STAMPED = flow/eco.tcl flow/hold_cells.tcl $(LAYOUT_INPUTS)
+$(STAMPS)/views.sha: STAMPED = flow/views.tcl flow/view_files.tcl $(LAYOUT_INPUTS)
+$(STAMPS)/handoff_sdc.sha: STAMPED = flow/handoff_sdc.tcl flow/view_files.tcl constraints/dmap_shift.sdc \
+                                     $(LAYOUT_INPUTS)
 $(STAMPS)/%.sha:     STAMPED = flow/$*.tcl $(LAYOUT_INPUTS)
 
 $(STAMPS)/%.sha: FORCE
@@ -150,6 +155,17 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(STAMPS)/gds.sha
 $(VIEWS_DIR)/dmap_%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAMPS)/views.sha
 	$(call lay_out_corner,views,$*,$(VIEWS_DIR))
 
+# One session for each mode, with every corner loaded
+$(VIEWS_DIR)/dmap_%.sdc: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAMPS)/handoff_sdc.sha
+	$(call lay_out_with,handoff_sdc,MODE,$*,$(VIEWS_DIR))
+
+# The committed copies, which the sign-off compares with the built ones
+HANDOFF_VIEWS := dmap.lef $(foreach corner,$(CORNERS),dmap_$(corner).lib) $(foreach mode,$(MODES),dmap_$(mode).sdc)
+
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) views/
+
 # ----------------------------------------------------------------------------
 # Equivalence of the stitched netlist with the RTL
 # ----------------------------------------------------------------------------
@@ -237,7 +253,7 @@ SPEF          := $(LAYOUT_DIR)/final.spef
 RTL_DIR       := rtl
 CHECK_CORNERS := SS TT FF
 CHECK_MODES   := func shift
-OWN_CHECKS    := scan-shift xprop vt-mix grid-share clock-tree layers
+OWN_CHECKS    := scan-shift xprop vt-mix grid-share clock-tree layers lef-gds liberty-ports handoff-sdc
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -267,6 +283,54 @@ clock-tree:
 
 layers:
 	scripts/layers.py $(DEF)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+PYTHON_EXE     ?= python3
+NLDM           := $(PLATFORM)/lib/NLDM
+VIEW_LEFS      := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(addprefix $(PLATFORM)/lef/, \
+                  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+TYPICAL_LIBS   := $(addprefix $(NLDM)/, asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz \
+                  asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz \
+                  asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz \
+                  asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz fakeram_256x64.lib)
+SIGNOFF_TIMING := $(SIGNOFF_DIR)/dmap/timing/func
+VIEW_CORNERS   := SS:slow TT:typical FF:fast
+
+# Port checks whose worst path the sign-off lists under the port. The setup
+# of eq_crs_index1[5] is left out: its worst endpoint has a worse path from
+# another port, so the sign-off's list never names it there.
+LIBERTY_ARCS      := eq_crs_index1[5]:hold llr_ready:setup llr_ready:hold ahb_wdata[0]:setup \
+                     ahb_wdata[0]:hold llr_valid:setup llr_valid:hold ahb_readyout:setup ahb_readyout:hold
+LIBERTY_TOLERANCE := 18
+
+lef-gds:
+	$(PYTHON_EXE) scripts/lef_gds.py $(VIEWS_DIR)/dmap.lef $(LAYOUT_DIR)/final.gds $(DEF) \
+	  $(PLATFORM)/KLayout/asap7.lyt
+
+liberty-ports:
+	@failed=0; \
+	for pair in $(VIEW_CORNERS); do \
+	  code=$${pair%%:*}; corner=$${pair#*:}; \
+	  $(call check_run,scripts/liberty_ports.tcl,$(CHECKS_DIR)/liberty_ports/$$code.log,CHECK_CORNER=$$code \
+	    CHECK_LIB=$(VIEWS_DIR)/dmap_$$corner.lib CHECK_DRIVER_LIB=$(NLDM)/asap7sc7p5t_INVBUF_RVT_$${code}_nldm_220122.lib.gz \
+	    CHECK_LEFS="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(VIEWS_DIR)/dmap.lef" CHECK_NETLIST=$(NETLIST) \
+	    CHECK_TSV=$(SIGNOFF_TIMING)/$$code/sta.tsv CHECK_WORK=$(CHECKS_DIR)/liberty_ports \
+	    CHECK_ARCS='$(LIBERTY_ARCS)' CHECK_TOLERANCE=$(LIBERTY_TOLERANCE)) || failed=1; \
+	done; \
+	exit $$failed
+
+handoff-sdc:
+	@failed=0; \
+	for mode in $(MODES); do \
+	  $(call check_run,scripts/read_handoff_sdc.tcl,$(CHECKS_DIR)/read_handoff_sdc/$$mode.log, \
+	    CHECK_SDC=$(VIEWS_DIR)/dmap_$$mode.sdc CHECK_NETLIST=$(NETLIST) CHECK_LIBS="$(TYPICAL_LIBS)" \
+	    CHECK_LEFS="$(VIEW_LEFS)",$(CHECK_TIMER)) || failed=1; \
+	done; \
+	exit $$failed
 
 own-checks:
 	@failed=""; \

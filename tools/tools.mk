@@ -108,14 +108,18 @@ define lay_out
 	echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-# $(call lay_out_corner,STAGE,CORNER,FOLDER)
-define lay_out_corner
-	@mkdir -p $(3)
+# One session with a setting in its environment, logged under the setting's value
+# $(call lay_out_with,STAGE,VARIABLE,VALUE,FOLDER)
+define lay_out_with
+	@mkdir -p $(4)
 	@start=$$(date +%s); \
-	CORNER=$(2) $(LAYOUT) flow/$(1).tcl > $(3)/$(1)_$(2).log 2>&1 \
-	  || { grep -v '^ ' $(3)/$(1)_$(2).log | tail -20; exit 1; }; \
-	echo "$(1) $(2): $$(( $$(date +%s) - start )) s"
+	$(2)=$(3) $(LAYOUT) flow/$(1).tcl > $(4)/$(1)_$(3).log 2>&1 \
+	  || { grep -v '^ ' $(4)/$(1)_$(3).log | tail -20; exit 1; }; \
+	echo "$(1) $(3): $$(( $$(date +%s) - start )) s"
 endef
+
+# $(call lay_out_corner,STAGE,CORNER,FOLDER)
+lay_out_corner = $(call lay_out_with,$(1),CORNER,$(2),$(3))
 
 # $(call draw,STAGE,DEF,IMAGE)
 define draw
@@ -253,12 +257,13 @@ endef
 SHIFT_SIMULATOR := $(SIMULATOR) sim --threads 4 --build-threads 4 -nospecify --top scan_shift_tb
 XPROP_SIMULATOR := $(SIMULATOR) sim --threads 4 --build-threads 4 --top xprop_tb
 CHECK_LAYOUT    := laypnr -threads 4 -no_splash -exit
+CHECK_TIMER     := openroad -threads 4 -no_init -no_splash -exit
 CHECK_TIMEOUT   := 1800
 
 # Shell words that run a layout check with its settings in the environment,
-# print its verdict lines and fail with it
-# $(call check_run,SCRIPT,LOG,SETTINGS)
+# print its verdict lines and fail with it; the layout tool unless another is given
+# $(call check_run,SCRIPT,LOG,SETTINGS[,TOOL])
 check_run = mkdir -p $(dir $(2)) && { \
-  timeout $(CHECK_TIMEOUT) env $(3) $(CHECK_LAYOUT) $(1) > $(2) 2>&1; status=$$?; \
+  timeout $(CHECK_TIMEOUT) env $(3) $(or $(4),$(CHECK_LAYOUT)) $(1) > $(2) 2>&1; status=$$?; \
   grep -hE '^(PASS|FAIL|INFO) ' $(2); \
   [ $$status -eq 0 ] || { grep -hE '^Error' $(2); echo "failed with status $$status, log $(2)"; false; }; }
