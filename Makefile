@@ -31,10 +31,10 @@ floorplan: $(LAYOUT_DIR)/power.odb
 place:     $(LAYOUT_DIR)/timing_placed.txt $(LAYOUT_DIR)/dmap_placed.png
 cts:       $(LAYOUT_DIR)/cts.odb
 route:     $(LAYOUT_DIR)/routed.odb
-eco:       $(LAYOUT_DIR)/final.odb
+eco:       $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/timing_final.txt
 gds:       $(LAYOUT_DIR)/final.gds
 views:     $(foreach corner,$(CORNERS),$(VIEWS_DIR)/dmap_$(corner).lib)
-layout:    gds views $(LAYOUT_DIR)/dmap_routed.png
+layout:    gds views $(LAYOUT_DIR)/dmap_routed.png $(LAYOUT_DIR)/timing_final.txt
 ci-flow:   $(LAYOUT_DIR)/scan_stitch.odb
 equiv:     $(EQUIV_DIR)/proved
 
@@ -50,7 +50,8 @@ $(STAMPS)/synth.sha: STAMPED = $(RTL) $(FUNC_SDC) tools/synth.tcl
 $(STAMPS)/equiv.sha: STAMPED = tools/tools.mk
 $(STAMPS)/gds.sha:   STAMPED = flow/gds.py
 $(STAMPS)/cts.sha:   STAMPED = flow/cts.tcl tools/cts_options.tcl $(LAYOUT_INPUTS)
-$(STAMPS)/eco.sha:   STAMPED = flow/eco.tcl flow/hold_cells.tcl $(LAYOUT_INPUTS)
+$(STAMPS)/eco.sha:   STAMPED = flow/eco.tcl flow/eco_shared.tcl $(LAYOUT_INPUTS)
+$(STAMPS)/final_timing.sha: STAMPED = flow/final_timing.tcl flow/eco_shared.tcl flow/hold_cells.tcl $(LAYOUT_INPUTS)
 $(STAMPS)/%.sha:     STAMPED = flow/$*.tcl $(LAYOUT_INPUTS)
 
 $(STAMPS)/%.sha: FORCE
@@ -110,6 +111,11 @@ $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.def $(STAMPS)/extract.sha
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.spef \
                                                    $(STAMPS)/eco.sha
 	$(call lay_out,eco,$(LAYOUT_DIR))
+
+# The closing report of the ECO stage times the final wires as the sign-off
+# extracts them
+$(LAYOUT_DIR)/timing_final.txt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAMPS)/final_timing.sha
+	$(call lay_out,final_timing,$(LAYOUT_DIR))
 
 $(LAYOUT_DIR)/timing_placed.txt: $(LAYOUT_DIR)/legalize.odb $(STAMPS)/timing.sha
 	$(call lay_out,timing,$(LAYOUT_DIR))
