@@ -18,7 +18,7 @@ FUNC_SDC := constraints/dmap_func.sdc
 
 include tools/tools.mk
 
-.PHONY: all stack synth synth-four floorplan place cts route eco gds views layout ci-flow equiv clean FORCE \
+.PHONY: all stack synth synth-four floorplan place cts route eco metal-eco gds views layout ci-flow equiv clean FORCE \
         ci bench bench-two bench-four bench-draws mutants mutant-proofs model-check check-floorplan early signoff
 .DELETE_ON_ERROR:
 
@@ -132,6 +132,34 @@ doc/dmap_layout.png: $(LAYOUT_DIR)/dmap_placed.png
 
 doc/dmap_routed.png: $(LAYOUT_DIR)/dmap_routed.png
 	convert $< -resize 800x -colors 64 -strip $@
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO
+# ----------------------------------------------------------------------------
+
+# make metal-eco ECO_NETLIST=<changed netlist> ECO_DIR=<folder>. The stage
+# reads the released layout and writes only its own folder, so it does not
+# depend on the release, which make must never rebuild under it.
+ECO_DIR     := build/metal_eco
+ECO_NETLIST :=
+
+ifeq ($(abspath $(ECO_DIR)),$(abspath $(LAYOUT_DIR)))
+  $(error ECO_DIR must not be $(LAYOUT_DIR), which holds the released layout)
+endif
+
+metal-eco: export ECO_DIR := $(ECO_DIR)
+metal-eco: export ECO_NETLIST := $(ECO_NETLIST)
+metal-eco: $(ECO_DIR)/timing_final.txt
+
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def &: $(ECO_NETLIST) flow/metal_eco.tcl flow/eco_shared.tcl \
+                                             scripts/netlist_changes.py
+	$(call lay_out,metal_eco,$(ECO_DIR))
+
+$(ECO_DIR)/final.spef: $(ECO_DIR)/final.def flow/extract.tcl
+	$(call extract,$<,$@)
+
+$(ECO_DIR)/timing_final.txt: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef flow/final_timing.tcl
+	$(call lay_out,final_timing,$(ECO_DIR))
 
 # ----------------------------------------------------------------------------
 # GDS and hand-off views
