@@ -5,9 +5,14 @@
 include = "signoff/dmap.limits.toml"
 design  = "design.json"
 
+# A trial layout, such as a metal-only ECO, is judged on its own final.def
+# with -D layout=FOLDER. The GDS stays the release's.
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/dmap.v"
-def   = "build/layout/final.def"
+def   = "$layout/final.def"
 gds   = "build/layout/final.gds"
 
 # ------------------------------------------------------------------------------
