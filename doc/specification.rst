@@ -597,6 +597,12 @@ with 1,176 cells and 105.7 um2 of cell area, 0.89% of the synthesized standard-c
 R011). The spares count in the placed cell area and the utilization, not in the starting area of
 section 8.1.
 
+A spare is free while its inputs are on its cluster's tie net and its output is open. A logic
+fix takes the nearest free spare of the same function within three grid pitches (48 um) of the
+pins that it drives and reads, and the gate that it replaces stays placed with its output open
+and its inputs tied low. Cells, places and fill keep their release state, so only wires and
+vias change (run R013).
+
 9 Clock and power structure
 ===========================
 

@@ -30,6 +30,7 @@ R009  c028faa  whole sign-off   +19.2      0         +7.2       0         0    2
 R010  1d63ca9  whole sign-off   +30.3      0         +6.5       0         0    18,549 (9)  r010_two_units.rst
 R011  87f31c4  sign-off checks  +22.7      0         +6.5       0         0    18,528 (8)  r011_scan_order_and_spares.rst
 R012  65dfbec  whole sign-off   +22.7      0         +6.5       0         0    18,528 (8)  r012_two_unit_signoff.rst
+R013  48a71e9  metal ECO trial  +14.2 (10) 0         +5.1 (10)  -         0    18,528 (8)  r013_metal_eco_trial.rst
 ====  =======  ===============  =========  ========  =========  ========  ===  ==========  ===================================
 
 Notes to the table:
@@ -49,3 +50,6 @@ Notes to the table:
 9. The first layout at two hypothesis units, without spare cells. Placed standard-cell area as
    sign-off counts it (12,931 um2) plus macro area. The bench still expected four units, so the
    function, power and IR-drop checks did not pass (record).
+10. The closing report of the ECO stages on the sign-off's extraction, hold with the scan pins
+    free. The trial's planted change left both figures as on the release, and no whole sign-off
+    was run on it (record).

@@ -92,6 +92,7 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 | `make place` | synthesis to legal placement, with spare cells, timing report and picture |
 | `make equiv` | proves the stitched netlist equal to the RTL |
 | `make layout` | clock tree, scan chains in the tree's order, routing, the hold ECO stage on the routed database, GDS, the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC in build/views) and the routed picture |
+| `make metal-eco ECO_NETLIST=... ECO_DIR=...` | a changed copy of the hand-off netlist made in metal alone on the spare cells, rerouted, extracted and timed in its own folder (integration notes, section 9) |
 | `make own-checks` | the project's own checks on the final layout |
 | `make signoff` | the layout, the check of the supply sources, the whole sign-off run and the own checks (about 45 minutes, up to 36 GB); `RECORD=1` writes the figures into runs/signoff.csv |
 
@@ -107,7 +108,9 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
   Mutant 23 is caught only by a stream that steps back within a word, outside the ascending
   order that the specification asks for.
 - The estimator's swap guard cannot be reached from the ports and stays unexercised.
-- The ECO stage's closing report times the final layout on the layout stages' own extraction,
-  which reads setup about 20 ps worse than the sign-off at SS.
-- The hand-off views are built by make but not yet committed or compared by the sign-off, and
-  the metal-only ECO stage on the spare cells is not yet written.
+- The ECO stages' closing report times the final layout on the sign-off's extraction, and
+  still reads setup at SS 8.5 ps worse (+14.2 against +22.7 ps) and hold at FF with the scan pins
+  free 1.4 ps worse than the sign-off (R013).
+- The hand-off views are built by make but not yet committed or compared by the sign-off.
+- The metal-only ECO stage was tried on one added inverter (R013); removed gates, changed cells
+  and spare flops are untried.
