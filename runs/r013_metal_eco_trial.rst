@@ -125,11 +125,16 @@ trial DEF with one cell moved          frozen fails, ``placement: 1 changes: _07
 The moved cell inside the stage was made by a line added to a scratch copy of the stage, outside
 the repository.
 
+A second run at the same commit changed the cell of one gate, ``_077175_``, from AND2x2 to
+NOR2x1 in another copy of the netlist. The gate went onto ``spare_0_0_nor1``, 10.76 um away, the
+old AND2x2 stayed placed with its output open and its inputs on ``spare_0_1_low``, five nets
+were routed again, and the timing report read as in Table 1. No sign-off check was run on it.
+
 7 Not checked
 =============
 
 No whole sign-off was run on the trial. DRC, LVS, antennas, equivalence, slack and the other
 timing checks of the sign-off were not run, nor the project's own checks, so the trial's
 timing rests on the flow's own report. The trial has no GDS of its own. A change that removes
-a gate or changes its master was not tried, and neither was a spare flop, whose clock would
-then need a place in the tree.
+a gate was not tried, and neither was a spare flop, whose clock would then need a place in the
+tree.

@@ -112,5 +112,5 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
   still reads setup at SS 8.5 ps worse (+14.2 against +22.7 ps) and hold at FF with the scan pins
   free 1.4 ps worse than the sign-off (R013).
 - The hand-off views are built by make but not yet committed or compared by the sign-off.
-- The metal-only ECO stage was tried on one added inverter (R013); removed gates, changed cells
-  and spare flops are untried.
+- The metal-only ECO stage was tried on one added inverter and one changed cell (R013). Removed
+  gates and spare flops are untried.
