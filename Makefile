@@ -19,7 +19,7 @@ FUNC_SDC := constraints/dmap_func.sdc
 
 include tools/tools.mk
 
-.PHONY: all stack synth synth-four floorplan place cts route eco gds views views-commit layout ci-flow equiv clean FORCE \
+.PHONY: all stack synth synth-four floorplan place cts route eco metal-eco gds views views-commit layout ci-flow equiv clean FORCE \
         ci bench bench-two bench-four bench-draws mutants mutant-proofs model-check check-floorplan early signoff
 .DELETE_ON_ERROR:
 
@@ -32,11 +32,11 @@ floorplan: $(LAYOUT_DIR)/power.odb
 place:     $(LAYOUT_DIR)/timing_placed.txt $(LAYOUT_DIR)/dmap_placed.png
 cts:       $(LAYOUT_DIR)/cts.odb
 route:     $(LAYOUT_DIR)/routed.odb
-eco:       $(LAYOUT_DIR)/final.odb
+eco:       $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/timing_final.txt
 gds:       $(LAYOUT_DIR)/final.gds
 views:     $(foreach corner,$(CORNERS),$(VIEWS_DIR)/dmap_$(corner).lib) \
            $(foreach mode,$(MODES),$(VIEWS_DIR)/dmap_$(mode).sdc)
-layout:    gds views $(LAYOUT_DIR)/dmap_routed.png
+layout:    gds views $(LAYOUT_DIR)/dmap_routed.png $(LAYOUT_DIR)/timing_final.txt
 ci-flow:   $(LAYOUT_DIR)/scan_stitch.odb
 equiv:     $(EQUIV_DIR)/proved
 
@@ -52,7 +52,8 @@ $(STAMPS)/synth.sha: STAMPED = $(RTL) $(FUNC_SDC) tools/synth.tcl
 $(STAMPS)/equiv.sha: STAMPED = tools/tools.mk
 $(STAMPS)/gds.sha:   STAMPED = flow/gds.py
 $(STAMPS)/cts.sha:   STAMPED = flow/cts.tcl tools/cts_options.tcl $(LAYOUT_INPUTS)
-$(STAMPS)/eco.sha:   STAMPED = flow/eco.tcl flow/hold_cells.tcl $(LAYOUT_INPUTS)
+$(STAMPS)/eco.sha:   STAMPED = flow/eco.tcl flow/eco_shared.tcl $(LAYOUT_INPUTS)
+$(STAMPS)/final_timing.sha: STAMPED = flow/final_timing.tcl flow/eco_shared.tcl flow/hold_cells.tcl $(LAYOUT_INPUTS)
 $(STAMPS)/views.sha: STAMPED = flow/views.tcl flow/view_files.tcl $(LAYOUT_INPUTS)
 $(STAMPS)/handoff_sdc.sha: STAMPED = flow/handoff_sdc.tcl flow/view_files.tcl constraints/dmap_shift.sdc \
                                      $(LAYOUT_INPUTS)
@@ -116,6 +117,11 @@ $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/routed.odb $(LA
                                                    $(STAMPS)/eco.sha
 	$(call lay_out,eco,$(LAYOUT_DIR))
 
+# The closing report of the ECO stage times the final wires as the sign-off
+# extracts them
+$(LAYOUT_DIR)/timing_final.txt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAMPS)/final_timing.sha
+	$(call lay_out,final_timing,$(LAYOUT_DIR))
+
 $(LAYOUT_DIR)/timing_placed.txt: $(LAYOUT_DIR)/legalize.odb $(STAMPS)/timing.sha
 	$(call lay_out,timing,$(LAYOUT_DIR))
 
@@ -131,6 +137,34 @@ doc/dmap_layout.png: $(LAYOUT_DIR)/dmap_placed.png
 
 doc/dmap_routed.png: $(LAYOUT_DIR)/dmap_routed.png
 	convert $< -resize 800x -colors 64 -strip $@
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO
+# ----------------------------------------------------------------------------
+
+# make metal-eco ECO_NETLIST=<changed netlist> ECO_DIR=<folder>. The stage
+# reads the released layout and writes only its own folder, so it does not
+# depend on the release, which make must never rebuild under it.
+ECO_DIR     := build/metal_eco
+ECO_NETLIST :=
+
+ifeq ($(abspath $(ECO_DIR)),$(abspath $(LAYOUT_DIR)))
+  $(error ECO_DIR must not be $(LAYOUT_DIR), which holds the released layout)
+endif
+
+metal-eco: export ECO_DIR := $(ECO_DIR)
+metal-eco: export ECO_NETLIST := $(ECO_NETLIST)
+metal-eco: $(ECO_DIR)/timing_final.txt
+
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def &: $(ECO_NETLIST) flow/metal_eco.tcl flow/eco_shared.tcl \
+                                             scripts/netlist_changes.py
+	$(call lay_out,metal_eco,$(ECO_DIR))
+
+$(ECO_DIR)/final.spef: $(ECO_DIR)/final.def flow/extract.tcl
+	$(call extract,$<,$@)
+
+$(ECO_DIR)/timing_final.txt: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef flow/final_timing.tcl
+	$(call lay_out,final_timing,$(ECO_DIR))
 
 # ----------------------------------------------------------------------------
 # GDS and hand-off views

@@ -93,6 +93,7 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 | `make equiv` | proves the stitched netlist equal to the RTL |
 | `make layout` | clock tree, scan chains in the tree's order, routing, the hold ECO stage on the routed database, GDS, the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC in build/views) and the routed picture |
 | `make views-commit` | copies the LEF, the three timing models and the two hand-off SDCs from build/views into views/, to be committed |
+| `make metal-eco ECO_NETLIST=... ECO_DIR=...` | a changed copy of the hand-off netlist made in metal alone on the spare cells, rerouted, extracted and timed in its own folder (integration notes, section 9) |
 | `make own-checks` | the project's own checks on the final layout and its hand-off views |
 | `make signoff` | the layout, the check of the supply sources, the whole sign-off run and the own checks (about 45 minutes, up to 36 GB); `RECORD=1` writes the figures into runs/signoff.csv |
 
@@ -108,9 +109,10 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
   Mutant 23 is caught only by a stream that steps back within a word, outside the ascending
   order that the specification asks for.
 - The estimator's swap guard cannot be reached from the ports and stays unexercised.
-- The ECO stage's closing report times the final layout on the layout stages' own extraction,
-  which reads setup about 20 ps worse than the sign-off at SS.
+- The ECO stages' closing report times the final layout on the sign-off's extraction, and
+  still reads setup at SS 8.5 ps worse (+14.2 against +22.7 ps) and hold at FF with the scan pins
+  free 1.4 ps worse than the sign-off (R013).
 - The hand-off views are committed in views/ and compared with the rebuilt ones by the
-  sign-off. The timing models read port slack up to 15.7 ps more optimistic than the sign-off,
-  most on output hold (integration notes, section 2.2).
-- The metal-only ECO stage on the spare cells is not yet written.
+  sign-off (integration notes, section 2.2).
+- The metal-only ECO stage was tried on one added inverter and one changed cell (R013). Removed
+  gates and spare flops are untried.
