@@ -339,7 +339,7 @@ VIEW_CORNERS   := SS:slow TT:typical FF:fast
 # another port, so the sign-off's list never names it there.
 LIBERTY_ARCS      := eq_crs_index1[5]:hold llr_ready:setup llr_ready:hold ahb_wdata[0]:setup \
                      ahb_wdata[0]:hold llr_valid:setup llr_valid:hold ahb_readyout:setup ahb_readyout:hold
-LIBERTY_TOLERANCE := 18
+LIBERTY_TOLERANCE := 5
 
 lef-gds:
 	$(PYTHON_EXE) scripts/lef_gds.py $(VIEWS_DIR)/dmap.lef $(LAYOUT_DIR)/final.gds $(DEF) \
@@ -349,11 +349,15 @@ liberty-ports:
 	@failed=0; \
 	for pair in $(VIEW_CORNERS); do \
 	  code=$${pair%%:*}; corner=$${pair#*:}; \
+	  $(call check_run,scripts/reference_spread.tcl,$(CHECKS_DIR)/liberty_ports/$$code-spread.log,CHECK_CORNER=$$corner \
+	    CHECK_TSV=$(SIGNOFF_TIMING)/$$code/sta.tsv CHECK_DB=$(DB) CHECK_SPEF=$(SPEF) \
+	    CHECK_OUT=$(CHECKS_DIR)/liberty_ports/$$code-spread.txt) || { failed=1; continue; }; \
 	  $(call check_run,scripts/liberty_ports.tcl,$(CHECKS_DIR)/liberty_ports/$$code.log,CHECK_CORNER=$$code \
 	    CHECK_LIB=$(VIEWS_DIR)/dmap_$$corner.lib CHECK_DRIVER_LIB=$(NLDM)/asap7sc7p5t_INVBUF_RVT_$${code}_nldm_220122.lib.gz \
 	    CHECK_LEFS="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(VIEWS_DIR)/dmap.lef" CHECK_NETLIST=$(NETLIST) \
 	    CHECK_TSV=$(SIGNOFF_TIMING)/$$code/sta.tsv CHECK_WORK=$(CHECKS_DIR)/liberty_ports \
-	    CHECK_ARCS='$(LIBERTY_ARCS)' CHECK_TOLERANCE=$(LIBERTY_TOLERANCE)) || failed=1; \
+	    CHECK_ARCS='$(LIBERTY_ARCS)' CHECK_TOLERANCE=$(LIBERTY_TOLERANCE) \
+	    CHECK_SPREAD=$(CHECKS_DIR)/liberty_ports/$$code-spread.txt) || failed=1; \
 	done; \
 	exit $$failed
 

@@ -94,8 +94,9 @@ check              what it compares
                    blocked in the LEF, neither file has M8, M9, V7 or V8 (layer numbers from
                    the kit's KLayout layer map), and the LEF has the DEF's 278 pins
 ``liberty-ports``  each corner's model, instantiated alone under the sign-off's clocks,
-                   uncertainty, drivers, loads and budgets, against the sign-off's port slack
-                   in the func mode, from ``sta.tsv`` of that corner, for nine port checks
+                   uncertainty, cell derates, drivers, loads and budgets, against the
+                   sign-off's port slack in the func mode, from ``sta.tsv`` of that corner, for
+                   nine port checks, within 5 ps
 ``handoff-sdc``    each hand-off SDC read with ``build/views/dmap.v`` and the typical libraries
                    in a fresh OpenROAD session without the arrival procedures: no message while
                    reading, and a setup and a hold slack
@@ -109,27 +110,27 @@ endpoint.
 =================================  =================  =================  =================
 port and check                     SS                 TT                 FF
 =================================  =================  =================  =================
-``eq_crs_index1[5]`` hold          38.2 / 29.0        21.2 / 15.4        11.5 / 6.5
-``llr_ready`` setup                90.4 / 80.4        180.5 / 174.1      229.9 / 224.3
-``llr_ready`` hold                 31.4 / 23.9        19.7 / 15.2        14.2 / 10.0
-``ahb_wdata[0]`` setup             1100.5 / 1095.7    1138.9 / 1135.8    1158.1 / 1155.7
-``ahb_wdata[0]`` hold              50.4 / 47.0        30.0 / 27.9        20.1 / 18.4
-``llr_valid`` setup                261.5 / 252.7      318.2 / 311.0      350.8 / 345.3
-``llr_valid`` hold                 150.7 / 135.0      101.7 / 89.0       71.8 / 62.6
-``ahb_readyout`` setup             1060.6 / 1053.2    1112.8 / 1107.3    1143.1 / 1139.0
-``ahb_readyout`` hold              155.1 / 143.1      103.3 / 94.7       73.0 / 66.9
+``eq_crs_index1[5]`` hold          28.9 / 29.0        15.2 / 15.4        6.2 / 6.5
+``llr_ready`` setup                81.0 / 80.4        174.5 / 174.1      224.6 / 224.3
+``llr_ready`` hold                 22.1 / 23.9        13.7 / 15.2        9.0 / 10.0
+``ahb_wdata[0]`` setup             1097.0 / 1095.7    1136.7 / 1135.8    1156.3 / 1155.7
+``ahb_wdata[0]`` hold              46.9 / 47.0        27.8 / 27.9        18.3 / 18.4
+``llr_valid`` setup                248.4 / 252.7      307.9 / 311.0      343.2 / 345.3
+``llr_valid`` hold                 139.3 / 135.0      92.4 / 89.0        64.9 / 62.6
+``ahb_readyout`` setup             1051.0 / 1053.2    1105.9 / 1107.3    1138.0 / 1139.0
+``ahb_readyout`` hold              146.0 / 143.1      96.7 / 94.7        68.2 / 66.9
 =================================  =================  =================  =================
 
-The model reads every check 1.7 to 15.7 ps more optimistic than the sign-off. Most of that comes
-from the reference arrival: the sign-off counts a budget from the reference register's late
-arrival for setup and its early one for hold, and ``sta.tsv`` gives only the midway value. The
-check splits it by the design derates (5%), while the timer's own spread at that register is
-about 8% (254.9 and 301.1 ps around 278.0 ps at SS on clk_core, as the open timer reports it on
-the inputs of the R012 sign-off). That leaves about 3% of the arrival, 9 ps on clk_core and
-3 ps on clk_ahb at SS. Output hold differs most, because the model's early clock-to-output is
-longer than the sign-off's early path to the port. The cause of that was not traced. The
-tolerance of 18 ps is 2% of the clk_core period, the sign-off's own tolerance for a recorded
-slack. The slow model put in place of the fast one reads 31 to 181 ps off at FF and fails.
+The sign-off counts a budget from the reference register's late arrival for setup and its
+early one for hold, and ``sta.tsv`` gives only the midway value. The check takes the distance
+between early and late at that register from the layout tool's timer on the final layout and
+the same parasitics (``build/checks/liberty_ports/CORNER-spread.txt``), centred on the
+sign-off's midway value. The models' delay arcs, from the clock to an output, are nominal, and
+their check arcs at the inputs already hold the block's derates. The check therefore puts the
+design's cell derates (0.95 and 1.05) on the model, as the top does for every cell. Without
+them the output checks read up to 25 ps optimistic at SS. With them every compared check lies
+within 4.3 ps of the sign-off, the inputs within 1.8 ps. The typical model put in place of the
+fast one reads 11.7 to 73.6 ps off at FF and fails.
 
 3 Outline and pins
 ==================
@@ -301,7 +302,7 @@ moved.
 - The hand-off SDCs name registers inside the block as reference pins, so they serve flat
   timing with ``views/dmap.v`` only. A top that reads the block by its timing model counts the
   budgets from the clock edge plus the arrivals of Table 2.
-- The timing models read port slack up to 15.7 ps more optimistic than the sign-off (Table 4),
-  most on output hold. Hold at the block's outputs should be judged by flat timing.
+- The timing models' clock-to-output arcs carry no derate. The top must put its cell derates
+  on the block's model as on any cell, or output setup and hold read up to 25 ps optimistic.
 - The block holds 881 hold cells among 80,406 standard cells, against about 1,000 in the plan.
 - The grid takes 34.2% of the M7 tracks, by the project's own count, against 35%.

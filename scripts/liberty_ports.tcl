@@ -10,6 +10,7 @@ set sta_facts $::env(CHECK_TSV)
 set work      $::env(CHECK_WORK)
 set arcs      $::env(CHECK_ARCS)
 set tolerance $::env(CHECK_TOLERANCE)
+set spread    $::env(CHECK_SPREAD)
 
 # Each arc is PORT:setup or PORT:hold
 set ports {}
@@ -167,8 +168,20 @@ link_design dmap_wrapper
 # counts from its reference register counts here from the clock's edge. The
 # sign-off gives the register's arrival midway between early and late, and
 # its timer takes the late arrival for setup and the early one for hold, at
-# inputs and outputs alike. Both are split from the midway value by the
-# design's derates.
+# inputs and outputs alike. The two lie apart by what the layout tool's
+# timer finds at the same pin, centred on the sign-off's midway value.
+if {![file readable $spread]} {
+  fail "no clock spread at the reference pins in $spread"
+}
+set half_spread [dict create]
+set handle [open $spread]
+while {[gets $handle line] >= 0} {
+  if {[scan $line "%s %f %f" clock early late] != 3} {
+    fail "$spread: unparsed line '$line'"
+  }
+  dict set half_spread $clock [expr {($late - $early) / 2}]
+}
+close $handle
 dict for {clock period} $periods {
   create_clock -name $clock -period $period [get_ports $clock]
   foreach {option value} [dict get $uncertainty $clock] {
@@ -176,6 +189,13 @@ dict for {clock period} $periods {
   }
 }
 set_propagated_clock [all_clocks]
+
+# The model's delay arcs are nominal, while its check arcs already hold the
+# block's derates, so the design's cell derates go on the model as the top
+# puts them on every cell
+dict for {side factor} $derates {
+  set_timing_derate $side $factor -cell_delay
+}
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 dict for {port cell} $drivers {
@@ -188,12 +208,12 @@ dict for {port load} $loads {
 
 foreach port $ports {
   set direction [get_property [get_ports $port] direction]
-  foreach side {-min -max} derate {-early -late} {
+  foreach side {-min -max} sign {-1 1} {
     lassign [dict get $delays $port $side] clock budget
-    if {![dict exists $references $clock]} {
-      fail "$sta_facts gives no reference arrival of $clock"
+    if {![dict exists $references $clock] || ![dict exists $half_spread $clock]} {
+      fail "no reference arrival of $clock"
     }
-    set reference [expr {[dict get $references $clock] * [dict get $derates $derate]}]
+    set reference [expr {[dict get $references $clock] + $sign * [dict get $half_spread $clock]}]
     if {$direction eq "input"} {
       set delay [expr {$budget + $reference}]
     } else {
