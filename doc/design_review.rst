@@ -15,8 +15,9 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 design itself. The budgets were recomputed, and only faults that could be shown with a failing
 case were kept. The plan was then fixed. A second review of the fixed plan found six more cases
 (S1 to S6), which the specification now answers. The change to two hypothesis units was
-reviewed twice more (section 3), and the signed-off four-unit design was read again as a block
-owner reads it before hand-off (section 4).
+reviewed twice more (section 3), the signed-off four-unit design was read again as a block
+owner reads it before hand-off (section 4), and the two-unit design was read so before
+release 1.0 (section 5).
 
 Bench runs are named by their ``test`` plusarg. Layout checks name the run of the run log in
 which they passed.
@@ -336,3 +337,85 @@ Table 3 lists what was found and where each answer stands.
      - The record now says that the first placement met the period outright, so the RTL stayed
        as it was and the flow went on to the clock tree.
      - Run record R002.
+
+5 Review of the two-unit hand-off
+=================================
+
+The two-unit design signed off in R012 was read as chip integration reads a hardened block: its
+views, constraints, supply and clock figures, and the paths by which it can be changed later.
+Table 4 lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - finding
+     - severity
+     - fix or reason for none
+     - covered by
+   * - W1
+     - The views were built by make but neither committed nor compared, so a change of the flow
+       could alter what integration holds without any check failing.
+     - serious
+     - The LEF, the three timing models and both mode SDCs are committed under ``views/`` and
+       named in the sign-off's rebuilt check (integration notes, section 2).
+     - The sign-off's rebuilt check in the release run. It failed on a hand-edited load in
+       the functional SDC and on one setup value of the slow model moved by 10 ps.
+   * - W2
+     - The mode SDCs source the sign-off's own Tcl file for the mean clock arrival, so a top
+       without that file could not read them.
+     - serious
+     - One hand-off SDC for each mode, with each arrival resolved to a reference register
+       chosen with SS, TT and FF loaded together (integration notes, section 2.1).
+     - Own check ``handoff-sdc``: each file is read with the netlist in a fresh timer, with no
+       message. It failed on the mode file with only its source line removed.
+   * - W3
+     - Every view began with a line naming the layout tool, and the GDS and SPEF carried the
+       time of their writing, so their checksums changed at every rebuild.
+     - minor
+     - The views carry a banner instead, the GDS is written without time stamps and the SPEF
+       without its date.
+     - Two rebuilds of the layout gave the same GDS, SPEF and views byte for byte.
+   * - W4
+     - Nothing showed that the timing models agree with the sign-off's timing of the block.
+       A first comparison read the output arcs up to 25 ps optimistic.
+     - serious
+     - The models' clock-to-output arcs are nominal, while their check arcs hold the block's
+       derates. The top must derate the model's cells as it does every cell (integration
+       notes, sections 2.2 and 10).
+     - Own check ``liberty-ports``: nine port checks at each corner within 5 ps of the
+       sign-off, with the design's derates on the model (4.3 ps at most). The typical model
+       in place of the fast one fails by up to 73.6 ps.
+   * - W5
+     - The spare cells had no stage that used them, so a metal-only fix had never been shown
+       to keep the base layers.
+     - serious
+     - The metal-only ECO stage maps new or changed gates onto the nearest free spare and
+       reroutes only the touched nets (integration notes, section 9).
+     - Run R013: the sign-off's frozen check passed with no cell added or moved, and the
+       gate-level bench failed on the planted bit in every run.
+   * - W6
+     - The hold ECO stage's closing report timed the final layout on the layout stages' own
+       extraction, which read setup 20 ps worse than the sign-off.
+     - minor
+     - The report is its own stage on the SPEF of the sign-off's extraction. It still reads
+       setup at SS 8.5 ps and hold at FF 1.4 ps worse than the sign-off.
+     - Run R013, table 1.
+   * - W7
+     - Hold inside the block is 6.5 ps at FF on an input port and 7.1 ps on the worst register
+       path (an SRAM write-data pin), under the 8 ps that the hold ECO stage keeps for flat
+       timing at the top.
+     - minor
+     - None in release 1.0. The hold ECO stage pads to 8 ps on the layout tool's timing, which
+       reads these paths up to 3 ps differently from the sign-off. The integration notes give
+       the figures so that flat timing at the top checks these paths.
+     - Sign-off hold in the release run.
+   * - W8
+     - The clock-tree stage repairs hold for the chains' location order, and the scan-order
+       stage that follows removes the 685 cells of the old order again (release layout).
+     - minor
+     - None in release 1.0. The work is redundant and leaves nothing in the final layout, and
+       moving the repair would change the released layout.
+     - Scan-order stage log of every layout.
+
