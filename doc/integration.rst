@@ -219,10 +219,11 @@ ports                              clock              functional (max/min)   shi
 
 In the functional mode ``clk_core`` has 904.2 ps and ``clk_ahb`` 2.5 ns. In the shift mode both
 clocks have 10 ns. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF in both
-modes. Hold inside the block was met with 6.5 ps to spare at FF, on an input-port path
-(``eq_crs_index1[5]``, run R012). Flat timing at the top adds the neighbours' wires, so that
-margin is the block's whole reserve. The hold ECO stage pads to 8 ps on its own timing of the
-block.
+modes. Hold was met with 6.5 ps to spare at FF on an input-port path (``eq_crs_index1[5]``),
+and with 7.1 ps on the worst path between registers, into an SRAM's write data (run R012). The
+hold ECO stage pads to 8 ps on the layout tool's timing, which reads these paths up to 3 ps
+differently from the sign-off. Flat timing at the top adds the neighbours' wires and their
+clock, so these paths must be checked there.
 
 7 Resets and modes
 ==================
