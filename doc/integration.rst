@@ -12,8 +12,8 @@ Goldenseal-DMAP integration notes
 These notes tell the chip integration what the hardened ``dmap`` block gives and expects at its
 boundary. The ports and registers are specified in the Goldenseal-DMAP interface specification,
 and the design, floorplan, clocks and grid in the Goldenseal-DMAP specification. Figures come
-from the whole sign-off run R012 (commit 65dfbec) of the two-unit design unless another run is
-named. Paths that touch
+from the release run R014 of release 1.0 (commit 4aeeb90), whose layout is the same as that of
+run R012, unless another run is named. Paths that touch
 the SRAMs, the power and the IR drop rest on the SRAM's typical-only views and on its fixed
 3 mW, and are estimates.
 
@@ -64,7 +64,7 @@ the sign-off finds with ``at_mean_arrival``. For the hand-off, that call is repl
 ``-clock CLOCK -reference_pin PIN``, where PIN is the register nearest the mean arrival with SS,
 TT and FF loaded in one session, so that one pin serves every corner. ``set_driving_cell`` and
 ``set_load`` stay in, because they are part of the budgets. Table 2 gives the pins chosen on the
-R012 layout, which the banner of each SDC repeats.
+release layout, which the banner of each SDC repeats.
 
 =========  ========================================  =======  =======  =======  =============
 clock      reference pin                             SS (ps)  TT (ps)  FF (ps)  off the mean
@@ -102,7 +102,7 @@ check              what it compares
                    reading, and a setup and a hold slack
 =================  ===========================================================================
 
-Table 4 gives the model's slack and the sign-off's for the R012 layout (model / sign-off, in
+Table 4 gives the model's slack and the sign-off's for the release layout (model / sign-off, in
 ps). The setup of ``eq_crs_index1[5]`` is not compared, because its worst path ends at a
 register whose worst path starts at another port, and the sign-off lists one path for each
 endpoint.
@@ -139,7 +139,7 @@ The block is 239.544 x 159.840 um (``CLASS BLOCK``), with its origin at the sout
 It uses M1 to M7 only; the die has no M8 and M9 (specification, section 9.3). Each signal pin is
 a minimum-width shape at the die edge, and each supply pin has the width of its strap. Table 5
 gives the pins by group, with spans along the edge measured from the southwest corner, as the
-LEF abstract of run R012 places them.
+LEF abstract of run R014 places them.
 
 =================================  ====  =====  ======  ==========================================
 ports                              pins  edge   layers  span along the edge
@@ -173,7 +173,7 @@ fed at both ends.
 
 The block's own static drop, from the strap ends to every cell and SRAM pin, is 1.99% on VDD and
 1.99% on VSS (14.0 mV at 0.7 V) at the workload's power of 77.1 mW at TT, against the block's
-limit of 3% (run R012, an estimate, since each SRAM is taken at a fixed 3 mW). The drops of the
+limit of 3% (run R014, an estimate, since each SRAM is taken at a fixed 3 mW). The drops of the
 block and of the chip's grid add. If the rail's whole static budget is the 3% of the
 specification, the chip's grid may drop at most 1.0% (7 mV) down to the strap ends.
 
@@ -220,7 +220,7 @@ ports                              clock              functional (max/min)   shi
 In the functional mode ``clk_core`` has 904.2 ps and ``clk_ahb`` 2.5 ns. In the shift mode both
 clocks have 10 ns. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF in both
 modes. Hold was met with 6.5 ps to spare at FF on an input-port path (``eq_crs_index1[5]``),
-and with 7.1 ps on the worst path between registers, into an SRAM's write data (run R012). The
+and with 7.1 ps on the worst path between registers, into an SRAM's write data (run R014). The
 hold ECO stage pads to 8 ps on the layout tool's timing, which reads these paths up to 3 ps
 differently from the sign-off. Flat timing at the top adds the neighbours' wires and their
 clock, so these paths must be checked there.
@@ -246,7 +246,7 @@ synchronizers.
 
 The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``. In the shift mode
 ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns. ``scan_en`` enables every clock
-gate. Table 8 gives the chains of run R012.
+gate. Table 8 gives the chains of run R014.
 
 =======  ============  ==============  ==========================================================
 chain    clock         flip-flops      ends

@@ -611,7 +611,8 @@ vias change (run R013).
 
 ``clk_core`` enters on the west edge next to the southwest corner. A root buffer placed at the pin
 drives a trunk on M7 and M6 to the centre of the rows below the SRAM band, about 160 um of wire
-(run R012), in 0.16 um wires with double spacing. The width of 0.16 um is in the kit's width table for M6 and M7, and a
+(run R012), in 0.16 um wires with double spacing. The width of 0.16 um is in the kit's width
+table for M6 and M7, and a
 double-width wire of 0.064 um is not. An H-tree splits the trunk to four region taps, one for
 each quarter of the core, and the tree builder builds the leaves below the taps. The clock gates,
 cloned by location (section 7.4), are the last stage of the tree. Each SRAM clock pin is driven by
@@ -673,7 +674,8 @@ at the typical corner (0.7 V, 21 mV). The eight SRAMs alone draw 24 mW, which is
 A first estimate, from the M7 resistance of the kit's extraction setup (12.5 ohm/um for a
 0.032 um wire), puts one 0.288 um strap at about 250 ohm from end to end. A strap fed at both
 ends and loaded evenly drops I R / 8 at its middle, so it carries 0.60 mA within 18.9 mV (3% of
-0.63 V), and the 78 VDD straps of the four-unit outline carry about 47 mA. The M5 straps add a little in parallel. The
+0.63 V), and the 78 VDD straps of the four-unit outline carry about 47 mA. The M5 straps add a
+little in parallel. The
 SRAMs sit next to the north pins, but the logic current is known only from the workload's
 activity, so the sign-off IR-drop analysis decides. A second estimate, at 15% switching activity on every net,
 gave a block power of about 93 mW and a drop of 40 mV (5.7%) with the straps at 0.416 um, the
