@@ -31,6 +31,7 @@ R010  1d63ca9  whole sign-off   +30.3      0         +6.5       0         0    1
 R011  87f31c4  sign-off checks  +22.7      0         +6.5       0         0    18,528 (8)  r011_scan_order_and_spares.rst
 R012  65dfbec  whole sign-off   +22.7      0         +6.5       0         0    18,528 (8)  r012_two_unit_signoff.rst
 R013  48a71e9  metal ECO trial  +14.2 (10) 0         +5.1 (10)  -         0    18,528 (8)  r013_metal_eco_trial.rst
+R014  4aeeb90  release run      +22.7      0         +6.5       0         0    18,528 (8)  r014_release_1_0.rst
 ====  =======  ===============  =========  ========  =========  ========  ===  ==========  ===================================
 
 Notes to the table:
@@ -46,7 +47,8 @@ Notes to the table:
    17,475 um2) plus macro area. R006 to R009 ran ``make signoff`` in one call from a clean
    checkout.
 8. Two hypothesis units with 98 spare-cell clusters. Placed standard-cell area as sign-off counts
-   it (12,910 um2) plus macro area. R012 ran ``make signoff`` in one call from a clean checkout.
+   it (12,910 um2) plus macro area. R012 and R014 ran ``make signoff`` in one call from a clean
+   checkout.
 9. The first layout at two hypothesis units, without spare cells. Placed standard-cell area as
    sign-off counts it (12,931 um2) plus macro area. The bench still expected four units, so the
    function, power and IR-drop checks did not pass (record).

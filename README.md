@@ -11,48 +11,57 @@ The block is one flat level on ASAP7 with a seven-metal stack (M8 and M9 removed
 
 ![Routed layout](doc/dmap_routed.png)
 
-The picture shows the routed, signed-off layout (R012, drawn by `make layout` from its final
+The picture shows the routed layout of release 1.0 (R014, drawn by `make layout` from its final
 DEF with the supply straps hidden): the SRAM pairs along the north edge with their pin edges
 facing the shared channels, the equalizer pins on the west edge and the LLR pins on the east
 edge. The legally placed design is in `doc/dmap_layout.png`.
 
 ## Status
 
-The two-unit design is **signed off**: `make signoff`, run in one call from a clean checkout of
-commit 65dfbec, rebuilt every result to the GDS and the hand-off views, and the sign-off command
-gave SIGNOFF PASS (27 checks passed) in both modes, with the project's own checks passing too
-(run R012). The design point is two hypothesis units (`HYP_UNITS` = 2, the RTL's default);
-four units remain a legal value that is built and simulated in CI but never laid out. The frozen outline is a die
-of 239.544 x 159.840 um (38,289 um2; core 233.712 x 156.060 um), a 3:2 rectangle at a starting
-utilization of 48.00%, derived from the first synthesis at two units (R010). The RTL is
-frozen at commit 0cc2e53, the last change to rtl/. The layout is routed on M2 to M7 with 0
-router markers and streamed to GDS. Each figure below names its run
-(runs/) and the commit that made it.
+**Release 1.0 is commit 4aeeb90.** `make signoff RECORD=1`, run in one call from a clean
+checkout of that commit, rebuilt every result to the GDS and the hand-off views, and the
+sign-off command gave SIGNOFF PASS (29 checks passed) in both modes, with the project's own
+checks passing too. `signoff run signoff/dmap.toml --release` on the same build gave SIGNOFF
+PASS with 30 checks passed, the record compared too (run R014). The release notes
+(doc/releases.rst) list its contents, the checksums of the GDS, netlist and SPEF, and what is
+open.
+
+The design point is two hypothesis units (`HYP_UNITS` = 2, the RTL's default); four units
+remain a legal value that is built and simulated in CI but never laid out. The frozen outline
+is a die of 239.544 x 159.840 um (38,289 um2; core 233.712 x 156.060 um), a 3:2 rectangle at a
+starting utilization of 48.00%, derived from the first synthesis at two units (R010). The RTL
+is frozen at commit 0cc2e53, the last change to rtl/. The layout is routed on M2 to M7 with 0
+router markers and streamed to GDS. The hand-off views (LEF, timing models at SS, TT and FF,
+and the SDC of each mode) are committed in views/ and equal the rebuilt ones. Each figure below
+names its run (runs/) and the commit that made it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup slack at SS | >= 0 at 904.2 ps | +22.7 ps, sign-off, func and shift | R012, 65dfbec |
-| hold slack at SS and FF | >= 0 | +6.5 ps at FF, func and shift | R012, 65dfbec |
-| throughput, worst load (two 100 MHz carriers, four layers, no collision) | >= 1100 Meps | 1106.0 Meps | R012 bench, 65dfbec |
-| throughput, both neighbours colliding, 100 RBs x 4 layers, 3+ swaps | >= 540 Meps | 548.7 Meps | R012 bench, 65dfbec |
-| latency, input to LLR, every run without backpressure | <= 24 cycles | 20 cycles (19 without a double collision) | R012 bench, 65dfbec |
-| die area | <= 47,614 um2 | 38,289 um2 (239.544 x 159.840 um) | R012, 65dfbec |
-| clock skew at SS | <= 80 ps | 64.4 ps (own check, sign-off's extraction) | R012, 65dfbec |
-| clock insertion at SS | <= 350 ps | 307.4 ps (own check, sign-off's extraction) | R012, 65dfbec |
-| clock-pin slew at TT | <= 60 ps | 55.7 ps (sign-off clocks) | R012, 65dfbec |
-| SLVT share | <= 25% of cells | 0% of 80,406 cells | R012, 65dfbec |
-| grid share of M6 / M7 tracks | <= 35% | 29.7% / 34.2% (own check) | R012, 65dfbec |
-| starting utilization, aspect | 48%, 3:2 | 48.00%, 1.4986 | R012, 65dfbec |
-| static IR drop per rail | <= 3% | VDD 1.99%, VSS 1.99% (estimate: SRAMs at a fixed 3 mW) | R012, 65dfbec |
-| power, mixed workload at TT | - | 77.1 mW (estimate) | R012, 65dfbec |
-| signals on M2 to M7 | M2 to M7 | passed (own check and sign-off routing) | R012, 65dfbec |
-| scan chains | 16, chain 15 clk_ahb, balanced within 5% | 16 chains of 83 and 1,067 to 1,068 flops shift (own check) | R012, 65dfbec |
-| control outputs after reset | never unknown | passed (own four-state check) | R012, 65dfbec |
-| hold cells | about 1,000 (plan) | 881, 172 of them on scan-in pins | R012, 65dfbec |
-| spare cells | (plan) | 98 clusters of 12 cells on a 16 um grid | R012, 65dfbec |
-| mutants caught | 85% of all, 70% of control | 29 of 30, 16 of 20 | R012, 65dfbec |
-| line and branch coverage | 90% | 99.5% of lines, 99.3% of branches | R012, 65dfbec |
-| planned size (specification) | the two-unit count; requirements about 50,000 | 71,619 synthesized (sign-off's count), 80,406 placed | R012, 65dfbec |
+| core clock, setup slack at SS | >= 0 at 904.2 ps | +22.7 ps, sign-off, func and shift | R014, 4aeeb90 |
+| hold slack at SS and FF | >= 0 | +6.5 ps at FF, func and shift | R014, 4aeeb90 |
+| throughput, worst load (two 100 MHz carriers, four layers, no collision) | >= 1100 Meps | 1106.0 Meps | R014 bench, 4aeeb90 |
+| throughput, both neighbours colliding, 100 RBs x 4 layers, 3+ swaps | >= 540 Meps | 548.7 Meps | R014 bench, 4aeeb90 |
+| latency, input to LLR, every run without backpressure | <= 24 cycles | 20 cycles (19 without a double collision) | R014 bench, 4aeeb90 |
+| die area | <= 47,614 um2 | 38,289 um2 (239.544 x 159.840 um) | R014, 4aeeb90 |
+| clock skew at SS | <= 80 ps | 64.4 ps (own check, sign-off's extraction) | R014, 4aeeb90 |
+| clock insertion at SS | <= 350 ps | 307.4 ps (own check, sign-off's extraction) | R014, 4aeeb90 |
+| clock-pin slew at TT | <= 60 ps | 55.7 ps (sign-off clocks) | R014, 4aeeb90 |
+| SLVT share | <= 25% of cells | 0% of 80,406 cells | R014, 4aeeb90 |
+| grid share of M6 / M7 tracks | <= 35% | 29.7% / 34.2% (own check) | R014, 4aeeb90 |
+| starting utilization, aspect | 48%, 3:2 | 48.00%, 1.4986 | R014, 4aeeb90 |
+| static IR drop per rail | <= 3% | VDD 1.99%, VSS 1.99% (estimate: SRAMs at a fixed 3 mW) | R014, 4aeeb90 |
+| power, mixed workload at TT | - | 77.1 mW (estimate) | R014, 4aeeb90 |
+| signals on M2 to M7 | M2 to M7 | passed (own check and sign-off routing) | R014, 4aeeb90 |
+| scan chains | 16, chain 15 clk_ahb, balanced within 5% | 16 chains of 83 and 1,067 to 1,068 flops shift (own check) | R014, 4aeeb90 |
+| control outputs after reset | never unknown | passed (own four-state check) | R014, 4aeeb90 |
+| hold cells | about 1,000 (plan) | 881, 172 of them on scan-in pins | R014, 4aeeb90 |
+| spare cells | (plan) | 98 clusters of 12 cells on a 16 um grid | R014, 4aeeb90 |
+| mutants caught | 85% of all, 70% of control | 29 of 30, 16 of 20 | R014, 4aeeb90 |
+| line and branch coverage | 90% | 99.5% of lines, 99.3% of branches | R014, 4aeeb90 |
+| planned size (specification) | the two-unit count; requirements about 50,000 | 71,619 synthesized (sign-off's count), 80,406 placed | R014, 4aeeb90 |
+| hand-off views against the rebuilt ones | equal, Liberty within 1% | 6 of 6 equal (sign-off rebuilt check) | R014, 4aeeb90 |
+| timing models against the sign-off | within 5 ps (own check) | 27 port checks at SS, TT, FF within 4.3 ps | R014, 4aeeb90 |
+| metal-only ECO on the spare cells | base layers unchanged | frozen check passed, no cell added or moved; bench fails on the planted bit | R013, 48a71e9 |
 
 Paths that touch the SRAMs, the power and the IR drop are estimates, since the SRAM's timing
 view is typical only and its power a fixed 3 mW.
@@ -65,7 +74,8 @@ does not measure.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, release notes |
+| `views/` | hand-off views: LEF abstract, timing models at SS, TT and FF, SDC of each mode |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact reference model and its self-check |
 | `tb/` | self-checking top-level testbench, simulation cell models |
@@ -99,8 +109,12 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 
 ## Open items
 
-- Hold slack at FF is +6.5 ps at sign-off, on an input-port path, against the ECO stage's margin
-  of 8 ps, which is meant as the reserve for flat timing at the top. Sign-off passes.
+No sign-off check fails and signoff/pending is empty. These stay open in the project's own terms:
+
+- Hold slack at FF is +6.5 ps at sign-off on an input-port path and +7.1 ps on the worst path
+  between registers, under the 8 ps that the hold ECO stage keeps as the reserve for flat
+  timing at the top. The layout tool's timer reads these paths up to 3 ps differently from the
+  sign-off.
 - The grid takes 34.2% of the M7 tracks by the own check, 0.8 points under the limit.
 - Size: 71,619 synthesized cells at two units against the requirements' estimate of about
   50,000; the planned size is now that count (specification, section 10.4).
@@ -112,7 +126,9 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 - The ECO stages' closing report times the final layout on the sign-off's extraction, and
   still reads setup at SS 8.5 ps worse (+14.2 against +22.7 ps) and hold at FF with the scan pins
   free 1.4 ps worse than the sign-off (R013).
-- The hand-off views are committed in views/ and compared with the rebuilt ones by the
-  sign-off (integration notes, section 2.2).
+- The timing models' clock-to-output arcs carry no derate, so the top must derate the model as
+  any cell (integration notes, section 10).
 - The metal-only ECO stage was tried on one added inverter and one changed cell (R013). Removed
-  gates and spare flops are untried.
+  gates and spare flops are untried, and no DRC or LVS run judged a trial layout.
+- The clock-tree stage repairs hold for the chains' old order, which the scan-order stage
+  removes again before routing (design review, W8).
