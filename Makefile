@@ -154,7 +154,7 @@ endif
 
 metal-eco: export ECO_DIR := $(ECO_DIR)
 metal-eco: export ECO_NETLIST := $(ECO_NETLIST)
-metal-eco: $(ECO_DIR)/timing_final.txt
+metal-eco: $(ECO_DIR)/timing_final.txt $(ECO_DIR)/final.gds
 
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def &: $(ECO_NETLIST) flow/metal_eco.tcl flow/eco_shared.tcl \
                                              scripts/netlist_changes.py
@@ -165,6 +165,9 @@ $(ECO_DIR)/final.spef: $(ECO_DIR)/final.def flow/extract.tcl
 
 $(ECO_DIR)/timing_final.txt: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef flow/final_timing.tcl
 	$(call lay_out,final_timing,$(ECO_DIR))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
+	$(call merge_gds,$<,$@,fakeram_.*)
 
 # ----------------------------------------------------------------------------
 # GDS and hand-off views

@@ -6,14 +6,14 @@ include = "signoff/dmap.limits.toml"
 design  = "design.json"
 
 # A trial layout, such as a metal-only ECO, is judged on its own final.def
-# with -D layout=FOLDER. The GDS stays the release's.
+# and GDS with -D layout=FOLDER
 [vars]
 layout = "build/layout"
 
 [files]
 synth = "build/synth/dmap.v"
 def   = "$layout/final.def"
-gds   = "build/layout/final.gds"
+gds   = "$layout/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
