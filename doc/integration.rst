@@ -274,7 +274,7 @@ instances are named ``spare_<row>_<column>_<kind><n>``, so an ECO finds the near
 name and location. The spare flip-flops are in no scan chain.
 
 A logic fix is made in the metal layers alone by ``make metal-eco ECO_NETLIST=<changed netlist>
-ECO_DIR=<folder>``, where the changed netlist is a copy of ``views/dmap.v`` with the fix in it.
+ECO_DIR=<folder>``, where the changed netlist is a copy of ``build/views/dmap.v`` with the fix in it.
 The stage reads the released database, writes only its own folder, and stops with an error on
 any change that it cannot make. Each added gate, and each gate whose cell changes, goes onto
 the nearest free spare of the same function within 48 um of the pins that it drives and reads.
@@ -282,11 +282,12 @@ A spare is free while its inputs are on its cluster's tie net and its output is 
 that leaves the logic stays placed, with its output open and its inputs tied low. Only the nets
 whose pins changed are routed again, so that every cell, place and fill cell stays as released,
 and the stage stops if any moved. It then extracts the wires as the sign-off does and writes the
-closing timing report of the hold ECO stage in its folder. The result is judged against the
-release by the sign-off's frozen check, with ``signoff/dmap_eco_trial.toml`` and ``-D
-layout=<folder>``. In the trial of run R013, one inverter on a register's output took a spare
-10.8 um away, three nets were routed again, and the frozen check passed with no cell added or
-moved.
+closing timing report of the hold ECO stage and the GDS in its folder. The result is judged
+against the release by the sign-off's frozen check, and like any layout by its routing, LVS and
+DRC checks, with ``signoff/dmap_eco_trial.toml`` and ``-D layout=<folder>``. In the trial of
+run R013, one inverter on a register's output took a spare 10.8 um away, three nets were routed
+again, and the frozen check passed with no cell added or moved. The same trial passed the
+frozen, routing, LVS and DRC checks in run R015, after release 1.0.
 
 10 Known limits
 ===============

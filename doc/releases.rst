@@ -95,3 +95,11 @@ own terms:
   gates and spare flip-flops are untried, and no DRC or LVS run judged a trial layout.
 - The clock-tree stage repairs hold for the chains' old order, which the scan-order stage
   removes again (design review, W8).
+
+2 Changes after 1.0
+===================
+
+Commit 07c19ea has the metal-only ECO stage stream a GDS of its layout, and points the
+sign-off's GDS path at the layout folder, as the DEF path already was. A trial layout then passed
+the frozen, routing, LVS and DRC checks (run R015). The DRC deck's sampled windows did not hold
+the changed wires. The released layout and views do not change.

@@ -32,6 +32,7 @@ R011  87f31c4  sign-off checks  +22.7      0         +6.5       0         0    1
 R012  65dfbec  whole sign-off   +22.7      0         +6.5       0         0    18,528 (8)  r012_two_unit_signoff.rst
 R013  48a71e9  metal ECO trial  +14.2 (10) 0         +5.1 (10)  -         0    18,528 (8)  r013_metal_eco_trial.rst
 R014  4aeeb90  release run      +22.7      0         +6.5       0         0    18,528 (8)  r014_release_1_0.rst
+R015  07c19ea  metal ECO GDS    +14.2 (10) 0         +5.1 (10)  -         0    18,528 (8)  r015_metal_eco_layout_checks.rst
 ====  =======  ===============  =========  ========  =========  ========  ===  ==========  ===================================
 
 Notes to the table:

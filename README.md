@@ -129,6 +129,8 @@ No sign-off check fails and signoff/pending is empty. These stay open in the pro
 - The timing models' clock-to-output arcs carry no derate, so the top must derate the model as
   any cell (integration notes, section 10).
 - The metal-only ECO stage was tried on one added inverter and one changed cell (R013). Removed
-  gates and spare flops are untried, and no DRC or LVS run judged a trial layout.
+  gates and spare flops are untried. Since release 1.0 the stage also streams a GDS, and a trial
+  layout passed the frozen, routing, LVS and DRC checks (R015), but the DRC deck's sampled
+  windows missed the changed wires.
 - The clock-tree stage repairs hold for the chains' old order, which the scan-order stage
   removes again before routing (design review, W8).
