@@ -188,6 +188,11 @@ CONTROL write applied at the edge that accepts an     The element uses the value
 element                                               every stage.
 core reset between the two cycles of an element       The element is dropped with every other element in
 that collides with both neighbors                     flight; nothing of its first cycle survives.
+release of rst_core_n and rst_ahb_n                  The order is free, and so is releasing both in one
+                                                      cycle. The AHB side answers ERROR until the core's
+                                                      release has crossed to it.
+element with eq_crs_last that collides with both      The bank swap waits for the element's second cycle,
+neighbors                                             and eq_ready stays low for at most 33 cycles.
 core reset in mid-stream                              Every element in flight and in the queue is dropped.
                                                       llr_valid falls in the cycle after the reset is
                                                       seen.
