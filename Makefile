@@ -327,9 +327,6 @@ layers:
 
 PYTHON_EXE     ?= python3
 NLDM           := $(PLATFORM)/lib/NLDM
-VIEW_LEFS      := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(addprefix $(PLATFORM)/lef/, \
-                  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
-                  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
 TYPICAL_LIBS   := $(addprefix $(NLDM)/, asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz \
                   asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz \
                   asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz \
@@ -369,7 +366,7 @@ handoff-sdc:
 	for mode in $(MODES); do \
 	  $(call check_run,scripts/read_handoff_sdc.tcl,$(CHECKS_DIR)/read_handoff_sdc/$$mode.log, \
 	    CHECK_SDC=$(VIEWS_DIR)/dmap_$$mode.sdc CHECK_NETLIST=$(NETLIST) CHECK_LIBS="$(TYPICAL_LIBS)" \
-	    CHECK_LEFS="$(VIEW_LEFS)",$(CHECK_TIMER)) || failed=1; \
+	    CHECK_LEFS="$(GDS_LEFS)",$(CHECK_TIMER)) || failed=1; \
 	done; \
 	exit $$failed
 

@@ -15,10 +15,7 @@ if {[info exists ::env(ECO_DIR)] && $::env(ECO_DIR) ne ""} {
   set folder $::env(ECO_DIR)
 }
 
-read_db $folder/final.odb
-set ::clock_tree_built 1
-load_constraints $func_sdc
-set_propagated_clock [all_clocks]
+open_routed $folder/final.odb
 
 # The layout tool's own extraction read setup about 20 ps worse than the
 # sign-off, so the report times the SPEF of the extraction stage

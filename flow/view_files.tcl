@@ -21,15 +21,14 @@ proc view_banner {style file description script {notes {}}} {
 }
 
 # Copies a written view to its hand-off name under a banner. The writer's
-# own first line names the tool and a SPEF file carries the date of its
-# extraction, so both go, and a rebuilt view then equals the committed one.
+# own first line names the tool, so it goes, and a rebuilt view then equals
+# the committed one. The extraction stage already leaves the SPEF undated.
 proc publish_view {source target banner} {
   set input [open $source]
   set output [open $target.part w]
   puts $output $banner
   for {set count 0} {$count < 8 && [gets $input line] >= 0} {incr count} {
     if {[string match *generated-by:* $line]} continue
-    regsub {^\*DATE ".*"$} $line {*DATE ""} line
     puts $output $line
   }
   fcopy $input $output
