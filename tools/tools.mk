@@ -129,6 +129,29 @@ define draw
 	echo "$(1) $(notdir $(3)): $$(( $$(date +%s) - start )) s"
 endef
 
+# The closing report runs in the sign-off's timer. On the same parasitics the
+# layout tool's timer read complex gates (OA331, OA332) about 4 ps slower a
+# stage and the worst setup path at SS 4.5 ps worse.
+CLOSING_TIMER := openroad -threads 4 -no_init -no_splash -exit
+
+# $(call time_closing,MODE,CORNER,DEF,SPEF,FOLDER)
+define time_closing
+	@mkdir -p $(5)
+	@start=$$(date +%s); \
+	MODE=$(1) CORNER=$(2) CLOSING_DEF=$(3) CLOSING_SPEF=$(4) CLOSING_DIR=$(5) \
+	  $(CLOSING_TIMER) flow/closing_timing.tcl > $(5)/$(1)_$(2).log 2>&1 \
+	  || { grep -v '^ ' $(5)/$(1)_$(2).log | tail -20; exit 1; }; \
+	echo "closing $(1) $(2): $$(( $$(date +%s) - start )) s"
+endef
+
+# $(call reference_sdc,MODE,DEF,SPEF,SDC)
+define reference_sdc
+	@MODE=$(1) REFERENCE_DEF=$(2) REFERENCE_SPEF=$(3) REFERENCE_SDC=$(4) \
+	  $(CLOSING_TIMER) flow/reference_sdc.tcl > $(4:.sdc=.log) 2>&1 \
+	  || { grep -v '^ ' $(4:.sdc=.log) | tail -20; exit 1; }; \
+	tail -1 $(4:.sdc=.log)
+endef
+
 # $(call extract,DEF,SPEF)
 define extract
 	@start=$$(date +%s); \
