@@ -19,7 +19,8 @@ FUNC_SDC := constraints/dmap_func.sdc
 
 include tools/tools.mk
 
-.PHONY: all stack synth synth-four floorplan place cts route eco metal-eco gds views views-commit layout ci-flow equiv clean FORCE \
+.PHONY: all stack synth synth-four floorplan place cts route eco closing metal-eco gds views views-commit layout ci-flow \
+        equiv clean FORCE \
         ci bench bench-two bench-four bench-draws mutants mutant-proofs model-check check-floorplan early signoff
 .DELETE_ON_ERROR:
 
@@ -32,11 +33,11 @@ floorplan: $(LAYOUT_DIR)/power.odb
 place:     $(LAYOUT_DIR)/timing_placed.txt $(LAYOUT_DIR)/dmap_placed.png
 cts:       $(LAYOUT_DIR)/cts.odb
 route:     $(LAYOUT_DIR)/routed.odb
-eco:       $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/timing_final.txt
+eco:       $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/timing_final.txt closing
 gds:       $(LAYOUT_DIR)/final.gds
 views:     $(foreach corner,$(CORNERS),$(VIEWS_DIR)/dmap_$(corner).lib) \
            $(foreach mode,$(MODES),$(VIEWS_DIR)/dmap_$(mode).sdc)
-layout:    gds views $(LAYOUT_DIR)/dmap_routed.png $(LAYOUT_DIR)/timing_final.txt
+layout:    gds views $(LAYOUT_DIR)/dmap_routed.png $(LAYOUT_DIR)/timing_final.txt closing
 ci-flow:   $(LAYOUT_DIR)/scan_stitch.odb
 equiv:     $(EQUIV_DIR)/proved
 
@@ -52,7 +53,9 @@ $(STAMPS)/synth.sha: STAMPED = $(RTL) $(FUNC_SDC) tools/synth.tcl
 $(STAMPS)/equiv.sha: STAMPED = tools/tools.mk
 $(STAMPS)/gds.sha:   STAMPED = flow/gds.py
 $(STAMPS)/cts.sha:   STAMPED = flow/cts.tcl tools/cts_options.tcl $(LAYOUT_INPUTS)
-$(STAMPS)/eco.sha:   STAMPED = flow/eco.tcl flow/eco_shared.tcl $(LAYOUT_INPUTS)
+$(STAMPS)/eco.sha:   STAMPED = flow/eco.tcl flow/eco_shared.tcl constraints/dmap_shift.sdc $(LAYOUT_INPUTS)
+$(STAMPS)/closing_timing.sha: STAMPED = flow/closing_timing.tcl constraints/dmap_shift.sdc $(LAYOUT_INPUTS)
+$(STAMPS)/reference_sdc.sha: STAMPED = flow/reference_sdc.tcl flow/view_files.tcl constraints/dmap_shift.sdc $(LAYOUT_INPUTS)
 $(STAMPS)/final_timing.sha: STAMPED = flow/final_timing.tcl flow/eco_shared.tcl flow/hold_cells.tcl $(LAYOUT_INPUTS)
 $(STAMPS)/views.sha: STAMPED = flow/views.tcl flow/view_files.tcl $(LAYOUT_INPUTS)
 $(STAMPS)/handoff_sdc.sha: STAMPED = flow/handoff_sdc.tcl flow/view_files.tcl constraints/dmap_shift.sdc \
@@ -112,15 +115,44 @@ $(LAYOUT_DIR)/routed.spef: $(LAYOUT_DIR)/routed.def $(STAMPS)/extract.sha
 $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.def $(STAMPS)/extract.sha
 	$(call extract,$<,$@)
 
-# The ECO stage writes the final database and DEF together
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.spef \
-                                                   $(STAMPS)/eco.sha
-	$(call lay_out,eco,$(LAYOUT_DIR))
+$(LAYOUT_DIR)/routed.spef $(LAYOUT_DIR)/final.spef: $(PLATFORM)/stack.done
+
+# Each round of the ECO stage writes its database and DEF together; the
+# second round repairs on the extraction of the first one's wires. Each
+# reads the mode files with the reference pins that the sign-off would
+# choose at FF on its input layout.
+$(LAYOUT_DIR)/eco_1.odb $(LAYOUT_DIR)/eco_1.def &: $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.spef \
+    $(foreach mode,$(MODES),$(LAYOUT_DIR)/routed_$(mode)_reference.sdc) $(STAMPS)/eco.sha
+	$(call lay_out_with,eco,ECO_ROUND,1,$(LAYOUT_DIR))
+
+$(LAYOUT_DIR)/eco_1.spef: $(LAYOUT_DIR)/eco_1.def $(STAMPS)/extract.sha $(PLATFORM)/stack.done
+	$(call extract,$<,$@)
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/eco_1.odb $(LAYOUT_DIR)/eco_1.spef \
+    $(foreach mode,$(MODES),$(LAYOUT_DIR)/eco_1_$(mode)_reference.sdc) $(STAMPS)/eco.sha
+	$(call lay_out_with,eco,ECO_ROUND,2,$(LAYOUT_DIR))
+
+# $(call reference_rule,LAYOUT,MODE)
+define reference_rule
+$(LAYOUT_DIR)/$(1)_$(2)_reference.sdc: $(LAYOUT_DIR)/$(1).def $(LAYOUT_DIR)/$(1).spef $(STAMPS)/reference_sdc.sha \
+                                       constraints/dmap_$(2).sdc
+	$$(call reference_sdc,$(2),$(LAYOUT_DIR)/$(1).def,$(LAYOUT_DIR)/$(1).spef,$$@)
+endef
+$(foreach layout,routed eco_1,$(foreach mode,$(MODES),$(eval $(call reference_rule,$(layout),$(mode)))))
 
 # The closing report of the ECO stage times the final wires as the sign-off
 # extracts them
 $(LAYOUT_DIR)/timing_final.txt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAMPS)/final_timing.sha
 	$(call lay_out,final_timing,$(LAYOUT_DIR))
+
+# The closing report times each mode and corner in a session of its own, in
+# the sign-off's timer and order, so that its figures are the sign-off's
+CLOSING_DIR   := $(LAYOUT_DIR)/closing
+CLOSING_FILES := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(CLOSING_DIR)/$(mode)_$(corner).txt))
+closing: $(CLOSING_FILES)
+
+$(CLOSING_DIR)/%.txt: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(STAMPS)/closing_timing.sha
+	$(call time_closing,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$<,$(LAYOUT_DIR)/final.spef,$(CLOSING_DIR))
 
 $(LAYOUT_DIR)/timing_placed.txt: $(LAYOUT_DIR)/legalize.odb $(STAMPS)/timing.sha
 	$(call lay_out,timing,$(LAYOUT_DIR))

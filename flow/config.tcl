@@ -8,6 +8,7 @@ set layout_dir         build/layout
 set views_dir          build/views
 set netlist            build/synth/dmap.v
 set func_sdc           constraints/dmap_func.sdc
+set shift_sdc          constraints/dmap_shift.sdc
 set threads            8
 
 # ----------------------------------------------------------------------------
@@ -133,14 +134,17 @@ set sram_clock_lead    30
 set sram_feed_reach    80
 set sram_rounds        4
 set setup_margin       0
-set hold_margin        0
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 set route_adjustment   0.25
-set route_hold_margin  0
 set antenna_margin     10
-set eco_hold_margin    8
+
+# 8 ps of hold are kept for flat timing at the top. The layout tool's timer
+# read hold up to 1.2 ps better than the sign-off's on the same parasitics.
+set eco_hold_margin    9.5
+set eco_hold_setup_margin 30
+set eco_rounds         2
 set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -445,13 +445,13 @@ balance_sram_clocks
 # ----------------------------------------------------------------------------
 
 # Setup repair may move the registers' clocks a little, so the SRAM clocks
-# are balanced again before hold repair
+# are balanced again. Hold waits for the routed wires and the chains' final
+# order.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 balance_sram_clocks
 with_scan_free {
   repair_design
-  repair_hold -hold_margin $hold_margin
 }
 
 global_connect

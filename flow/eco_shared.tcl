@@ -2,10 +2,17 @@
 # eco_shared.tcl: rerouting and timing report of the ECO stages
 # ----------------------------------------------------------------------------
 
-# A routed database with its constraints and routing layers
-proc open_routed {db} {
-  global func_sdc platform route_layers trunk_layers
+# A routed database with its parasitics, constraints and routing layers. The
+# parasitics go in first, as in the sign-off, because the constraints choose
+# their reference pins by the clock arrivals at the time they are read.
+proc open_routed {db {spef ""}} {
+  global func_sdc platform route_layers trunk_layers corners
   read_db $db
+  if {$spef ne ""} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  }
   set ::clock_tree_built 1
   load_constraints $func_sdc
   set_propagated_clock [all_clocks]

@@ -15,13 +15,9 @@ if {[info exists ::env(ECO_DIR)] && $::env(ECO_DIR) ne ""} {
   set folder $::env(ECO_DIR)
 }
 
-open_routed $folder/final.odb
-
 # The layout tool's own extraction read setup about 20 ps worse than the
 # sign-off, so the report times the SPEF of the extraction stage
-foreach corner $corners {
-  read_spef -corner $corner $folder/final.spef
-}
+open_routed $folder/final.odb $folder/final.spef
 set hold  [worst_hold]
 set setup [worst_slack slow max]
 
@@ -34,3 +30,12 @@ if {[file exists $folder/eco_summary.txt]} {
 lappend lines "routed: hold at FF, scan pins free and held: [join $hold { and }] ps" \
               "routed: setup at SS: $setup ps"
 write_timing_report $folder/timing_final.txt $lines
+
+# Hold of every end at FF, for the table that sets the stage's figures
+# beside the closing report's and the sign-off's
+set handle [open $folder/timing_final_hold.tsv w]
+foreach path [sta::find_timing_paths -path_delay min -corner fast -group_path_count 100000000 -endpoint_path_count 1] {
+  puts $handle [format "hold\t%.3f\t%s\t%s" [expr {[$path slack] * 1e12}] [get_full_name [$path pin]] \
+    [get_full_name [get_property $path startpoint]]]
+}
+close $handle

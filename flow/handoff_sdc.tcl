@@ -35,26 +35,9 @@ proc rise_arrival {pin clock corner} {
   return [expr {($early + $late) / 2}]
 }
 
-set handle [open $mode_sdc]
-set text [read $handle]
-close $handle
-
-set requests [regexp -all -inline -line {^set\s+(\S+)\s+\[at_mean_arrival\s+(\S+)\]\s*$} $text]
-if {![llength $requests]} {
-  error "$mode_sdc asks for no mean clock arrival"
-}
-
 set notes {}
-foreach {line name clock} $requests {
-  lassign [at_mean_arrival $clock] clock_option clock_name reference_option pin
-  if {$reference_option ne "-reference_pin"} {
-    error "$clock has no reference pin on this layout"
-  }
-  set pin_name [get_full_name $pin]
-  set words "\[list -clock $clock -reference_pin \[get_pins {$pin_name}\]\]"
-  regsub {\[at_mean_arrival\s+\S+\]} $line [string map {\\ \\\\ & \\&} $words] resolved
-  set text [string map [list $line $resolved] $text]
-
+foreach {clock pin_name} [resolve_arrivals text $mode_sdc] {
+  set pin [get_pins $pin_name]
   set offset 0.0
   set arrivals {}
   foreach corner $corners {
@@ -72,15 +55,7 @@ foreach {line name clock} $requests {
 # ----------------------------------------------------------------------------
 
 # The mode file's banner and the source line of the arrival procs go
-set lines [split [string trimright $text] \n]
-while {[string match #* [lindex $lines 0]]} {
-  set lines [lrange $lines 1 end]
-}
-set lines [lsearch -all -inline -not -regexp $lines {^source\s+\S*/sdc\.tcl\s*$}]
-set text [join $lines \n]
-if {[regexp -line {^.*(at_mean_arrival|mean_clock_arrival|^\s*source\s).*$} $text line]} {
-  error "$mode_sdc: left unresolved: $line"
-}
+set text [without_arrival_source $text $mode_sdc]
 
 set notes [concat [list "" \
   "Written from $mode_sdc. Port budgets count from the mean" \

@@ -24,15 +24,13 @@ set_global_routing_layer_adjustment $route_layers $route_adjustment
 global_route -congestion_report_file $layout_dir/congestion.rpt -verbose
 
 # Repair on the global routes, whose wires are longer than placement
-# assumed. Hold keeps only a small margin here: the ECO stage repairs the
-# rest on the extracted wires, whose figures lie closer to sign-off's.
+# assumed. Hold is left to the ECO stage, which times the extracted wires.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 with_scan_free {
   repair_design
-  repair_hold -hold_margin $route_hold_margin
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/congestion_repair.rpt

@@ -96,19 +96,19 @@ proc set_cut_resistance {} {
   }
 }
 
-# Extracts the routed wires into a SPEF file and reads it at every corner
-proc extract_routed {spef} {
-  global platform corners
-  set_cut_resistance
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $corners {
-    if {[llength $corners] > 1} {
-      read_spef -corner $corner $spef
-    } else {
-      read_spef $spef
-    }
+# A routed layout from its DEF, as the sign-off reads it: cells, wires and
+# parasitics first, then the constraints, which choose their reference pins
+# by the clock arrivals they find
+proc read_extracted {def spef sdc} {
+  global lef_files platform
+  foreach lef $lef_files {
+    read_lef $platform/lef/$lef
   }
+  read_def $def
+  read_spef $spef
+  set ::clock_tree_built 1
+  load_constraints $sdc
+  set_propagated_clock [all_clocks]
 }
 
 # The output pin that drives a net, or nothing for a port's net

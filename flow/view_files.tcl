@@ -46,3 +46,49 @@ proc check_stack {file} {
     error "$file names a layer above M7: [string trim $line]"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Reference pins
+# ----------------------------------------------------------------------------
+
+# Reads a mode file into the named variable with each request for a mean
+# clock arrival replaced by the reference pin that it chooses now. Returns
+# the clocks and pin names.
+proc resolve_arrivals {text_name sdc} {
+  upvar 1 $text_name text
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set requests [regexp -all -inline -line {^set\s+(\S+)\s+\[at_mean_arrival\s+(\S+)\]\s*$} $text]
+  if {![llength $requests]} {
+    error "$sdc asks for no mean clock arrival"
+  }
+  set chosen {}
+  foreach {line name clock} $requests {
+    lassign [at_mean_arrival $clock] clock_option clock_name reference_option pin
+    if {$reference_option ne "-reference_pin"} {
+      error "$clock has no reference pin on this layout"
+    }
+    set pin_name [get_full_name $pin]
+    set words "\[list -clock $clock -reference_pin \[get_pins {$pin_name}\]\]"
+    regsub {\[at_mean_arrival\s+\S+\]} $line [string map {\\ \\\\ & \\&} $words] resolved
+    set text [string map [list $line $resolved] $text]
+    lappend chosen $clock $pin_name
+  }
+  return $chosen
+}
+
+# The text without its leading banner and the source line of the arrival
+# procs, which nothing may need any longer
+proc without_arrival_source {text sdc} {
+  set lines [split [string trimright $text] \n]
+  while {[string match #* [lindex $lines 0]]} {
+    set lines [lrange $lines 1 end]
+  }
+  set lines [lsearch -all -inline -not -regexp $lines {^source\s+\S*/sdc\.tcl\s*$}]
+  set text [join $lines \n]
+  if {[regexp -line {^.*(at_mean_arrival|mean_clock_arrival|^\s*source\s).*$} $text line]} {
+    error "$sdc: left unresolved: $line"
+  }
+  return $text
+}

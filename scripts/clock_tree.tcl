@@ -88,7 +88,7 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   set parasitics "read from $::env(CHECK_SPEF)"
 } elseif {$routed} {
   set spef [file join $::env(CHECK_WORK) [file rootname [file tail $::env(CHECK_DB)]]_${corner}_$mode.spef]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns_full.rules
   write_spef $spef
   read_spef $spef
   set parasitics "extracted from the routing"
