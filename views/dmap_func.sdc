@@ -6,10 +6,10 @@
 # clock arrival at the registers, so each clock's reference pin is the
 # register nearest that mean at SS, TT and FF together, and one pin serves
 # every corner:
-#   clk_core: u_input.gain[6]$_DFF_P_/CLK
-#     SS 279.7, TT 214.7, FF 177.1 ps, within 0.1 ps of the mean
-#   clk_ahb: u_ahb_bridge.address[3]$_DFF_P_/CLK
-#     SS 108.3, TT 77.2, FF 59.4 ps, within 0.2 ps of the mean
+#   clk_core: front2[19]$_DFF_P_/CLK
+#     SS 278.1, TT 213.3, FF 176.3 ps, within 0.1 ps of the mean
+#   clk_ahb: u_ahb_bridge.ahb_rdata[0]$_SDFF_PP0_/CLK
+#     SS 106.6, TT 76.1, FF 58.7 ps, within 0.2 ps of the mean
 # ----------------------------------------------------------------------------
 
 set_units -time ps -capacitance fF
@@ -60,8 +60,8 @@ set_load 5 [all_outputs]
 # Ports
 # ----------------------------------------------------------------------------
 
-set core_outside [list -clock clk_core -reference_pin [get_pins {u_input.gain[6]$_DFF_P_/CLK}]]
-set ahb_outside  [list -clock clk_ahb -reference_pin [get_pins {u_ahb_bridge.address[3]$_DFF_P_/CLK}]]
+set core_outside [list -clock clk_core -reference_pin [get_pins {front2[19]$_DFF_P_/CLK}]]
+set ahb_outside  [list -clock clk_ahb -reference_pin [get_pins {u_ahb_bridge.ahb_rdata[0]$_SDFF_PP0_/CLK}]]
 
 # Equalizer stream
 set equalizer_inputs  [get_ports eq_* -filter "direction == input"]
