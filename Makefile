@@ -399,6 +399,21 @@ signoff:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+
+# Here SIGNOFF_DIR names one sign-off output folder itself, not the folder of
+# all runs, so that a released run can be read in place:
+# make worst-paths SIGNOFF_DIR=<output folder>
+WORST_PATHS := runs/worst_paths.rst
+
+.PHONY: worst-paths
+
+worst-paths: SIGNOFF_DIR = build/signoff/dmap
+worst-paths:
+	scripts/worst_paths.py $(SIGNOFF_DIR) $(WORST_PATHS)
+
+# ----------------------------------------------------------------------------
 # Clean
 # ----------------------------------------------------------------------------
 
