@@ -434,16 +434,15 @@ signoff:
 # Worst paths
 # ----------------------------------------------------------------------------
 
-# Here SIGNOFF_DIR names one sign-off output folder itself, not the folder of
-# all runs, so that a released run can be read in place:
-# make worst-paths SIGNOFF_DIR=<output folder>
+# The tables of one sign-off output, by default the last whole run:
+# make worst-paths WORST_FROM=<output folder>
+WORST_FROM  := $(SIGNOFF_DIR)/dmap
 WORST_PATHS := runs/worst_paths.rst
 
 .PHONY: worst-paths
 
-worst-paths: SIGNOFF_DIR = build/signoff/dmap
 worst-paths:
-	scripts/worst_paths.py $(SIGNOFF_DIR) $(WORST_PATHS)
+	scripts/worst_paths.py $(WORST_FROM) $(WORST_PATHS)
 
 # ----------------------------------------------------------------------------
 # Clean
