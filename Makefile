@@ -380,6 +380,35 @@ own-checks:
 	echo "own-checks: all passed"
 
 # ----------------------------------------------------------------------------
+# Timing exceptions
+# ----------------------------------------------------------------------------
+
+# The exception tables of the integration notes, from the final layout at SS.
+# EXCEPTIONS_RUN names the layout in the banner of the generated file.
+EXCEPTIONS_DIR         := $(CHECKS_DIR)/exceptions
+EXCEPTIONS_CONSTRAINTS := constraints
+EXCEPTIONS_SPEF        := $(SPEF)
+EXCEPTIONS_RUN         := the layout in $(LAYOUT_DIR)
+EXCEPTIONS_RST         := doc/exceptions.rst
+EXCEPTIONS_TABLE       := 9
+
+.PHONY: exceptions
+
+exceptions:
+	@rm -f $(foreach mode,$(MODES),$(EXCEPTIONS_DIR)/$(mode).tsv)
+	@failed=0; \
+	for mode in $(MODES); do \
+	  $(call check_run,scripts/exceptions.tcl,$(EXCEPTIONS_DIR)/$$mode.log,CHECK_MODE=$$mode \
+	    CHECK_SDC=$(EXCEPTIONS_CONSTRAINTS)/dmap_$$mode.sdc CHECK_DEF=$(DEF) CHECK_SPEF=$(EXCEPTIONS_SPEF) \
+	    CHECK_LEFS="$(GDS_LEFS)" CHECK_LIBS="$(SLOW_LIBS)" CHECK_OUT=$(EXCEPTIONS_DIR)/$$mode.tsv,$(CHECK_TIMER)) \
+	    || failed=1; \
+	done; \
+	[ $$failed -eq 0 ] || exit 1; \
+	$(call check_run,scripts/exceptions_table.tcl,$(EXCEPTIONS_DIR)/table.log, \
+	  CHECK_TSVS="$(foreach mode,$(MODES),$(EXCEPTIONS_DIR)/$(mode).tsv)" CHECK_RST=$(EXCEPTIONS_RST) \
+	  CHECK_RUN="$(EXCEPTIONS_RUN)" CHECK_FIRST_TABLE=$(EXCEPTIONS_TABLE),$(CHECK_TIMER))
+
+# ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
