@@ -629,7 +629,7 @@ puts $handle [join [list $mode total timed [dict size $timed] path_exceptions $p
 close $handle
 
 if {[llength $empty]} {
-  fail "[llength $empty] exceptions match no path: [join $empty {, }]"
+  fail "[llength $empty] of [dict size $counted] exception commands match no path: [join $empty {, }]"
 }
 puts "INFO exceptions $mode: [dict size $counted] commands ($path_exceptions path exceptions),\
       [dict size $union_governed] endpoints governed and [dict size $union] reached by their paths,\
