@@ -308,3 +308,74 @@ frozen, routing, LVS and DRC checks in run R015, after release 1.0.
   on the block's model as on any cell, or output setup and hold read up to 25 ps optimistic.
 - The block holds 881 hold cells among 80,406 standard cells, against about 1,000 in the plan.
 - The grid takes 34.2% of the M7 tracks, by the project's own count, against 35%.
+
+11 Timing exceptions
+====================
+
+Both mode SDCs hold the same 16 path exceptions, each below a comment that gives its reason, and
+two constants that set the mode. Each reset port has a bound of one period on its wire and no
+hold check. Each crossing of the register bridge has a bound of one ``clk_core`` period, into
+the first stage of a synchronizer or from a held word into the other clock, and no hold check.
+Neither SDC holds a multicycle path, a clock group or a disabled arc.
+
+11.1 Exception tables
+---------------------
+
+``make exceptions`` loads the final DEF with the kit's LEFs, the SS libraries and the SS
+parasitics into the OpenROAD timer. It then reads each mode's SDC with every exception command
+recorded and tied to its line, and writes Tables 9 to 11 into ``doc/exceptions.rst``. The
+tables below come from the release 1.0 layout of run R014 with the sign-off's parasitics at SS.
+
+An endpoint counts in the worst-path column of an exception when its worst path of the check
+that the exception changes (setup for a bound, hold for a false hold path) is one of the
+exception's paths. False paths are judged on the timing without them, and constants on the
+timing without any constant. The reached column counts every endpoint at which a path of the
+exception ends, and the clocks column names the launching and capturing clocks of these paths.
+For the one-clock column the generator searches, for each clock, the exception's paths that
+start at a register output of that clock and end at a register of the same clock.
+
+The generator stops with an error when an exception matches no path, when an exception command
+stands inside another command or runs from a line that holds none, when a command carries an
+option that it does not read, and when a name matches no object.
+
+In the shift mode the timer of OpenROAD 26Q2 drops the rising clock edge through a clock gate
+whose test pin is held at 1, because the cell's timing arc for that state has only a falling
+edge. The generator therefore puts each constant on the pins behind the port's buffers and
+inverters and leaves the test pins of the clock gates free, which passes the clock as a held
+test pin does. The func and shift modes then time 33,908 and 33,906 endpoints, as the sign-off
+of run R014 does.
+
+.. include:: exceptions.rst
+
+11.2 Paths under the exceptions
+-------------------------------
+
+No exception covers a path between two registers of one clock, as the one-clock column of
+Tables 9 and 10 shows, so none rests on a proof or a testbench assertion of its own. The kinds
+differ as follows.
+
+- The reset bounds and false hold paths start at a reset port. In the func mode each port
+  reaches only the two stages of its synchronizer and the bypass gate, and the synchronized
+  reset that clears the rest of the design is timed as an ordinary path of its clock. In the
+  shift mode the ports reach the registers through the bypass, and the tester holds both resets
+  still while the chains shift.
+- The synchronizer bounds and false hold paths start in one clock and end at the first stage of
+  a synchronizer clocked by the other. The reset term at the first stage's input comes from the
+  stage's own clock, and the synchronizer exceptions leave it out.
+- The held-word bounds and false hold paths start at the bridge's held registers and end in the
+  other clock only. The held words stand still while a toggle crosses (specification, section
+  7.1), and their paths within their own clock stay timed.
+- The constants start at the ``scan_en`` and ``scan_mode`` ports. In the func mode they remove
+  the paths from these ports to the scan and test enables and through the reset bypass, and the
+  shift paths between scan flip-flops stay timed. In the shift mode they select the shift paths
+  and the reset bypass.
+
+11.3 Sign-off figures
+---------------------
+
+The sign-off of run R014 counts 36 exceptions, which are the 16 path exceptions and the 2
+constants of each mode in Tables 9 and 10, and 67,814 timed endpoints, as Table 11 does. Its
+8,268 excepted endpoints lie 2 above the 8,266 reached endpoints of Table 11, most likely
+because the sign-off also counts the bypass gate input ``u_bypass/A2`` of each reset
+synchronizer under the false hold path from its port in the func mode, while the table counts
+it under the port's bound only, since the pin has no hold check.
