@@ -151,7 +151,19 @@ CLOSING_DIR   := $(LAYOUT_DIR)/closing
 CLOSING_FILES := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(CLOSING_DIR)/$(mode)_$(corner).txt))
 closing: $(CLOSING_FILES)
 
-$(CLOSING_DIR)/%.txt: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(STAMPS)/closing_timing.sha
+# Flip-flop and clock-gate views whose clock-gate arcs hold no condition, so
+# that the registers behind the gates stay clocked with the test enable at 1
+CLOSING_LIBS   := $(CLOSING_DIR)/lib
+GATE_CONDITION := when : "(ENA) + (!ENA * SE)";
+CLOSING_VIEWS  := $(foreach code,SS FF,$(CLOSING_LIBS)/asap7sc7p5t_SEQ_LVT_$(code)_nldm_220123.lib)
+
+$(CLOSING_LIBS)/%.lib: $(PLATFORM)/stack.done
+	@mkdir -p $(@D)
+	@grep -qF '$(GATE_CONDITION)' $(PLATFORM)/lib/NLDM/$*.lib \
+	  || { echo "$(PLATFORM)/lib/NLDM/$*.lib: no clock-gate condition to leave out"; exit 1; }
+	grep -vF '$(GATE_CONDITION)' $(PLATFORM)/lib/NLDM/$*.lib > $@
+
+$(CLOSING_DIR)/%.txt: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(CLOSING_VIEWS) $(STAMPS)/closing_timing.sha
 	$(call time_closing,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$<,$(LAYOUT_DIR)/final.spef,$(CLOSING_DIR))
 
 $(LAYOUT_DIR)/timing_placed.txt: $(LAYOUT_DIR)/legalize.odb $(STAMPS)/timing.sha
@@ -464,14 +476,15 @@ signoff:
 # ----------------------------------------------------------------------------
 
 # The tables of one sign-off output, by default the last whole run:
-# make worst-paths WORST_FROM=<output folder>
+# make worst-paths WORST_FROM=<output folder> WORST_RUN=<run name>
 WORST_FROM  := $(SIGNOFF_DIR)/dmap
+WORST_RUN   :=
 WORST_PATHS := runs/worst_paths.rst
 
 .PHONY: worst-paths
 
 worst-paths:
-	scripts/worst_paths.py $(WORST_FROM) $(WORST_PATHS)
+	scripts/worst_paths.py $(WORST_FROM) $(WORST_PATHS) $(if $(WORST_RUN),--run "$(WORST_RUN)")
 
 # ----------------------------------------------------------------------------
 # Clean

@@ -4,6 +4,12 @@
 
 source flow/config.tcl
 set corners [list $::env(CORNER)]
+
+# The clock gates' arcs to GCLK hold a condition on ENA and SE. With SE held
+# at 1 in the shift mode the timer drops their rising edge, and the
+# registers behind the gates go untimed. The copies leave the condition out,
+# which is true whenever SE is 1.
+set sequential_lib_dir $::env(CLOSING_LIBS)
 source flow/setup.tcl
 set_thread_count $threads
 

@@ -14,14 +14,19 @@ if {[llength $corners] > 1} {
 }
 
 # LVT cells; the RVT buffers only give the ports' driver. The SRAM view is
-# typical only, so every corner reads it.
+# typical only, so every corner reads it. A stage may name another folder
+# for the flip-flops and clock gates.
+if {![info exists sequential_lib_dir]} {
+  set sequential_lib_dir $lib_dir
+}
 foreach corner $corners {
   set code [dict get $corner_codes $corner]
   set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
   foreach group [list AO_LVT_${code}_nldm_211120.lib.gz INVBUF_LVT_${code}_nldm_220122.lib.gz \
                       OA_LVT_${code}_nldm_211120.lib.gz SEQ_LVT_${code}_nldm_220123.lib \
                       SIMPLE_LVT_${code}_nldm_211120.lib.gz INVBUF_RVT_${code}_nldm_220122.lib.gz] {
-    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_$group
+    set folder [expr {[string match SEQ_* $group] ? $sequential_lib_dir : $lib_dir}]
+    read_liberty {*}$corner_option $folder/asap7sc7p5t_$group
   }
   read_liberty {*}$corner_option $lib_dir/$macro_master.lib
 }

@@ -3,7 +3,8 @@
 # hold_table.py: worst hold ends by stage and sign-off
 # ----------------------------------------------------------------------------
 """Lists the worst hold ends at FF of the functional mode, with the slack that
-the hold ECO stage, the closing report and the sign-off each read.
+the hold ECO stage, the closing report and the sign-off each read. A layout
+from before the closing report existed takes - for CLOSING_TSV.
 
 usage: hold_table.py STAGE_TSV CLOSING_TSV SIGNOFF_TSV COUNT TITLE
 """
@@ -17,7 +18,8 @@ def fail(text):
 
 
 def read_ends(path, pick):
-    """Slack in ps by end pin, from the lines that pick() turns into a pair."""
+    """Worst slack in ps and its start by end pin, from the lines that pick()
+    turns into a triple. An end may have a line for each path group."""
     ends = {}
     try:
         handle = open(path)
@@ -32,7 +34,8 @@ def read_ends(path, pick):
                 fail("%s:%d: cannot read '%s'" % (path, number, line.strip()))
             if found:
                 end, slack, start = found
-                ends[end] = (slack, start)
+                if end not in ends or slack < ends[end][0]:
+                    ends[end] = (slack, start)
     if not ends:
         fail("%s holds no hold end" % path)
     return ends
@@ -67,19 +70,25 @@ def main():
     if len(sys.argv) != 6:
         fail(__doc__.strip().splitlines()[-1])
     stage = read_ends(sys.argv[1], stage_line)
-    closing = read_ends(sys.argv[2], closing_line)
+    closing = read_ends(sys.argv[2], closing_line) if sys.argv[2] != "-" else None
     signoff = read_ends(sys.argv[3], signoff_line)
     count = int(sys.argv[4])
-    missing = [end for end in signoff if end not in stage or end not in closing]
+    missing = [end for end in signoff if end not in stage or (closing is not None and end not in closing)]
     if missing:
         fail("%d sign-off ends have no stage or closing figure, such as %s" % (len(missing), missing[0]))
 
     worst = sorted(signoff, key=lambda end: signoff[end][0])[:count]
     rows = []
     for end in worst:
-        rows.append((signoff[end][1], end, "%.1f" % stage[end][0], "%.1f" % closing[end][0],
-                     "%.1f" % signoff[end][0], "%+.1f" % (stage[end][0] - signoff[end][0])))
-    heads = ("Start", "End", "Stage (ps)", "Closing (ps)", "Sign-off (ps)", "Stage - sign-off")
+        row = [signoff[end][1], end, "%.1f" % stage[end][0]]
+        if closing is not None:
+            row.append("%.1f" % closing[end][0])
+        row += ["%.1f" % signoff[end][0], "%+.1f" % (stage[end][0] - signoff[end][0])]
+        rows.append(row)
+    heads = ["Start", "End", "Stage (ps)"]
+    if closing is not None:
+        heads.append("Closing (ps)")
+    heads += ["Sign-off (ps)", "Stage - sign-off"]
     widths = [max(len(head), *(len(row[column]) for row in rows)) for column, head in enumerate(heads)]
     rule = " ".join("=" * width for width in widths)
     print(sys.argv[5])
