@@ -332,10 +332,10 @@ Table 3 lists what was found and where each answer stands.
        guard. It stays listed as unreachable in the testbench's description.
      - Reasoning from specification 5.3 and 6.1; no run.
    * - V6
-     - Run record R002 spoke of a milestone without saying what was decided.
+     - Run record R002 did not say what its first placement decided.
      - minor
-     - The record now says that the first placement met the period outright, so the RTL stayed
-       as it was and the flow went on to the clock tree.
+     - The record says that the first placement met the period outright, so the RTL stayed as
+       it was and the flow went on to the clock tree.
      - Run record R002.
 
 5 Review of the two-unit hand-off
@@ -409,13 +409,76 @@ Table 4 lists the findings.
      - minor
      - None in release 1.0. The hold ECO stage pads to 8 ps on the layout tool's timing, which
        reads these paths up to 3 ps differently from the sign-off. The integration notes give
-       the figures so that flat timing at the top checks these paths.
+       the figures so that flat timing at the top checks these paths. Fixed in release 1.1
+       (X1).
      - Sign-off hold in the release run.
    * - W8
      - The clock-tree stage repairs hold for the chains' location order, and the scan-order
        stage that follows removes the 685 cells of the old order again (release layout).
      - minor
      - None in release 1.0. The work is redundant and leaves nothing in the final layout, and
-       moving the repair would change the released layout.
+       moving the repair would change the released layout. Fixed in release 1.1 (X2).
      - Scan-order stage log of every layout.
+
+6 Review of release 1.0
+=======================
+
+Release 1.0 (R014) was read again as chip integration reads a hand-off, with its figures traced
+to the paths behind them. Table 5 lists the findings, which release 1.1 answers (run records
+R016 and R017).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - finding
+     - severity
+     - fix or reason for none
+     - covered by
+   * - X1
+     - Hold at FF was +6.5 ps on ``eq_crs_index1[5]`` to ``u_input.crs_index1[5]`` and +7.1 ps
+       into an SRAM's write data, under the 8 ps kept for the top, while the hold ECO stage read
+       +8.2 and +7.8 ps. The flow extracted with a seven-level copy of the kit's rules, chose
+       the ports' reference pins with SS and FF loaded and before the parasitics, timed the
+       repair in the layout tool's own timer, and never timed the wires that the repair added.
+     - serious
+     - Extraction with the kit's rules, parasitics before constraints, reference pins chosen at
+       FF alone in the sign-off's timer, a second repair round on the first round's wires, the
+       shift mode repaired as well, and a margin of 9.5 ps (specification, section 10.5).
+     - Sign-off hold in R017: +9.1 ps in func and +12.2 ps in shift at FF, at least +19.1 ps
+       at SS. R016 table 1 gives each cause's share.
+   * - X2
+     - Hold was repaired three times, once before the chains took the tree's order, and the
+       worst setup path at SS (+22.7 ps) ended through a 37 ps hold cell at its data pin.
+     - minor
+     - The ECO stage is the only hold repair, and it keeps 30 ps of setup at SS, so that no
+       delay cell lands on a path that setup needs. The closing report lists the hold cells on
+       the 20 worst setup paths.
+     - R016 table 3: 1,211 hold cells (250 scan-in, 776 data, 160 SRAM, 25 other) against 881
+       and the plan's 1,000, growth traced to the margin and the shift mode. No hold cell on
+       the 20 worst setup paths; setup +31.0 ps at SS.
+   * - X3
+     - The closing report of the hold ECO stage read setup 8.5 ps worse than the sign-off, so a
+       closure decision rested on a figure that the sign-off did not repeat.
+     - serious
+     - The closing report times each mode and corner in its own session of the sign-off's
+       timer, fed as the sign-off feeds it (``make closing``).
+     - R017 table 3: every path group's worst slack at SS and FF in both modes equal to the
+       sign-off's.
+   * - X4
+     - The run records gave slack figures but no paths, so the limiting paths were not on
+       record.
+     - minor
+     - ``make worst-paths`` writes the ten worst setup paths at SS and hold paths at FF of each
+       mode, with path group and pipeline stage, from a sign-off output.
+     - ``runs/worst_paths.rst`` of R017, and the analysis of the worst setup path in R017.
+   * - X5
+     - The sign-off counted 36 exceptions and 8,268 excepted endpoints, and nothing showed the
+       top which paths they cover.
+     - minor
+     - ``make exceptions`` tables each exception with the endpoints that it covers, its clocks
+       and its reason (integration notes, section 11). No exception covers a path between two
+       registers of one clock.
+     - ``doc/exceptions.rst``; the generator stops on an exception that matches no path.
 

@@ -12,8 +12,8 @@ Goldenseal-DMAP integration notes
 These notes tell the chip integration what the hardened ``dmap`` block gives and expects at its
 boundary. The ports and registers are specified in the Goldenseal-DMAP interface specification,
 and the design, floorplan, clocks and grid in the Goldenseal-DMAP specification. Figures come
-from the release run R014 of release 1.0 (commit 4aeeb90), whose layout is the same as that of
-run R012, unless another run is named. Paths that touch
+from the release run R017 of release 1.1 (commit 49e9e3f), unless another run is named. Paths
+that touch
 the SRAMs, the power and the IR drop rest on the SRAM's typical-only views and on its fixed
 3 mW, and are estimates.
 
@@ -66,12 +66,12 @@ TT and FF loaded in one session, so that one pin serves every corner. ``set_driv
 ``set_load`` stay in, because they are part of the budgets. Table 2 gives the pins chosen on the
 release layout, which the banner of each SDC repeats.
 
-=========  ========================================  =======  =======  =======  =============
-clock      reference pin                             SS (ps)  TT (ps)  FF (ps)  off the mean
-=========  ========================================  =======  =======  =======  =============
-clk_core   ``u_input.gain[6]$_DFF_P_/CLK``           279.7    214.7    177.1    0.1 ps
-clk_ahb    ``u_ahb_bridge.address[3]$_DFF_P_/CLK``   108.3    77.2     59.4     0.2 ps
-=========  ========================================  =======  =======  =======  =============
+=========  ==============================================  =======  =======  =======  =============
+clock      reference pin                                   SS (ps)  TT (ps)  FF (ps)  off the mean
+=========  ==============================================  =======  =======  =======  =============
+clk_core   ``front2[19]$_DFF_P_/CLK``                      278.1    213.3    176.3    0.1 ps
+clk_ahb    ``u_ahb_bridge.ahb_rdata[0]$_SDFF_PP0_/CLK``    106.6    76.1     58.7     0.2 ps
+=========  ==============================================  =======  =======  =======  =============
 
 The arrivals are midway between the early and the late arrival, as the layout tool times the
 final layout with the derates of the constraints.
@@ -110,15 +110,15 @@ endpoint.
 =================================  =================  =================  =================
 port and check                     SS                 TT                 FF
 =================================  =================  =================  =================
-``eq_crs_index1[5]`` hold          28.9 / 29.0        15.2 / 15.4        6.2 / 6.5
-``llr_ready`` setup                81.0 / 80.4        174.5 / 174.1      224.6 / 224.3
-``llr_ready`` hold                 22.1 / 23.9        13.7 / 15.2        9.0 / 10.0
-``ahb_wdata[0]`` setup             1097.0 / 1095.7    1136.7 / 1135.8    1156.3 / 1155.7
-``ahb_wdata[0]`` hold              46.9 / 47.0        27.8 / 27.9        18.3 / 18.4
-``llr_valid`` setup                248.4 / 252.7      307.9 / 311.0      343.2 / 345.3
-``llr_valid`` hold                 139.3 / 135.0      92.4 / 89.0        64.9 / 62.6
-``ahb_readyout`` setup             1051.0 / 1053.2    1105.9 / 1107.3    1138.0 / 1139.0
-``ahb_readyout`` hold              146.0 / 143.1      96.7 / 94.7        68.2 / 66.9
+``eq_crs_index1[5]`` hold          70.9 / 70.3        42.5 / 42.1        28.1 / 27.8
+``llr_ready`` setup                70.7 / 70.4        176.1 / 175.8      227.5 / 227.1
+``llr_ready`` hold                 49.2 / 48.7        31.8 / 32.5        22.5 / 22.3
+``ahb_wdata[0]`` setup             1106.5 / 1105.8    1145.7 / 1145.2    1163.1 / 1162.7
+``ahb_wdata[0]`` hold              37.7 / 37.1        23.5 / 23.2        14.2 / 14.0
+``llr_valid`` setup                251.9 / 251.6      309.7 / 309.8      344.1 / 344.0
+``llr_valid`` hold                 136.5 / 136.4      90.2 / 89.8        63.1 / 63.0
+``ahb_readyout`` setup             1050.0 / 1049.8    1104.7 / 1104.6    1137.1 / 1137.1
+``ahb_readyout`` hold              148.2 / 147.7      97.9 / 97.3        69.0 / 68.6
 =================================  =================  =================  =================
 
 The sign-off counts a budget from the reference register's late arrival for setup and its
@@ -129,7 +129,8 @@ sign-off's midway value. The models' delay arcs, from the clock to an output, ar
 their check arcs at the inputs already hold the block's derates. The check therefore puts the
 design's cell derates (0.95 and 1.05) on the model, as the top does for every cell. Without
 them the output checks read up to 25 ps optimistic at SS. With them every compared check lies
-within 4.3 ps of the sign-off, the inputs within 1.8 ps. The typical model put in place of the
+within 0.7 ps of the sign-off (4.3 ps in release 1.0, whose SPEF came from a seven-level copy of
+the extraction rules). The typical model put in place of the
 fast one reads 11.7 to 73.6 ps off at FF and fails.
 
 3 Outline and pins
@@ -139,7 +140,7 @@ The block is 239.544 x 159.840 um (``CLASS BLOCK``), with its origin at the sout
 It uses M1 to M7 only; the die has no M8 and M9 (specification, section 9.3). Each signal pin is
 a minimum-width shape at the die edge, and each supply pin has the width of its strap. Table 5
 gives the pins by group, with spans along the edge measured from the southwest corner, as the
-LEF abstract of run R014 places them.
+LEF abstract of run R017 places them (the same as in release 1.0).
 
 =================================  ====  =====  ======  ==========================================
 ports                              pins  edge   layers  span along the edge
@@ -171,9 +172,9 @@ reach every strap end on M7, at both the north and the south edge, with M7 wires
 height of the block, and under an even load its worst drop is then four times that of a strap
 fed at both ends.
 
-The block's own static drop, from the strap ends to every cell and SRAM pin, is 1.99% on VDD and
-1.99% on VSS (14.0 mV at 0.7 V) at the workload's power of 77.1 mW at TT, against the block's
-limit of 3% (run R014, an estimate, since each SRAM is taken at a fixed 3 mW). The drops of the
+The block's own static drop, from the strap ends to every cell and SRAM pin, is 2.00% on VDD and
+2.00% on VSS (14.0 mV at 0.7 V) at the workload's power of 77.6 mW at TT, against the block's
+limit of 3% (run R017, an estimate, since each SRAM is taken at a fixed 3 mW). The drops of the
 block and of the chip's grid add. If the rail's whole static budget is the 3% of the
 specification, the chip's grid may drop at most 1.0% (7 mV) down to the strap ends.
 
@@ -190,13 +191,13 @@ The top balances the block's clock against its neighbours with these figures.
 corner  clk_core          clk_core      clk_ahb          clk_ahb
         insertion (ps)    skew (ps)     insertion (ps)   skew (ps)
 ======  ================  ============  ===============  ===========
-SS      304.6             67.6          96.3             2.9
-TT      236.4             46.8          70.7             2.9
-FF      197.1             34.8          56.3             3.0
+SS      302.2             66.5          95.9             3.1
+TT      234.7             46.8          70.3             2.8
+FF      195.9             35.0          56.0             3.0
 ======  ================  ============  ===============  ===========
 
-The project's own clock check, on the same parasitics and without derates, reads 307.4 ps and
-64.4 ps at SS, 236.5 ps and 44.6 ps at TT, and 195.6 ps and 33.2 ps at FF. The layout stages' own
+The project's own clock check, on the same parasitics and without derates, reads 305.1 ps and
+63.4 ps at SS, 234.8 ps and 44.6 ps at TT, and 194.4 ps and 33.3 ps at FF. The layout stages' own
 extraction gives the 0.16 um trunk wires a third of this resistance (run record R009).
 
 6 Port timing
@@ -219,11 +220,12 @@ ports                              clock              functional (max/min)   shi
 
 In the functional mode ``clk_core`` has 904.2 ps and ``clk_ahb`` 2.5 ns. In the shift mode both
 clocks have 10 ns. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF in both
-modes. Hold was met with 6.5 ps to spare at FF on an input-port path (``eq_crs_index1[5]``),
-and with 7.1 ps on the worst path between registers, into an SRAM's write data (run R014). The
-hold ECO stage pads to 8 ps on the layout tool's timing, which reads these paths up to 3 ps
-differently from the sign-off. Flat timing at the top adds the neighbours' wires and their
-clock, so these paths must be checked there.
+modes. Hold is met with at least 9.1 ps to spare at FF and 19.1 ps at SS in both modes, on
+every path, ports included (run R017). The worst hold paths run into an SRAM's write data and
+into scan-in pins. The block keeps 8 ps of that for flat timing at the top, which adds the
+neighbours' wires and their clock and can read a block's hold a few ps worse than the block
+alone. The hold repair pads to 9.5 ps on the sign-off's parasitics and with the reference
+pins that the sign-off chooses at FF (specification, section 10.5).
 
 7 Resets and modes
 ==================
@@ -246,7 +248,7 @@ synchronizers.
 
 The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``. In the shift mode
 ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns. ``scan_en`` enables every clock
-gate. Table 8 gives the chains of run R014.
+gate. Table 8 gives the chains of run R017, the same as in release 1.0.
 
 =======  ============  ==============  ==========================================================
 chain    clock         flip-flops      ends
@@ -306,7 +308,11 @@ frozen, routing, LVS and DRC checks in run R015, after release 1.0.
   budgets from the clock edge plus the arrivals of Table 2.
 - The timing models' clock-to-output arcs carry no derate. The top must put its cell derates
   on the block's model as on any cell, or output setup and hold read up to 25 ps optimistic.
-- The block holds 881 hold cells among 80,406 standard cells, against about 1,000 in the plan.
+- The block holds 1,211 hold cells among 81,825 standard cells, against about 1,000 in the plan.
+- The sign-off chooses each reference pin with one corner loaded, and the hand-off SDCs one pin
+  for all three corners. At FF the two choices differ in early arrival by up to 9 ps in the
+  shift mode (``eq_crs_last`` to ``u_input.eq_ready``, run R016), so port hold at the top
+  depends on which reading the top takes.
 - The grid takes 34.2% of the M7 tracks, by the project's own count, against 35%.
 
 11 Timing exceptions
@@ -324,7 +330,7 @@ Neither SDC holds a multicycle path, a clock group or a disabled arc.
 ``make exceptions`` loads the final DEF with the kit's LEFs, the SS libraries and the SS
 parasitics into the OpenROAD timer. It then reads each mode's SDC with every exception command
 recorded and tied to its line, and writes Tables 9 to 11 into ``doc/exceptions.rst``. The
-tables below come from the release 1.0 layout of run R014 with the sign-off's parasitics at SS.
+tables below come from the release 1.1 layout of run R017 with the sign-off's parasitics at SS.
 
 An endpoint counts in the worst-path column of an exception when its worst path of the check
 that the exception changes (setup for a bound, hold for a false hold path) is one of the
@@ -343,7 +349,7 @@ whose test pin is held at 1, because the cell's timing arc for that state has on
 edge. The generator therefore puts each constant on the pins behind the port's buffers and
 inverters and leaves the test pins of the clock gates free, which passes the clock as a held
 test pin does. The func and shift modes then time 33,908 and 33,906 endpoints, as the sign-off
-of run R014 does.
+of run R017 does.
 
 .. include:: exceptions.rst
 
@@ -373,7 +379,7 @@ differ as follows.
 11.3 Sign-off figures
 ---------------------
 
-The sign-off of run R014 counts 36 exceptions, which are the 16 path exceptions and the 2
+The sign-off of run R017 counts 36 exceptions, which are the 16 path exceptions and the 2
 constants of each mode in Tables 9 and 10, and 67,814 timed endpoints, as Table 11 does. Its
 8,268 excepted endpoints lie 2 above the 8,266 reached endpoints of Table 11, most likely
 because the sign-off also counts the bypass gate input ``u_bypass/A2`` of each reset

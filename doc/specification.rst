@@ -637,11 +637,11 @@ SRAM clocks take up to 40 ps of the 80 ps skew limit, which leaves at least 40 p
 registers. The cycle budget counts 20 ps of it as local skew between registers of one path
 (section 10.1).
 
-The released layout meets the first four rules at SS on the sign-off's parasitics: 307.4 ps of
-insertion, 64.4 ps of skew and at most 8 stages (run R012). The tree stage reads the SRAM clocks
+The released layout meets the first four rules at SS on the sign-off's parasitics: 305.1 ps of
+insertion, 63.4 ps of skew and at most 8 stages (run R017). The tree stage reads the SRAM clocks
 14.5 to 37.2 ps ahead of their input registers on the layout tool's own estimate, so two of the
 eight macros fall short of the 20 ps aim. Their input paths meet hold with delay cells, which
-are counted among the 171 hold cells on SRAM inputs (run R012).
+are counted among the 160 hold cells on SRAM inputs (run R017).
 
 9.2 Power grid
 --------------
@@ -788,3 +788,30 @@ because it compares two candidates a cycle and merges the second cycle of an ele
 comparing four. The planned size is the measured count at two units, about 72,000 synthesized
 cells, against the requirements' estimate of about 50,000. Four units remain a legal value,
 built and simulated but not laid out.
+
+10.5 Hold
+---------
+
+Hold is checked with 8 ps of uncertainty at every corner. Table 10 gives the hold budget of
+the block at FF.
+
+=======================================================  ==========
+item                                                     ps
+=======================================================  ==========
+kept inside the block for flat timing at the top         8.0
+layout tool's timer against the sign-off's, hold         up to 1.2
+margin of the hold repair                                9.5
+=======================================================  ==========
+
+Hold is repaired once, in the ECO stage on the routed layout, after the chains are in the clock
+tree's order. The repair times the parasitics that the sign-off extracts and the reference pins
+that the sign-off chooses at FF, and a second round times the wires that the first one added.
+It covers the functional mode with the scan pins held and free, and the shift mode. It keeps
+30 ps of setup at SS, so that a delay cell goes onto the short branch of an end whose setup
+is tight, not onto the end itself.
+
+Release 1.1 (run R017, commit 49e9e3f) meets hold with +9.1 ps at FF in the functional mode
+and +12.2 ps in the shift mode, and with at least +19.1 ps at SS. It holds 1,211 hold cells
+against about 1,000 planned in section 10.2: 250 on scan-in pins, 776 on data pins, 160 on SRAM
+inputs and 25 elsewhere. The margin over 8 ps and the shift mode account for the difference
+(run R016).
