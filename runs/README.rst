@@ -33,6 +33,8 @@ R012  65dfbec  whole sign-off   +22.7      0         +6.5       0         0    1
 R013  48a71e9  metal ECO trial  +14.2 (10) 0         +5.1 (10)  -         0    18,528 (8)  r013_metal_eco_trial.rst
 R014  4aeeb90  release run      +22.7      0         +6.5       0         0    18,528 (8)  r014_release_1_0.rst
 R015  07c19ea  metal ECO GDS    +14.2 (10) 0         +5.1 (10)  -         0    18,528 (8)  r015_metal_eco_layout_checks.rst
+R016  49e9e3f  one hold repair  +31.0 (11) 0         +9.1 (11)  0         0    18,690 (12) r016_hold_at_its_cause.rst
+R017  49e9e3f  release run      +31.0      0         +9.1       0         0    18,690 (12) r017_release_1_1.rst
 ====  =======  ===============  =========  ========  =========  ========  ===  ==========  ===================================
 
 Notes to the table:
@@ -56,3 +58,8 @@ Notes to the table:
 10. The closing report of the ECO stages on the sign-off's extraction, hold with the scan pins
     free. The trial's planted change left both figures as on the release, and no whole sign-off
     was run on it (record).
+11. The closing report in the sign-off's timer, equal to the sign-off of R017 on every path
+    group.
+12. 1,211 hold cells and 98 spare-cell clusters. Placed standard-cell area as sign-off counts
+    it (13,072 um2) plus macro area. R017 ran ``make signoff RECORD=1`` in one call from a clean
+    checkout.
