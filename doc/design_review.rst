@@ -446,8 +446,8 @@ R016 and R017).
      - Extraction with the kit's rules, parasitics before constraints, reference pins chosen at
        FF alone in the sign-off's timer, a second repair round on the first round's wires, the
        shift mode repaired as well, and a margin of 9.5 ps (specification, section 10.5).
-     - Sign-off hold in R017: +9.1 ps in func and +12.2 ps in shift at FF, at least +19.1 ps
-       at SS. R016 table 1 gives each cause's share.
+     - Sign-off hold in R017: +9.1 ps at FF and +19.1 ps at SS in both modes. R016 table 1
+       gives each cause's share.
    * - X2
      - Hold was repaired three times, once before the chains took the tree's order, and the
        worst setup path at SS (+22.7 ps) ended through a 37 ps hold cell at its data pin.
@@ -464,8 +464,9 @@ R016 and R017).
      - serious
      - The closing report times each mode and corner in its own session of the sign-off's
        timer, fed as the sign-off feeds it (``make closing``).
-     - R017 table 3: every path group's worst slack at SS and FF in both modes equal to the
-       sign-off's.
+     - R017 table 2: every path group's worst slack at SS and FF in both modes equal to the
+       sign-off's. It failed first in the shift mode, where the timer left the registers behind
+       the clock gates untimed (R016).
    * - X4
      - The run records gave slack figures but no paths, so the limiting paths were not on
        record.

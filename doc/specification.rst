@@ -810,8 +810,8 @@ It covers the functional mode with the scan pins held and free, and the shift mo
 30 ps of setup at SS, so that a delay cell goes onto the short branch of an end whose setup
 is tight, not onto the end itself.
 
-Release 1.1 (run R017, commit 49e9e3f) meets hold with +9.1 ps at FF in the functional mode
-and +12.2 ps in the shift mode, and with at least +19.1 ps at SS. It holds 1,211 hold cells
+Release 1.1 (run R017, commit 49e9e3f) meets hold with +9.1 ps at FF and +19.1 ps at SS in
+both modes. It holds 1,211 hold cells
 against about 1,000 planned in section 10.2: 250 on scan-in pins, 776 on data pins, 160 on SRAM
 inputs and 25 elsewhere. The margin over 8 ps and the shift mode account for the difference
 (run R016).
