@@ -4,16 +4,16 @@ dmap,bench_latency_cycles,20
 dmap,bench_mixed_end_ns,129578
 dmap,bench_mixed_start_ns,47901.4
 dmap,bench_throughput_meps,1106
-dmap,cell_area_um2,12909.9
+dmap,cell_area_um2,13071.6
 dmap,core_area_um2,26376.7
 dmap,die_area_um2,38288.7
 dmap,excepted_endpoints,8268
 dmap,exceptions,36
-dmap,hold_slack_ns,0.006454
+dmap,hold_slack_ns,0.009063
 dmap,max_delays_ns,13.4042
 dmap,period_ns,0.9042
-dmap,power_mw,77.0779
-dmap,setup_slack_ns,0.022652
+dmap,power_mw,77.5547
+dmap,setup_slack_ns,0.031002
 dmap,synth_cells,71619
 dmap,timed_endpoints,67814
-dmap,wire_length_um,453786
+dmap,wire_length_um,456417
