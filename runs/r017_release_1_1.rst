@@ -133,59 +133,59 @@ per-end listing added, and no closing report existed.
 
 Table 3: release 1.1 (R017), functional mode at FF.
 
-=============================================================================== =============================================================================== ========== ============ ============= ================
-Start                                                                           End                                                                             Stage (ps) Closing (ps) Sign-off (ps) Stage - sign-off
-=============================================================================== =============================================================================== ========== ============ ============= ================
-u_estimate_memory.g_write_data[0].u_write_data.data_out[8]$_DFF_P_/QN           u_estimate_memory.u_sram_b1_n0_p0.u_macro/wd_in[8]                              9.1        9.1          9.1           +0.0
-u_estimate_memory.g_write_data[0].u_write_data.data_out[37]$_DFF_P_/QN          u_estimate_memory.u_sram_b1_n0_p0.u_macro/wd_in[37]                             9.5        9.5          9.5           +0.0
-u_estimate_memory.g_write_data[0].u_write_data.data_out[44]$_DFF_P_/QN          u_estimate_memory.u_sram_b1_n0_p0.u_macro/wd_in[44]                             9.5        9.5          9.5           +0.0
-u_estimator.g_delay[1].u_element.data_out[51]$_DFF_P_/QN                        u_estimator.g_delay[1].g_neighbor[0].u_neighbor.data_out[97]$_DFF_P_/SI         9.5        9.5          9.5           +0.0
-u_estimator.g_neighbor[1].g_stream_obs[5].u_stream_obs.data_out[0]$_DFF_P_/QN   u_estimator.g_neighbor[1].g_stream_obs[3].u_stream_obs.data_out[0]$_DFF_P_/SI   9.6        9.6          9.6           +0.0
-u_estimator.g_delay[7].g_neighbor[0].u_neighbor.data_out[44]$_DFF_P_/QN         u_estimator.g_delay[8].g_neighbor[0].u_neighbor.data_out[44]$_DFF_P_/SI         9.6        9.6          9.6           -0.0
-u_estimator.g_delay[4].g_neighbor[1].u_neighbor.data_out[28]$_DFF_P_/QN         u_estimator.g_delay[3].g_neighbor[1].u_neighbor.data_out[39]$_DFF_P_/SI         9.6        9.6          9.6           +0.0
-u_estimator.g_delay[7].u_element.data_out[16]$_DFF_P_/QN                        u_estimator.g_delay[8].u_element.data_out[16]$_DFF_P_/D                         9.6        9.6          9.6           -0.0
-u_estimate_memory.g_valid_group[2].bits[235]$_SDFF_PP0_/QN                      u_estimate_memory.g_valid_group[3].bits[202]$_SDFF_PP0_/SI                      9.6        9.6          9.6           +0.0
-u_estimator.g_delay[3].g_neighbor[0].u_neighbor.data_out[85]$_DFF_P_/QN         u_estimator.g_delay[4].g_neighbor[0].u_neighbor.data_out[85]$_DFF_P_/D          9.7        9.6          9.6           +0.0
-u_estimator.g_delay[8].g_neighbor[1].u_neighbor.data_out[88]$_DFF_P_/QN         u_estimator.g_delay[9].g_neighbor[1].u_neighbor.data_out[88]$_DFF_P_/D          9.6        9.6          9.6           +0.0
-u_estimator.g_delay[4].g_neighbor[0].u_neighbor.data_out[6]$_DFF_P_/QN          u_estimator.g_delay[5].g_neighbor[0].u_neighbor.data_out[6]$_DFF_P_/D           9.6        9.6          9.6           -0.0
-u_estimator.g_delay[5].u_element.data_out[50]$_DFF_P_/QN                        u_estimator.g_delay[6].u_element.data_out[50]$_DFF_P_/D                         9.7        9.6          9.6           +0.0
-u_estimator.g_delay[7].g_neighbor[0].u_neighbor.data_out[6]$_DFF_P_/QN          u_estimator.g_delay[6].g_neighbor[0].u_neighbor.data_out[7]$_DFF_P_/SI          9.6        9.6          9.6           +0.0
-u_estimator.g_collect[1].g_buffer[3].g_entry[3].u_entry.data_out[3]$_DFF_P_/QN  u_estimator.g_collect[1].g_buffer[1].g_entry[3].u_entry.data_out[3]$_DFF_P_/SI  9.6        9.7          9.7           -0.0
-u_residual.entry[8]$_DFF_P_/QN                                                  u_estimator.g_delay[1].g_neighbor[0].u_neighbor.data_out[19]$_DFF_P_/D          9.7        9.7          9.7           +0.0
-u_estimator.g_delay[4].g_neighbor[1].u_neighbor.data_out[49]$_DFF_P_/QN         u_estimator.g_delay[1].g_neighbor[1].u_neighbor.data_out[55]$_DFF_P_/SI         9.7        9.7          9.7           +0.0
-u_estimator.g_collect[1].g_buffer[4].g_entry[3].u_entry.data_out[12]$_DFF_P_/QN u_estimator.g_collect[1].g_buffer[5].g_entry[3].u_entry.data_out[12]$_DFF_P_/SI 9.7        9.7          9.7           +0.0
-u_estimator.g_neighbor[1].g_carry[4].u_carry.data_out[28]$_DFF_P_/QN            u_estimator.g_neighbor[1].u_variance.data_out[18]$_DFF_P_/SI                    9.7        9.7          9.7           +0.0
-u_estimator.g_neighbor[0].u_gain.data_out[3]$_DFF_P_/QN                         u_estimator.g_neighbor[0].u_variance.data_out[3]$_DFF_P_/D                      9.7        9.7          9.7           +0.0
-=============================================================================== =============================================================================== ========== ============ ============= ================
+===============================================================================  ===============================================================================  ==========  ============  =============  ================
+Start                                                                            End                                                                              Stage (ps)  Closing (ps)  Sign-off (ps)  Stage - sign-off
+===============================================================================  ===============================================================================  ==========  ============  =============  ================
+u_estimate_memory.g_write_data[0].u_write_data.data_out[8]$_DFF_P_/QN            u_estimate_memory.u_sram_b1_n0_p0.u_macro/wd_in[8]                               9.1         9.1           9.1            +0.0
+u_estimate_memory.g_write_data[0].u_write_data.data_out[37]$_DFF_P_/QN           u_estimate_memory.u_sram_b1_n0_p0.u_macro/wd_in[37]                              9.5         9.5           9.5            +0.0
+u_estimate_memory.g_write_data[0].u_write_data.data_out[44]$_DFF_P_/QN           u_estimate_memory.u_sram_b1_n0_p0.u_macro/wd_in[44]                              9.5         9.5           9.5            +0.0
+u_estimator.g_delay[1].u_element.data_out[51]$_DFF_P_/QN                         u_estimator.g_delay[1].g_neighbor[0].u_neighbor.data_out[97]$_DFF_P_/SI          9.5         9.5           9.5            +0.0
+u_estimator.g_neighbor[1].g_stream_obs[5].u_stream_obs.data_out[0]$_DFF_P_/QN    u_estimator.g_neighbor[1].g_stream_obs[3].u_stream_obs.data_out[0]$_DFF_P_/SI    9.6         9.6           9.6            +0.0
+u_estimator.g_delay[7].g_neighbor[0].u_neighbor.data_out[44]$_DFF_P_/QN          u_estimator.g_delay[8].g_neighbor[0].u_neighbor.data_out[44]$_DFF_P_/SI          9.6         9.6           9.6            -0.0
+u_estimator.g_delay[4].g_neighbor[1].u_neighbor.data_out[28]$_DFF_P_/QN          u_estimator.g_delay[3].g_neighbor[1].u_neighbor.data_out[39]$_DFF_P_/SI          9.6         9.6           9.6            +0.0
+u_estimator.g_delay[7].u_element.data_out[16]$_DFF_P_/QN                         u_estimator.g_delay[8].u_element.data_out[16]$_DFF_P_/D                          9.6         9.6           9.6            -0.0
+u_estimate_memory.g_valid_group[2].bits[235]$_SDFF_PP0_/QN                       u_estimate_memory.g_valid_group[3].bits[202]$_SDFF_PP0_/SI                       9.6         9.6           9.6            +0.0
+u_estimator.g_delay[3].g_neighbor[0].u_neighbor.data_out[85]$_DFF_P_/QN          u_estimator.g_delay[4].g_neighbor[0].u_neighbor.data_out[85]$_DFF_P_/D           9.7         9.6           9.6            +0.0
+u_estimator.g_delay[8].g_neighbor[1].u_neighbor.data_out[88]$_DFF_P_/QN          u_estimator.g_delay[9].g_neighbor[1].u_neighbor.data_out[88]$_DFF_P_/D           9.6         9.6           9.6            +0.0
+u_estimator.g_delay[4].g_neighbor[0].u_neighbor.data_out[6]$_DFF_P_/QN           u_estimator.g_delay[5].g_neighbor[0].u_neighbor.data_out[6]$_DFF_P_/D            9.6         9.6           9.6            -0.0
+u_estimator.g_delay[5].u_element.data_out[50]$_DFF_P_/QN                         u_estimator.g_delay[6].u_element.data_out[50]$_DFF_P_/D                          9.7         9.6           9.6            +0.0
+u_estimator.g_delay[7].g_neighbor[0].u_neighbor.data_out[6]$_DFF_P_/QN           u_estimator.g_delay[6].g_neighbor[0].u_neighbor.data_out[7]$_DFF_P_/SI           9.6         9.6           9.6            +0.0
+u_estimator.g_collect[1].g_buffer[3].g_entry[3].u_entry.data_out[3]$_DFF_P_/QN   u_estimator.g_collect[1].g_buffer[1].g_entry[3].u_entry.data_out[3]$_DFF_P_/SI   9.6         9.7           9.7            -0.0
+u_residual.entry[8]$_DFF_P_/QN                                                   u_estimator.g_delay[1].g_neighbor[0].u_neighbor.data_out[19]$_DFF_P_/D           9.7         9.7           9.7            +0.0
+u_estimator.g_delay[4].g_neighbor[1].u_neighbor.data_out[49]$_DFF_P_/QN          u_estimator.g_delay[1].g_neighbor[1].u_neighbor.data_out[55]$_DFF_P_/SI          9.7         9.7           9.7            +0.0
+u_estimator.g_collect[1].g_buffer[4].g_entry[3].u_entry.data_out[12]$_DFF_P_/QN  u_estimator.g_collect[1].g_buffer[5].g_entry[3].u_entry.data_out[12]$_DFF_P_/SI  9.7         9.7           9.7            +0.0
+u_estimator.g_neighbor[1].g_carry[4].u_carry.data_out[28]$_DFF_P_/QN             u_estimator.g_neighbor[1].u_variance.data_out[18]$_DFF_P_/SI                     9.7         9.7           9.7            +0.0
+u_estimator.g_neighbor[0].u_gain.data_out[3]$_DFF_P_/QN                          u_estimator.g_neighbor[0].u_variance.data_out[3]$_DFF_P_/D                       9.7         9.7           9.7            +0.0
+===============================================================================  ===============================================================================  ==========  ============  =============  ================
 
 Over all 33902 ends the stage read between -19.1 and +0.5 ps of the sign-off's hold.
 
 Table 4: release 1.0 (R014), functional mode at FF.
 
-======================================================================= ====================================================================== ========== ============= ================
-Start                                                                   End                                                                    Stage (ps) Sign-off (ps) Stage - sign-off
-======================================================================= ====================================================================== ========== ============= ================
-eq_crs_index1[5]                                                        u_input.crs_index1[5]$_DFF_P_/D                                        8.2        6.5           +1.8
-eq_crs_index1[6]                                                        u_input.crs_index1[6]$_DFF_P_/D                                        8.3        6.5           +1.8
-eq_crs_index1[7]                                                        u_input.crs_index1[7]$_DFF_P_/D                                        8.5        6.6           +1.9
-eq_crs_index1[2]                                                        u_input.crs_index1[2]$_DFF_P_/D                                        8.6        6.7           +1.9
-eq_symbol_im[15]                                                        u_input.symbol_im[15]$_DFF_P_/D                                        8.3        7.0           +1.3
-eq_gain[2]                                                              u_input.gain[2]$_DFF_P_/D                                              8.4        7.0           +1.3
-u_estimate_memory.g_write_data[0].u_write_data.data_out[9]$_DFF_P_/QN   u_estimate_memory.u_sram_b1_n0_p0.u_macro/wd_in[9]                     7.8        7.1           +0.7
-eq_gain[0]                                                              u_input.gain[0]$_DFF_P_/D                                              8.4        7.1           +1.3
-eq_gain[6]                                                              u_input.gain[6]$_DFF_P_/D                                              8.6        7.3           +1.3
-eq_crs_index0[5]                                                        u_input.crs_index0[5]$_DFF_P_/D                                        8.6        7.4           +1.2
-eq_noise_var[10]                                                        u_input.noise_variance[10]$_DFF_P_/D                                   8.8        7.5           +1.3
-eq_crs_index1[4]                                                        u_input.crs_index1[4]$_DFF_P_/D                                        9.2        7.5           +1.7
-eq_slot[0]                                                              u_input.slot_held[0]$_SDFFE_PP0P_/D                                    8.9        7.5           +1.3
-eq_gain[14]                                                             u_input.gain[14]$_DFF_P_/D                                             8.8        7.6           +1.2
-u_estimate_memory.g_write_data[0].u_write_data.data_out[40]$_DFF_P_/QN  u_estimate_memory.u_sram_b1_n0_p0.u_macro/wd_in[40]                    8.6        7.6           +0.9
-ahb_addr[1]                                                             u_ahb_bridge.strobe[0]$_DFF_P_/D                                       8.3        7.7           +0.6
-u_estimator.g_delay[5].g_neighbor[1].u_neighbor.data_out[9]$_DFF_P_/QN  u_estimator.g_delay[5].g_neighbor[1].u_neighbor.data_out[3]$_DFF_P_/SI 8.2        7.8           +0.4
-u_estimator.g_delay[1].g_neighbor[0].u_neighbor.data_out[82]$_DFF_P_/QN u_min_tree.stage1_decision_re[0]$_DFFE_PP_/SI                          8.5        7.8           +0.7
-u_estimate_memory.g_write_data[1].u_write_data.data_out[45]$_DFF_P_/QN  u_estimate_memory.u_sram_b0_n0_p1.u_macro/wd_in[45]                    8.8        7.8           +1.1
-u_estimator.g_delay[1].g_neighbor[0].u_neighbor.data_out[37]$_DFF_P_/QN u_estimator.g_delay[2].g_neighbor[0].u_neighbor.data_out[37]$_DFF_P_/D 8.0        7.8           +0.2
-======================================================================= ====================================================================== ========== ============= ================
+=======================================================================  ======================================================================  ==========  =============  ================
+Start                                                                    End                                                                     Stage (ps)  Sign-off (ps)  Stage - sign-off
+=======================================================================  ======================================================================  ==========  =============  ================
+eq_crs_index1[5]                                                         u_input.crs_index1[5]$_DFF_P_/D                                         8.2         6.5            +1.8
+eq_crs_index1[6]                                                         u_input.crs_index1[6]$_DFF_P_/D                                         8.3         6.5            +1.8
+eq_crs_index1[7]                                                         u_input.crs_index1[7]$_DFF_P_/D                                         8.5         6.6            +1.9
+eq_crs_index1[2]                                                         u_input.crs_index1[2]$_DFF_P_/D                                         8.6         6.7            +1.9
+eq_symbol_im[15]                                                         u_input.symbol_im[15]$_DFF_P_/D                                         8.3         7.0            +1.3
+eq_gain[2]                                                               u_input.gain[2]$_DFF_P_/D                                               8.4         7.0            +1.3
+u_estimate_memory.g_write_data[0].u_write_data.data_out[9]$_DFF_P_/QN    u_estimate_memory.u_sram_b1_n0_p0.u_macro/wd_in[9]                      7.8         7.1            +0.7
+eq_gain[0]                                                               u_input.gain[0]$_DFF_P_/D                                               8.4         7.1            +1.3
+eq_gain[6]                                                               u_input.gain[6]$_DFF_P_/D                                               8.6         7.3            +1.3
+eq_crs_index0[5]                                                         u_input.crs_index0[5]$_DFF_P_/D                                         8.6         7.4            +1.2
+eq_noise_var[10]                                                         u_input.noise_variance[10]$_DFF_P_/D                                    8.8         7.5            +1.3
+eq_crs_index1[4]                                                         u_input.crs_index1[4]$_DFF_P_/D                                         9.2         7.5            +1.7
+eq_slot[0]                                                               u_input.slot_held[0]$_SDFFE_PP0P_/D                                     8.9         7.5            +1.3
+eq_gain[14]                                                              u_input.gain[14]$_DFF_P_/D                                              8.8         7.6            +1.2
+u_estimate_memory.g_write_data[0].u_write_data.data_out[40]$_DFF_P_/QN   u_estimate_memory.u_sram_b1_n0_p0.u_macro/wd_in[40]                     8.6         7.6            +0.9
+ahb_addr[1]                                                              u_ahb_bridge.strobe[0]$_DFF_P_/D                                        8.3         7.7            +0.6
+u_estimator.g_delay[5].g_neighbor[1].u_neighbor.data_out[9]$_DFF_P_/QN   u_estimator.g_delay[5].g_neighbor[1].u_neighbor.data_out[3]$_DFF_P_/SI  8.2         7.8            +0.4
+u_estimator.g_delay[1].g_neighbor[0].u_neighbor.data_out[82]$_DFF_P_/QN  u_min_tree.stage1_decision_re[0]$_DFFE_PP_/SI                           8.5         7.8            +0.7
+u_estimate_memory.g_write_data[1].u_write_data.data_out[45]$_DFF_P_/QN   u_estimate_memory.u_sram_b0_n0_p1.u_macro/wd_in[45]                     8.8         7.8            +1.1
+u_estimator.g_delay[1].g_neighbor[0].u_neighbor.data_out[37]$_DFF_P_/QN  u_estimator.g_delay[2].g_neighbor[0].u_neighbor.data_out[37]$_DFF_P_/D  8.0         7.8            +0.2
+=======================================================================  ======================================================================  ==========  =============  ================
 
 Over all 33902 ends the stage read between -17.8 and +5.6 ps of the sign-off's hold.
 

@@ -11,6 +11,8 @@ usage: closing_table.py CLOSING_DIR SIGNOFF_TIMING_DIR
 
 import sys
 
+from rst_table import simple_table
+
 MODES = ("func", "shift")
 CORNERS = (("slow", "SS"), ("fast", "FF"))
 
@@ -88,14 +90,7 @@ def main():
                              "%+.1f" % (slack - other)))
                 largest = max(largest, abs(slack - other))
     heads = ("mode", "corner", "check", "path group", "closing (ps)", "sign-off (ps)", "difference")
-    widths = [max(len(head), *(len(row[column]) for row in rows)) for column, head in enumerate(heads)]
-    rule = "  ".join("=" * width for width in widths)
-    print(rule)
-    print("  ".join(head.ljust(width) for head, width in zip(heads, widths)).rstrip())
-    print(rule)
-    for row in rows:
-        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    print(rule)
+    print("\n".join(simple_table(heads, rows)))
     print()
     print("The largest difference is %.1f ps." % largest)
 

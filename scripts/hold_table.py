@@ -11,6 +11,8 @@ usage: hold_table.py STAGE_TSV CLOSING_TSV SIGNOFF_TSV COUNT TITLE
 
 import sys
 
+from rst_table import simple_table
+
 
 def fail(text):
     sys.stderr.write("hold_table: %s\n" % text)
@@ -89,16 +91,9 @@ def main():
     if closing is not None:
         heads.append("Closing (ps)")
     heads += ["Sign-off (ps)", "Stage - sign-off"]
-    widths = [max(len(head), *(len(row[column]) for row in rows)) for column, head in enumerate(heads)]
-    rule = " ".join("=" * width for width in widths)
     print(sys.argv[5])
     print()
-    print(rule)
-    print(" ".join(head.ljust(width) for head, width in zip(heads, widths)).rstrip())
-    print(rule)
-    for row in rows:
-        print(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    print(rule)
+    print("\n".join(simple_table(heads, rows)))
     spread = [stage[end][0] - signoff[end][0] for end in signoff]
     print()
     print("Over all %d ends the stage read between %+.1f and %+.1f ps of the sign-off's hold." %

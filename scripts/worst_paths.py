@@ -8,6 +8,8 @@ import re
 import sys
 from pathlib import Path
 
+from rst_table import simple_table
+
 MODES = ("func", "shift")
 PATH_COUNT = 10
 
@@ -367,16 +369,6 @@ COLUMNS = (
     ("launch", "launch"),
     ("slack (ps)", "slack"),
 )
-
-
-def simple_table(headers, rows):
-    widths = [max(len(header), *(len(row[index]) for row in rows)) for index, header in enumerate(headers)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(header.ljust(width) for header, width in zip(headers, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return lines
 
 
 def path_table(rows):
