@@ -11,20 +11,22 @@ The block is one flat level on ASAP7 with a seven-metal stack (M8 and M9 removed
 
 ![Routed layout](doc/dmap_routed.png)
 
-The picture shows the routed layout of release 1.0 (R014, drawn by `make layout` from its final
+The picture shows the routed layout of release 1.1 (R017, drawn by `make layout` from its final
 DEF with the supply straps hidden): the SRAM pairs along the north edge with their pin edges
 facing the shared channels, the equalizer pins on the west edge and the LLR pins on the east
 edge. The legally placed design is in `doc/dmap_layout.png`.
 
 ## Status
 
-**Release 1.0 is commit 4aeeb90.** `make signoff RECORD=1`, run in one call from a clean
+**Release 1.1 is commit 49e9e3f.** `make signoff RECORD=1`, run in one call from a clean
 checkout of that commit, rebuilt every result to the GDS and the hand-off views, and the
 sign-off command gave SIGNOFF PASS (29 checks passed) in both modes, with the project's own
 checks passing too. `signoff run signoff/dmap.toml --release` on the same build gave SIGNOFF
-PASS with 30 checks passed, the record compared too (run R014). The release notes
-(doc/releases.rst) list its contents, the checksums of the GDS, netlist and SPEF, and what is
-open.
+PASS with 30 checks passed, the record compared too (run R017). Against release 1.0 (commit 4aeeb90, R014) it
+repairs hold once, on the sign-off's parasitics and reference pins, so that at least 8 ps of
+hold stay inside the block on every path, and its closing timing report equals the sign-off's.
+The release notes (doc/releases.rst) list both releases, the checksums of the GDS, netlist and
+SPEF, and what is open.
 
 The design point is two hypothesis units (`HYP_UNITS` = 2, the RTL's default); four units
 remain a legal value that is built and simulated in CI but never laid out. The frozen outline
@@ -37,31 +39,33 @@ names its run (runs/) and the commit that made it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup slack at SS | >= 0 at 904.2 ps | +22.7 ps, sign-off, func and shift | R014, 4aeeb90 |
-| hold slack at SS and FF | >= 0 | +6.5 ps at FF, func and shift | R014, 4aeeb90 |
-| throughput, worst load (two 100 MHz carriers, four layers, no collision) | >= 1100 Meps | 1106.0 Meps | R014 bench, 4aeeb90 |
-| throughput, both neighbours colliding, 100 RBs x 4 layers, 3+ swaps | >= 540 Meps | 548.7 Meps | R014 bench, 4aeeb90 |
-| latency, input to LLR, every run without backpressure | <= 24 cycles | 20 cycles (19 without a double collision) | R014 bench, 4aeeb90 |
-| die area | <= 47,614 um2 | 38,289 um2 (239.544 x 159.840 um) | R014, 4aeeb90 |
-| clock skew at SS | <= 80 ps | 64.4 ps (own check, sign-off's extraction) | R014, 4aeeb90 |
-| clock insertion at SS | <= 350 ps | 307.4 ps (own check, sign-off's extraction) | R014, 4aeeb90 |
-| clock-pin slew at TT | <= 60 ps | 55.7 ps (sign-off clocks) | R014, 4aeeb90 |
-| SLVT share | <= 25% of cells | 0% of 80,406 cells | R014, 4aeeb90 |
-| grid share of M6 / M7 tracks | <= 35% | 29.7% / 34.2% (own check) | R014, 4aeeb90 |
-| starting utilization, aspect | 48%, 3:2 | 48.00%, 1.4986 | R014, 4aeeb90 |
-| static IR drop per rail | <= 3% | VDD 1.99%, VSS 1.99% (estimate: SRAMs at a fixed 3 mW) | R014, 4aeeb90 |
-| power, mixed workload at TT | - | 77.1 mW (estimate) | R014, 4aeeb90 |
-| signals on M2 to M7 | M2 to M7 | passed (own check and sign-off routing) | R014, 4aeeb90 |
-| scan chains | 16, chain 15 clk_ahb, balanced within 5% | 16 chains of 83 and 1,067 to 1,068 flops shift (own check) | R014, 4aeeb90 |
-| control outputs after reset | never unknown | passed (own four-state check) | R014, 4aeeb90 |
-| hold cells | about 1,000 (plan) | 881, 172 of them on scan-in pins | R014, 4aeeb90 |
-| spare cells | (plan) | 98 clusters of 12 cells on a 16 um grid | R014, 4aeeb90 |
-| mutants caught | 85% of all, 70% of control | 29 of 30, 16 of 20 | R014, 4aeeb90 |
-| line and branch coverage | 90% | 99.5% of lines, 99.3% of branches | R014, 4aeeb90 |
-| planned size (specification) | the two-unit count; requirements about 50,000 | 71,619 synthesized (sign-off's count), 80,406 placed | R014, 4aeeb90 |
-| hand-off views against the rebuilt ones | equal, Liberty within 1% | 6 of 6 equal (sign-off rebuilt check) | R014, 4aeeb90 |
-| timing models against the sign-off | within 5 ps (own check) | 27 port checks at SS, TT, FF within 4.3 ps | R014, 4aeeb90 |
-| metal-only ECO on the spare cells | base layers unchanged | frozen check passed, no cell added or moved; bench fails on the planted bit | R013, 48a71e9 |
+| core clock, setup slack at SS | >= 0 at 904.2 ps | +31.0 ps, sign-off, func | R017, 49e9e3f |
+| hold slack at FF | >= 0, 8 ps kept for the top | +9.1 ps, func and shift | R017, 49e9e3f |
+| hold slack at SS | >= 0, 8 ps kept for the top | +19.1 ps, func and shift | R017, 49e9e3f |
+| closing report against the sign-off | within 2 ps | equal in every path group at SS and FF, both modes | R017, b162314 |
+| throughput, worst load (two 100 MHz carriers, four layers, no collision) | >= 1100 Meps | 1106.0 Meps | R017 bench, 49e9e3f |
+| throughput, both neighbours colliding, 100 RBs x 4 layers, 3+ swaps | >= 540 Meps | 548.7 Meps | R017 bench, 49e9e3f |
+| latency, input to LLR, every run without backpressure | <= 24 cycles | 20 cycles (19 without a double collision) | R017 bench, 49e9e3f |
+| die area | <= 38,289 um2 | 38,289 um2 (239.544 x 159.840 um) | R017, 49e9e3f |
+| clock skew at SS | <= 80 ps | 63.4 ps (own check, sign-off's extraction) | R017, 49e9e3f |
+| clock insertion at SS | <= 350 ps | 305.1 ps (own check, sign-off's extraction) | R017, 49e9e3f |
+| clock-pin slew at TT | <= 60 ps | 56.0 ps (sign-off clocks) | R017, 49e9e3f |
+| SLVT share | <= 25% of cells | 0% of 81,825 cells | R017, 49e9e3f |
+| grid share of M6 / M7 tracks | <= 35% | 29.7% / 34.2% (own check) | R017, 49e9e3f |
+| starting utilization, aspect | 48%, 3:2 | 48.00%, 1.4986 | R017, 49e9e3f |
+| static IR drop per rail | <= 3% | VDD 2.00%, VSS 2.00% (estimate: SRAMs at a fixed 3 mW) | R017, 49e9e3f |
+| power, mixed workload at TT | - | 77.6 mW (estimate) | R017, 49e9e3f |
+| signals on M2 to M7 | M2 to M7 | passed (own check and sign-off routing) | R017, 49e9e3f |
+| scan chains | 16, chain 15 clk_ahb, balanced within 5% | 16 chains of 83 and 1,067 to 1,068 flops shift (own check) | R017, 49e9e3f |
+| control outputs after reset | never unknown | passed (own four-state check) | R017, 49e9e3f |
+| hold cells | about 1,000 (plan) | 1,211: 250 on scan-in, 776 on data, 160 on SRAM inputs, 25 other | R017, 49e9e3f |
+| spare cells | (plan) | 98 clusters of 12 cells on a 16 um grid | R017, 49e9e3f |
+| mutants caught | 85% of all, 70% of control | 29 of 30, 16 of 20 | R017, 49e9e3f |
+| line and branch coverage | 90% | 99.5% of lines, 99.3% of branches | R017, 49e9e3f |
+| planned size (specification) | the two-unit count; requirements about 50,000 | 71,619 synthesized (sign-off's count), 81,825 placed | R017, 49e9e3f |
+| hand-off views against the rebuilt ones | equal, Liberty within 1% | 6 of 6 equal (sign-off rebuilt check) | R017, 49e9e3f |
+| timing models against the sign-off | within 5 ps (own check) | 27 port checks at SS, TT, FF within 0.7 ps | R017, 49e9e3f |
+| metal-only ECO on the spare cells | base layers unchanged | a removed gate and an added spare flop on the clock tree: frozen, routing, LVS and DRC passed, the bench fails on each planted change | R018, 768775e |
 
 Paths that touch the SRAMs, the power and the IR drop are estimates, since the SRAM's timing
 view is typical only and its power a fixed 3 mW.
@@ -101,7 +105,10 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 | `make synth-four` | synthesis at four hypothesis units, for the cell count only |
 | `make place` | synthesis to legal placement, with spare cells, timing report and picture |
 | `make equiv` | proves the stitched netlist equal to the RTL |
-| `make layout` | clock tree, scan chains in the tree's order, routing, the hold ECO stage on the routed database, GDS, the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC in build/views) and the routed picture |
+| `make layout` | clock tree, scan chains in the tree's order, routing, the hold ECO stage in two rounds on the routed database, GDS, the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC in build/views), the routed picture and the closing timing report |
+| `make closing` | the closing timing report: each mode at SS and FF in the sign-off's timer, worst slack by path group and the hold cells on the worst setup paths (build/layout/closing) |
+| `make worst-paths WORST_FROM=... WORST_RUN=...` | the ten worst setup and hold paths of each mode of a sign-off output, with path group and pipeline stage (runs/worst_paths.rst) |
+| `make exceptions` | the table of timing exceptions of both modes with the endpoints that each covers (doc/exceptions.rst) |
 | `make views-commit` | copies the LEF, the three timing models and the two hand-off SDCs from build/views into views/, to be committed |
 | `make metal-eco ECO_NETLIST=... ECO_DIR=...` | a changed copy of the hand-off netlist made in metal alone on the spare cells, rerouted, extracted and timed in its own folder (integration notes, section 9) |
 | `make own-checks` | the project's own checks on the final layout and its hand-off views |
@@ -111,10 +118,11 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 
 No sign-off check fails and signoff/pending is empty. These stay open in the project's own terms:
 
-- Hold slack at FF is +6.5 ps at sign-off on an input-port path and +7.1 ps on the worst path
-  between registers, under the 8 ps that the hold ECO stage keeps as the reserve for flat
-  timing at the top. The layout tool's timer reads these paths up to 3 ps differently from the
-  sign-off.
+- The block holds 1,211 hold cells against about 1,000 in the plan; the hold repair's margin
+  over 8 ps and the shift mode account for the difference (R016).
+- The hold repair chooses its shift-mode reference pins among the registers that no clock gate
+  drives, because the timer drops the gated clocks with the test enable held at 1 (R017). The
+  sign-off reads the same worst hold in both modes.
 - The grid takes 34.2% of the M7 tracks by the own check, 0.8 points under the limit.
 - Size: 71,619 synthesized cells at two units against the requirements' estimate of about
   50,000; the planned size is now that count (specification, section 10.4).
@@ -123,14 +131,10 @@ No sign-off check fails and signoff/pending is empty. These stay open in the pro
   Mutant 23 is caught only by a stream that steps back within a word, outside the ascending
   order that the specification asks for.
 - The estimator's swap guard cannot be reached from the ports and stays unexercised.
-- The ECO stages' closing report times the final layout on the sign-off's extraction, and
-  still reads setup at SS 8.5 ps worse (+14.2 against +22.7 ps) and hold at FF with the scan pins
-  free 1.4 ps worse than the sign-off (R013).
 - The timing models' clock-to-output arcs carry no derate, so the top must derate the model as
   any cell (integration notes, section 10).
-- The metal-only ECO stage was tried on one added inverter and one changed cell (R013). Removed
-  gates and spare flops are untried. Since release 1.0 the stage also streams a GDS, and a trial
-  layout passed the frozen, routing, LVS and DRC checks (R015), but the DRC deck's sampled
-  windows missed the changed wires.
-- The clock-tree stage repairs hold for the chains' old order, which the scan-order stage
-  removes again before routing (design review, W8).
+- The metal-only ECO stage maps only functions that the spare clusters hold (no XOR, AND or
+  flop with reset), leaves a removed gate placed with its inputs tied, adds no clock gate,
+  stitches no scan chain and repairs no hold, and a second ECO cannot stack on an ECO layout
+  (R018). The DRC deck samples 77 of 384 windows, and the spare flop's own wires in trial B
+  fell outside them.
