@@ -74,17 +74,22 @@ foreach {kind master_name count tie} $spare_cluster {
   dict set spare_kinds [cell_function $master_name] $kind
 }
 
+# Centre of a cell or pin box in microns
+proc box_centre {box} {
+  global dbu
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 # Every spare by kind, each as {inst cluster x y} with its centre in
-# microns, and the low tie of each cluster by its place
-set spares   [dict create]
-set low_ties {}
+# microns, and the tie cells of every cluster by the value they hold
+set spares [dict create]
+set ties   [dict create low {} high {}]
 foreach inst [$block getInsts] {
   if {![regexp "^${spare_prefix}(\\d+_\\d+)_(\[a-z\]+?)\\d*\$" [$inst getName] -> cluster kind]} continue
-  set box [$inst getBBox]
-  set spare [list $inst $cluster \
-    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  if {$kind eq "tielow"} {
-    lappend low_ties $spare
+  set spare [list $inst $cluster {*}[box_centre [$inst getBBox]]]
+  if {[regexp {^tie(low|high)$} $kind -> value]} {
+    dict lappend ties $value $spare
   } else {
     dict lappend spares $kind $spare
   }
@@ -109,20 +114,15 @@ proc spare_free {inst cluster} {
 
 # Mean place of the other pins on a set of nets, in microns
 proc pins_centre {nets} {
-  global dbu
   set points {}
   foreach net $nets {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
-      set box [$inst getBBox]
-      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                           [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      lappend points [box_centre [$inst getBBox]]
     }
     foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                           [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      lappend points [box_centre [$bterm getBBox]]
     }
   }
   if {[llength $points] == 0} {
@@ -170,17 +170,30 @@ proc rewire {iterm net} {
   $inst setDoNotTouch $keep
 }
 
+# The tie net of a value, 1'b0 or 1'b1 in the changed netlist, from the
+# given cluster or else from the one nearest to a point
+proc tie_net {value x y {cluster ""}} {
+  global ties spare_prefix
+  set level [dict get {0 low 1 high} $value]
+  if {$cluster eq ""} {
+    set cluster [lindex [lsort -real -index 0 [lmap tie [dict get $ties $level] {
+      list [expr {abs([lindex $tie 2] - $x) + abs([lindex $tie 3] - $y)}] [lindex $tie 1]
+    }]] 0 1]
+  }
+  return [[ord::get_db_block] findNet $spare_prefix${cluster}_$level]
+}
+
+proc constant_value {net_name} {
+  if {[regexp {^1'b([01])$} $net_name -> value]} {
+    return $value
+  }
+  return ""
+}
+
 # A gate that leaves the logic keeps its place, with its outputs open and
 # its inputs on the low tie of the nearest cluster
 proc retire {inst} {
-  global low_ties spare_prefix dbu
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set nearest [lindex [lsort -real -index 0 [lmap tie $low_ties {
-    list [expr {abs([lindex $tie 2] - $x) + abs([lindex $tie 3] - $y)}] [lindex $tie 1]
-  }]] 0 1]
-  set tie [[ord::get_db_block] findNet $spare_prefix${nearest}_low]
+  set tie [tie_net 0 {*}[box_centre [$inst getBBox]]]
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     if {[$iterm isOutputSignal]} {
@@ -189,44 +202,193 @@ proc retire {inst} {
       rewire $iterm $tie
     }
   }
+  return [$tie getName]
 }
 
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+proc register_clock {iterm} {
+  if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+    return 0
+  }
+  set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  return [get_property [get_pins $name] is_register_clock]
+}
+
+# Leaf nets below a clock net, each as {net points}: the nets that the net
+# and the buffers under it drive, with an even count of inverters on the
+# way, which reach at least one register clock pin. The points are the
+# centres of the cells on the leaf. Clock gates end the walk, so a flop
+# that names the clock port gets a free-running leaf.
+proc clock_leaves {root} {
+  global leaves_below
+  if {[info exists leaves_below($root)]} {
+    return $leaves_below($root)
+  }
+  set leaves {}
+  set pending [list [list $root 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending end] net inverted
+    set pending [lrange $pending 0 end-1]
+    if {[info exists walked([$net getName])]} continue
+    set walked([$net getName]) 1
+    set registers 0
+    set points {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend points [box_centre [$inst getBBox]]
+      if {![$iterm isInputSignal]} continue
+      if {[register_clock $iterm]} {
+        incr registers
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|CKINV|HB)} $master]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]]
+        }
+      }
+    }
+    if {$registers && !$inverted} {
+      lappend leaves [list $net $points]
+    }
+  }
+  set leaves_below($root) $leaves
+  return $leaves
+}
+
+# The leaf below a clock net nearest to a point, as {net distance}
+proc nearest_leaf {root x y} {
+  set best ""
+  foreach leaf [clock_leaves $root] {
+    lassign $leaf net points
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
+# Mapping onto spares
+# ----------------------------------------------------------------------------
+
 # A new or changed gate goes onto the nearest free spare of its function,
-# measured from the pins that it drives and reads
+# measured from the pins that it drives and reads. Every input must be
+# given except the scan pins of a flop, which then stay on the cluster's
+# tie. A clock pin names its clock by the port or any net of the tree, and
+# goes onto the nearest leaf below that net within reach of the spare.
+set scan_pins {SI SE}
+
 proc map_onto_spare {name master_name connections} {
-  global spare_kinds spares spare_reach
+  global spare_kinds spares spare_reach scan_pins
   set function [cell_function $master_name]
   if {![dict exists $spare_kinds $function]} {
     error "metal_eco: $name ($master_name) has no spare of its function"
   }
   set kind [dict get $spare_kinds $function]
-  set nets [lmap {pin net_name} $connections {find_net $net_name}]
-  set centre [pins_centre $nets]
+  set master [[lindex [dict get $spares $kind] 0 0] getMaster]
+  foreach pin [dict keys $connections] {
+    if {[$master findMTerm $pin] in {NULL ""}} {
+      error "metal_eco: cannot map $name: the $kind spare [$master getName] has no pin $pin"
+    }
+  }
+
+  # Only the data pins count for the place of the spare
+  set data   {}
+  set clocks {}
+  foreach mterm [$master getMTerms] {
+    set pin [$mterm getName]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $connections $pin]} {
+      if {[$mterm getIoType] eq "INPUT" && $pin ni $scan_pins} {
+        error "metal_eco: cannot map $name: its input $pin is open"
+      }
+      continue
+    }
+    set net_name [dict get $connections $pin]
+    if {[$mterm getSigType] eq "CLOCK"} {
+      set root [[ord::get_db_block] findNet $net_name]
+      if {$root eq "NULL" || $root eq ""} {
+        error "metal_eco: cannot map $name: its clock $net_name on $pin is no net of the layout"
+      }
+      if {![llength [clock_leaves $root]]} {
+        error "metal_eco: cannot map $name: $net_name on $pin reaches no register clock pin through buffers"
+      }
+      lappend clocks $pin $root
+    } elseif {$pin ni $scan_pins && [constant_value $net_name] eq ""} {
+      lappend data [find_net $net_name]
+    }
+  }
+  set centre [pins_centre $data]
   if {$centre eq ""} {
     error "metal_eco: $name connects to nothing placed"
   }
   lassign $centre x y
-  set best ""
+
+  set candidates {}
   foreach spare [dict get $spares $kind] {
     lassign $spare inst cluster spare_x spare_y
     if {![spare_free $inst $cluster]} continue
-    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $inst $distance]
-    }
+    lappend candidates [list [expr {abs($spare_x - $x) + abs($spare_y - $y)}] $spare]
   }
-  if {$best eq ""} {
+  if {![llength $candidates]} {
     error "metal_eco: no free $kind spare is left for $name"
   }
-  lassign $best inst distance
+  set candidates [lsort -real -index 0 $candidates]
+  lassign [lindex $candidates 0] distance spare
   if {$distance > $spare_reach} {
     error [format "metal_eco: the nearest free %s spare for %s, %s, is %.1f um away (reach %.1f um)" \
-      $kind $name [$inst getName] $distance $spare_reach]
+      $kind $name [[lindex $spare 0] getName] $distance $spare_reach]
   }
-  foreach {pin net_name} $connections net $nets {
+
+  # The nearest spare in reach with a leaf of each clock in reach too
+  set chosen ""
+  foreach candidate $candidates {
+    lassign $candidate distance spare
+    if {$distance > $spare_reach} break
+    set leaves [dict create]
+    foreach {pin root} $clocks {
+      lassign [nearest_leaf $root {*}[lrange $spare 2 3]] leaf leaf_distance
+      if {$leaf_distance > $spare_reach} break
+      dict set leaves $pin [list $leaf $leaf_distance]
+    }
+    if {[dict size $leaves] == [llength $clocks] / 2} {
+      set chosen [list $distance $spare $leaves]
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    lassign [lindex $candidates 0] distance spare
+    lassign $clocks pin root
+    lassign [nearest_leaf $root {*}[lrange $spare 2 3]] leaf leaf_distance
+    error [format "metal_eco: cannot map %s: no leaf of %s lies within %.1f um of a free %s spare in reach, the nearest leaf %s is %.1f um from %s" \
+      $name [$root getName] $spare_reach $kind [$leaf getName] $leaf_distance [[lindex $spare 0] getName]]
+  }
+
+  lassign $chosen distance spare leaves
+  lassign $spare inst cluster spare_x spare_y
+  dict for {pin net_name} $connections {
+    set value [constant_value $net_name]
+    if {[dict exists $leaves $pin]} {
+      set net [lindex [dict get $leaves $pin] 0]
+    } elseif {$value ne ""} {
+      set net [tie_net $value $spare_x $spare_y $cluster]
+    } else {
+      set net [find_net $net_name]
+    }
     rewire [find_iterm $inst $pin] $net
   }
-  return [list $name $master_name [$inst getName] $distance]
+  set clock_leaves [dict values [dict map {pin leaf} $leaves {
+    format "%s on %s %.2f um" $pin [[lindex $leaf 0] getName] [lindex $leaf 1]
+  }]]
+  return [list $name $master_name [$inst getName] $distance $clock_leaves]
 }
 
 # ----------------------------------------------------------------------------
@@ -250,20 +412,30 @@ global_route -start_incremental
 foreach change $changes {
   lassign $change action name pin net_name
   if {$action ne "connect"} continue
-  rewire [find_iterm [find_inst $name] $pin] [expr {$net_name eq "" ? "" : [find_net $net_name]}]
+  set inst [find_inst $name]
+  set value [constant_value $net_name]
+  if {$net_name eq ""} {
+    set net ""
+  } elseif {$value ne ""} {
+    set net [tie_net $value {*}[box_centre [$inst getBBox]]]
+  } else {
+    set net [find_net $net_name]
+  }
+  rewire [find_iterm $inst $pin] $net
 }
 
-set mapped {}
+set mapped  {}
+set retired {}
 foreach change $changes {
   set action [lindex $change 0]
   set name   [lindex $change 1]
   switch $action {
     connect {}
     remove {
-      retire [find_inst $name]
+      lappend retired [list $name [retire [find_inst $name]]]
     }
     master {
-      retire [find_inst $name]
+      lappend retired [list $name [retire [find_inst $name]]]
       lappend mapped [map_onto_spare $name [lindex $change 2] [lrange $change 3 end]]
     }
     add {
@@ -317,10 +489,11 @@ write_db  $eco_dir/final.odb
 write_def $eco_dir/final.def
 
 set handle [open $eco_dir/spares_used.txt w]
-puts $handle [format "%-32s %-24s %-24s %12s" cell master spare distance_um]
+puts $handle [format "%-32s %-24s %-24s %12s  %s" cell master spare distance_um clock]
 foreach entry $mapped {
-  lassign $entry name master_name spare distance
-  puts $handle [format "%-32s %-24s %-24s %12.2f" $name $master_name $spare $distance]
+  lassign $entry name master_name spare distance clock_leaves
+  puts $handle [format "%-32s %-24s %-24s %12.2f  %s" $name $master_name $spare $distance \
+    [expr {[llength $clock_leaves] ? [join $clock_leaves ", "] : "-"}]]
 }
 close $handle
 puts [exec cat $eco_dir/spares_used.txt]
@@ -330,7 +503,10 @@ puts $handle [join $touched \n]
 close $handle
 
 set handle [open $eco_dir/eco_summary.txt w]
-puts $handle "metal_eco: [llength $changes] changes, [llength $mapped] mapped onto spares, [llength $touched] nets routed again"
+puts $handle "metal_eco: [llength $changes] changes, [llength $mapped] mapped onto spares, [llength $retired] retired, [llength $touched] nets routed again"
+foreach entry $retired {
+  puts $handle "metal_eco: [lindex $entry 0] retired, inputs on [lindex $entry 1]"
+}
 puts $handle "metal_eco: released layout, hold [join $hold_before { and }] ps at FF, setup $setup_before ps at SS"
 close $handle
 puts [exec cat $eco_dir/eco_summary.txt]

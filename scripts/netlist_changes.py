@@ -21,6 +21,16 @@ def database_name(token):
     return token
 
 
+def connection(path, instance, pin, word):
+    """A net by its database name, or a one-bit constant as 1'b0 or 1'b1."""
+    constant = re.fullmatch(r"1'[bB]([01])", word)
+    if constant:
+        return f"1'b{constant.group(1)}"
+    if not re.match(r"[A-Za-z_\\]", word):
+        raise NetlistError(f"{path}: instance {instance} pin {pin}: only nets and one-bit constants may connect")
+    return database_name(word)
+
+
 def tokens(path):
     with open(path) as handle:
         text = handle.read()
@@ -86,9 +96,7 @@ def read_netlist(path):
             else:
                 raise NetlistError(f"{path}: instance {name} pin {pin}: cannot read {' '.join(connected)}")
             for key in [key for key in pins if key == pin or key.startswith(pin + "[")]:
-                if not re.match(r"[A-Za-z_\\]", pins[key]):
-                    raise NetlistError(f"{path}: instance {name} pin {key}: only nets may connect")
-                pins[key] = database_name(pins[key])
+                pins[key] = connection(path, name, key, pins[key])
             index = close + 1
         instances[name] = (master, pins)
         position = statement_end + 1
