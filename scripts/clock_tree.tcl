@@ -106,12 +106,15 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 # ----------------------------------------------------------------------------
 
 # Spare flops hold their clock pin on a tie cell until an ECO wires them,
-# so they are no sinks
+# and are no sinks until then. A spare flop that a metal-only ECO put on
+# a leaf is a sink like any other.
 set register_clock_pins {}
 foreach pin [all_registers -clock_pins] {
-  if {![string match $spare_prefix* [get_full_name $pin]]} {
-    lappend register_clock_pins $pin
+  if {[string match $spare_prefix* [get_full_name $pin]]} {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[regexp "^${spare_prefix}\\d+_\\d+_(low|high)\$" $net]} continue
   }
+  lappend register_clock_pins $pin
 }
 
 # Walks from each clock port through every cell on the way to the register
@@ -203,6 +206,9 @@ foreach clock [all_clocks] {
     }
     set arrival [expr {$arrival - $origin}]
     incr count
+    if {[string match $spare_prefix* $name]} {
+      puts [format "%-4s %-26s %.1f ps at %s" INFO spare_sink_$clock_name $arrival $name]
+    }
     if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
       set earliest [list $arrival $name]
     }
