@@ -24,14 +24,11 @@ if {![file readable $eco_netlist]} {
 }
 file mkdir $eco_dir
 
-open_routed $layout_dir/final.odb
+open_routed $layout_dir/final.odb $layout_dir/final.spef
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-foreach corner $corners {
-  read_spef -corner $corner $layout_dir/final.spef
-}
 set hold_before [worst_hold]
 set setup_before [worst_slack slow max]
 
