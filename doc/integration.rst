@@ -289,6 +289,22 @@ run R013, one inverter on a register's output took a spare 10.8 um away, three n
 again, and the frozen check passed with no cell added or moved. The same trial passed the
 frozen, routing, LVS and DRC checks in run R015, after release 1.0.
 
+An added flip-flop goes onto a spare SDFHx1 in the same way, placed by its data pins. Its clock
+pin names the clock by the clock port or by any net of that clock's tree, and the stage connects
+it to the nearest leaf net below the named net within 48 um of the spare. A leaf is a net that
+already clocks registers and is reached from the named net through buffers or pairs of
+inverters, so the clock port gives a free-running leaf and a clock gate's output gives a leaf
+behind that gate. The leaf net is routed again as a whole. Scan pins that the changed netlist
+leaves open or ties with ``1'b0`` stay on the cluster's tie, and the flip-flop then joins no
+scan chain. Scan pins given nets are wired as any other pin. Every other input of a mapped gate
+must be connected. The frozen check counts the moved clock pin of a spare flip-flop as a change
+of the clock tree. ``signoff/dmap_eco_flop_trial.toml`` excepts that change for spare
+flip-flops and serves a trial that uses one, because an exception that matches no change fails.
+The project's clock check (``make clock-tree DB=<folder>/final.odb SPEF=<folder>/final.spef``)
+counts such a flip-flop as a sink. On the layout of the 1.1 candidate, run R016 took out an
+inverter and added a status bit on a spare flip-flop. Both layouts passed the frozen, routing,
+LVS and DRC checks, and the clock skew and insertion delay stayed as released.
+
 10 Known limits
 ===============
 

@@ -103,3 +103,11 @@ Commit 07c19ea has the metal-only ECO stage stream a GDS of its layout, and poin
 sign-off's GDS path at the layout folder, as the DEF path already was. A trial layout then passed
 the frozen, routing, LVS and DRC checks (run R015). The DRC deck's sampled windows did not hold
 the changed wires. The released layout and views do not change.
+
+Commits 7d834a4, c0e2ab8 and 768775e let the metal-only ECO stage map an added flip-flop onto a
+spare flop, with its clock pin on the nearest leaf of the clock that the changed netlist names,
+and have the project's clock check count such a flop as a sink. Run R016 tried a removed
+inverter and a status bit on a spare flip-flop on the layout of the 1.1 candidate. Both trial
+layouts passed the frozen, routing, LVS and DRC checks, with changed wires in the DRC deck's
+sampled windows this time, and the gate-level simulation failed on both planted changes, as it
+must.

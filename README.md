@@ -62,6 +62,7 @@ names its run (runs/) and the commit that made it.
 | hand-off views against the rebuilt ones | equal, Liberty within 1% | 6 of 6 equal (sign-off rebuilt check) | R014, 4aeeb90 |
 | timing models against the sign-off | within 5 ps (own check) | 27 port checks at SS, TT, FF within 4.3 ps | R014, 4aeeb90 |
 | metal-only ECO on the spare cells | base layers unchanged | frozen check passed, no cell added or moved; bench fails on the planted bit | R013, 48a71e9 |
+| metal-only ECO with a removed gate and a spare flop | base layers unchanged | frozen, routing, LVS and DRC passed; clock skew unchanged with the new sink; bench fails on both planted changes | R016, 768775e |
 
 Paths that touch the SRAMs, the power and the IR drop are estimates, since the SRAM's timing
 view is typical only and its power a fixed 3 mW.
@@ -128,9 +129,10 @@ No sign-off check fails and signoff/pending is empty. These stay open in the pro
   free 1.4 ps worse than the sign-off (R013).
 - The timing models' clock-to-output arcs carry no derate, so the top must derate the model as
   any cell (integration notes, section 10).
-- The metal-only ECO stage was tried on one added inverter and one changed cell (R013). Removed
-  gates and spare flops are untried. Since release 1.0 the stage also streams a GDS, and a trial
-  layout passed the frozen, routing, LVS and DRC checks (R015), but the DRC deck's sampled
-  windows missed the changed wires.
+- The metal-only ECO stage was tried on one added inverter and one changed cell (R013, R015),
+  and on the 1.1 candidate on a removed inverter and on a status bit held in a spare flip-flop,
+  whose clock pin it put on the nearest leaf of `clk_core` (R016). The stage maps only the
+  functions of the spare cells, leaves a removed gate in place, and neither stitches scan nor
+  repairs hold by itself (R016, section 11).
 - The clock-tree stage repairs hold for the chains' old order, which the scan-order stage
   removes again before routing (design review, W8).
