@@ -137,8 +137,8 @@ bad input                                       result
 ==============================================  =================================================
 closing report with a path group left out       stops: ``33902 of 34121 setup ends lie in the
                                                 groups ...`` (during development)
-flip-flop view without the clock-gate           ``make`` stops: ``no clock-gate condition to
-condition                                       leave out``
+flip-flop view without the gate condition       ``make`` stops: ``no clock-gate condition to
+                                                leave out``
 sign-off table without one hold end             ``closing_table.py`` stops: ``the sign-off has
                                                 no hold slack at ...wd_in[8]``
 sign-off table with an unreadable slack         ``hold_table.py`` stops: ``cannot read ...``
