@@ -15,28 +15,28 @@ uncertainty. Before the clock tree it is taken with ideal clocks. A dash marks a
 stage does not produce. The records in this folder give the cause and the fix behind each run
 that decided something.
 
-====  =======  ===============  =========  ========  =========  ========  ===  ===========  ===================================
-run   commit   stage reached    WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC  area (um2)   record
-====  =======  ===============  =========  ========  =========  ========  ===  ===========  ===================================
-R001  0c904fb  synthesis        -194 (1)   -         -          -         -    21,780 (2)   r001_first_synthesis.rst
-R002  54b9ac8  legal placement  +11.1      0         -5.6 (3)   -         -    21,686 (4)   r002_first_placement.rst
-R003  c7bdb13  routed GDS       +14.5 (5)  0         +4.8 (5)   0         0    23,860 (6)   r003_first_route.rst
-R004  0d6a70a  whole sign-off   +16.5      0         -2.4       0         0    23,860 (6)   r004_first_signoff.rst
-R005  3d8390c  slack and IR     +20.7      0         +11.5      0         0    24,095 (7)   r005_hold_eco_and_grid.rst
-R006  4be27d1  whole sign-off   +20.7      0         +11.5      0         0    24,095 (7)   r006_clean_signoff.rst
-R007  473d48d  whole sign-off   +20.3      0         +7.7       0         0    23,784 (7)   r007_hold_in_eco.rst
-R008  9a5c244  whole sign-off   +20.3      0         +7.7       0         0    23,784 (7)   r008_fresh_machine.rst
-R009  c028faa  whole sign-off   +19.2      0         +7.2       0         0    23,093 (7)   r009_hold_on_signoff_parasitics.rst
-R010  1d63ca9  whole sign-off   +30.3      0         +6.5       0         0    18,549 (9)   r010_two_units.rst
-R011  87f31c4  sign-off checks  +22.7      0         +6.5       0         0    18,528 (8)   r011_scan_order_and_spares.rst
-R012  65dfbec  whole sign-off   +22.7      0         +6.5       0         0    18,528 (8)   r012_two_unit_signoff.rst
-R013  48a71e9  metal ECO trial  +14.2 (10) 0         +5.1 (10)  -         0    18,528 (8)   r013_metal_eco_trial.rst
-R014  4aeeb90  release run      +22.7      0         +6.5       0         0    18,528 (8)   r014_release_1_0.rst
-R015  07c19ea  metal ECO GDS    +14.2 (10) 0         +5.1 (10)  -         0    18,528 (8)   r015_metal_eco_layout_checks.rst
-R016  49e9e3f  one hold repair  +31.0 (11) 0         +9.1 (11)  0         0    18,690 (12)  r016_hold_at_its_cause.rst
-R017  49e9e3f  release run      +31.0      0         +9.1       0         0    18,690 (12)  r017_release_1_1.rst
-R018  768775e  metal ECO trial  +30.7 (10) 0         +9.1 (10)  -         0    18,690 (12)  r018_metal_eco_trials_1_1.rst
-====  =======  ===============  =========  ========  =========  ========  ===  ===========  ===================================
+====  =======  ===============  ==========  ========  =========  ========  ===  ===========  ===================================
+run   commit   stage reached    WNS (ps)    TNS (ps)  hold (ps)  overflow  DRC  area (um2)   record
+====  =======  ===============  ==========  ========  =========  ========  ===  ===========  ===================================
+R001  0c904fb  synthesis        -194 (1)    -         -          -         -    21,780 (2)   r001_first_synthesis.rst
+R002  54b9ac8  legal placement  +11.1       0         -5.6 (3)   -         -    21,686 (4)   r002_first_placement.rst
+R003  c7bdb13  routed GDS       +14.5 (5)   0         +4.8 (5)   0         0    23,860 (6)   r003_first_route.rst
+R004  0d6a70a  whole sign-off   +16.5       0         -2.4       0         0    23,860 (6)   r004_first_signoff.rst
+R005  3d8390c  slack and IR     +20.7       0         +11.5      0         0    24,095 (7)   r005_hold_eco_and_grid.rst
+R006  4be27d1  whole sign-off   +20.7       0         +11.5      0         0    24,095 (7)   r006_clean_signoff.rst
+R007  473d48d  whole sign-off   +20.3       0         +7.7       0         0    23,784 (7)   r007_hold_in_eco.rst
+R008  9a5c244  whole sign-off   +20.3       0         +7.7       0         0    23,784 (7)   r008_fresh_machine.rst
+R009  c028faa  whole sign-off   +19.2       0         +7.2       0         0    23,093 (7)   r009_hold_on_signoff_parasitics.rst
+R010  1d63ca9  whole sign-off   +30.3       0         +6.5       0         0    18,549 (9)   r010_two_units.rst
+R011  87f31c4  sign-off checks  +22.7       0         +6.5       0         0    18,528 (8)   r011_scan_order_and_spares.rst
+R012  65dfbec  whole sign-off   +22.7       0         +6.5       0         0    18,528 (8)   r012_two_unit_signoff.rst
+R013  48a71e9  metal ECO trial  +14.2 (10)  0         +5.1 (10)  -         0    18,528 (8)   r013_metal_eco_trial.rst
+R014  4aeeb90  release run      +22.7       0         +6.5       0         0    18,528 (8)   r014_release_1_0.rst
+R015  07c19ea  metal ECO GDS    +14.2 (10)  0         +5.1 (10)  -         0    18,528 (8)   r015_metal_eco_layout_checks.rst
+R016  49e9e3f  one hold repair  +31.0 (11)  0         +9.1 (11)  0         0    18,690 (12)  r016_hold_at_its_cause.rst
+R017  49e9e3f  release run      +31.0       0         +9.1       0         0    18,690 (12)  r017_release_1_1.rst
+R018  768775e  metal ECO trial  +30.7 (10)  0         +9.1 (10)  -         0    18,690 (12)  r018_metal_eco_trials_1_1.rst
+====  =======  ===============  ==========  ========  =========  ========  ===  ===========  ===================================
 
 Notes to the table:
 
