@@ -105,6 +105,120 @@ the frozen, routing, LVS and DRC checks (run R015). The DRC deck's sampled windo
 the changed wires. The released layout and views do not change.
 
 3 Release 1.1
+=============
+
+Release 1.1 of the ``dmap`` block is commit 49e9e3f, signed off from a clean checkout of that
+commit in run R017. It keeps the design, the RTL (frozen at 0cc2e53), the testbench, the model
+and the outline of release 1.0, and changes the layout's hold repair and the timing that it
+rests on.
+
+3.1 Changes against 1.0
+-----------------------
+
+Release 1.0 met hold at FF with +6.5 ps on an input port and +7.1 ps into an SRAM's write data,
+under the 8 ps that the block keeps for flat timing at the top, while the hold ECO stage read
++8.2 and +7.8 ps on the same paths. Run R016 traced the difference to four causes and release
+1.1 mends each at its source:
+
+- The extraction stage read a seven-level copy of the kit's extraction rules, while the
+  sign-off reads the kit's rules of all ten levels. It now reads the kit's rules, so the flow's
+  SPEF and the hand-off SPEF equal the sign-off's. The integration notes of 1.0 said this of
+  the hand-off SPEF already, which was not so.
+- The port budgets count from a reference register that the constraints choose when they are
+  read. The stage read them before the parasitics and with SS and FF loaded together. The
+  parasitics now come first, and the repair reads mode files whose reference pins the
+  sign-off's timer chooses at FF alone, as the sign-off does.
+- The repair never timed the wires that it added. A second round now repairs on the
+  extraction of the first round's wires.
+- The layout tool's timer reads hold up to 1.2 ps better than the sign-off's, so the repair
+  margin is 9.5 ps.
+
+Hold is repaired once, in the ECO stage after the chains are in the clock tree's order, in the
+functional mode with the scan pins held and free and in the shift mode, and it keeps 30 ps of
+setup at SS. The clock-tree and routing stages no longer repair hold (design review, W8 and
+X2). The closing report times each mode and corner in the sign-off's timer and now equals the
+sign-off's slack in every path group (``make closing``). The run records gain the worst paths
+of each mode (``make worst-paths``), and the integration notes a table of the timing
+exceptions (``make exceptions``). Against 1.0 the layout holds 1,211 hold cells in place of
+881, and the Liberty models and both hand-off SDCs are rebuilt. The LEF is unchanged.
+
+3.2 Checksums
+-------------
+
+Table 3 gives the checksums of the built hand-off files from the release run. A rebuild at
+commit 49e9e3f gives the same sums.
+
+===================================  ================================================================
+file                                 sha256
+===================================  ================================================================
+``build/layout/final.gds``           52490e5da1653abb9c7c9d3dff731b995b6c252958a62538c6861b52bf284994
+``build/views/dmap.v``               1e9fa03b040a793e6a90e263e3d8b360374585d100e553659c731556ad100931
+``build/views/dmap_slow.spef``       81c9788b9c2889aa1a658ae5ad27ebc78c7127f268d4129938e88571c2a4e94f
+``build/views/dmap_typical.spef``    7dc5620a5edfe43ee3ef6c86b05ae0a9c00795af806f11bc160917ab5cedd440
+``build/views/dmap_fast.spef``       38ff958b842d5cae6d6593ee518383fba6a5ea6d0666e8e71ff87f3bd6f431ae
+===================================  ================================================================
+
+3.3 Sign-off
+------------
+
+``make signoff RECORD=1`` ran in one call from a clean checkout of commit 49e9e3f and ended with
+status 0: SIGNOFF PASS, 29 checks passed in both modes, with frozen, antenna, levels, faults
+and record not applicable, and every own check passed. ``signoff run signoff/dmap.toml --release`` on the same build then gave SIGNOFF PASS (30 checks passed, the record compared too). The lock and the
+rebuilt views were compared in both runs.
+
+Table 4 gives the figures of the release run R017. Figures that rest on the SRAM's typical-only
+timing view or its fixed 3 mW are estimates.
+
+=====================================  ============================  ==============================
+figure                                 limit or target               R017
+=====================================  ============================  ==============================
+setup slack at SS, func                >= 0 at 904.2 ps              +31.0 ps
+hold slack at FF, func and shift       >= 0, 8 ps kept for the top   +9.1 ps
+hold slack at SS, func and shift       >= 0, 8 ps kept for the top   +19.1 ps
+throughput, worst load                 >= 1100 Meps                  1106.0 Meps
+throughput, both neighbours colliding  >= 540 Meps                   548.7 Meps
+latency                                <= 24 cycles                  20 cycles
+die area                               <= 38,289 um2                 38,289 um2
+static IR drop per rail                <= 3%                         2.00% VDD, 2.00% VSS (estimate)
+power, mixed workload at TT            -                             77.6 mW (estimate)
+clock skew / insertion at SS           <= 80 / 350 ps                63.4 / 305.1 ps
+SLVT share                             <= 25%                        0%
+grid share of M6 / M7 tracks           <= 35%                        29.7% / 34.2%
+synthesized cells                      1.5 x 100,000 at most         71,619
+placed standard cells                  -                             81,825 (1,211 hold, 1,176 spare)
+mutants caught                         85% / 70%                     29 of 30, 16 of 20
+line / branch coverage                 90% / 90%                     99.5% / 99.3%
+=====================================  ============================  ==============================
+
+3.4 Open items
+--------------
+
+No sign-off check fails and the pending list is empty. The following stay open in the project's
+own terms:
+
+- The block holds 1,211 hold cells against about 1,000 in the plan. The margin over 8 ps and
+  the shift mode account for the difference (R016).
+- The repair chooses its shift-mode reference pins among the registers that no clock gate
+  drives, because the timer drops the gated clocks with the test enable held at 1 (R017).
+- The grid takes 34.2% of the M7 tracks against the limit of 35%.
+- The block has 71,619 synthesized cells against the requirements' estimate of about 50,000.
+- Four mutants of control logic survive as listed test gaps, and the estimator's swap guard
+  cannot be reached from the ports (testbench description, section 5).
+- The timing models' clock-to-output arcs are nominal, so the top must derate the model as any
+  cell (integration notes, section 10).
+- The metal-only ECO stage was tried on a removed gate and an added spare flip-flop on the
+  clock tree (R018). It maps only functions that the spare clusters hold, stitches no scan
+  chain and repairs no hold.
+
+3.5 Rebuilding release 1.0
+--------------------------
+
+Release 1.0 is rebuilt from its commit: ``git checkout 4aeeb90`` in a clean clone, then
+``make layout`` for the layout and its views, or ``make signoff`` for the whole sign-off. The
+GDS, netlist and SPEF then match the checksums of table 1, as they did in R014. The die-area
+goal of the locked limits was narrowed to the two-unit outline after release 1.0, so a checkout
+of 4aeeb90 placed beside the current locked limits holds an old copy of them, and its lock check
+is expected to fail there. That rebuild was not run again for release 1.1.
 
 4 Changes after 1.1
 ===================
