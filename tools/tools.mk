@@ -134,11 +134,11 @@ endef
 # stage and the worst setup path at SS 4.5 ps worse.
 CLOSING_TIMER := openroad -threads 4 -no_init -no_splash -exit
 
-# $(call time_closing,MODE,CORNER,DEF,SPEF,FOLDER)
+# $(call time_closing,MODE,CORNER,DEF,SPEF,FOLDER,SEQUENTIAL_VIEWS)
 define time_closing
 	@mkdir -p $(5)
 	@start=$$(date +%s); \
-	MODE=$(1) CORNER=$(2) CLOSING_DEF=$(3) CLOSING_SPEF=$(4) CLOSING_DIR=$(5) CLOSING_LIBS=$(CLOSING_LIBS) \
+	MODE=$(1) CORNER=$(2) CLOSING_DEF=$(3) CLOSING_SPEF=$(4) CLOSING_DIR=$(5) SEQUENTIAL_VIEWS=$(6) \
 	  $(CLOSING_TIMER) flow/closing_timing.tcl > $(5)/$(1)_$(2).log 2>&1 \
 	  || { grep -v '^ ' $(5)/$(1)_$(2).log | tail -20; exit 1; }; \
 	echo "closing $(1) $(2): $$(( $$(date +%s) - start )) s"
