@@ -109,13 +109,8 @@ $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def &: $(LAYOUT_DIR)/scan_order.od
 
 # The hold ECO, the views and the own clock check time the routed wires as
 # the sign-off extracts them
-$(LAYOUT_DIR)/routed.spef: $(LAYOUT_DIR)/routed.def $(STAMPS)/extract.sha
+$(LAYOUT_DIR)/%.spef: $(LAYOUT_DIR)/%.def $(STAMPS)/extract.sha $(PLATFORM)/stack.done
 	$(call extract,$<,$@)
-
-$(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.def $(STAMPS)/extract.sha
-	$(call extract,$<,$@)
-
-$(LAYOUT_DIR)/routed.spef $(LAYOUT_DIR)/final.spef: $(PLATFORM)/stack.done
 
 # Each round of the ECO stage writes its database and DEF together; the
 # second round repairs on the extraction of the first one's wires. Each
@@ -124,9 +119,6 @@ $(LAYOUT_DIR)/routed.spef $(LAYOUT_DIR)/final.spef: $(PLATFORM)/stack.done
 $(LAYOUT_DIR)/eco_1.odb $(LAYOUT_DIR)/eco_1.def &: $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.spef \
     $(foreach mode,$(MODES),$(LAYOUT_DIR)/routed_$(mode)_reference.sdc) $(STAMPS)/eco.sha
 	$(call lay_out_with,eco,ECO_ROUND,1,$(LAYOUT_DIR))
-
-$(LAYOUT_DIR)/eco_1.spef: $(LAYOUT_DIR)/eco_1.def $(STAMPS)/extract.sha $(PLATFORM)/stack.done
-	$(call extract,$<,$@)
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/eco_1.odb $(LAYOUT_DIR)/eco_1.spef \
     $(foreach mode,$(MODES),$(LAYOUT_DIR)/eco_1_$(mode)_reference.sdc) $(STAMPS)/eco.sha
@@ -145,26 +137,30 @@ $(foreach layout,routed eco_1,$(foreach mode,$(MODES),$(eval $(call reference_ru
 $(LAYOUT_DIR)/timing_final.txt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAMPS)/final_timing.sha
 	$(call lay_out,final_timing,$(LAYOUT_DIR))
 
+# Flip-flop and clock-gate views whose clock-gate arcs hold no condition.
+# With the test enable held at 1 the timer drops the rising edge of the
+# conditional arcs, and the registers behind the gates go untimed in the
+# shift mode. The closing report and the exception tables read these.
+GATE_VIEWS     := $(LAYOUT_DIR)/gate_views
+GATE_CONDITION := when : "(ENA) + (!ENA * SE)";
+SEQUENTIAL_SS  := $(GATE_VIEWS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+SEQUENTIAL_FF  := $(GATE_VIEWS)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib
+
+$(GATE_VIEWS)/%.lib: $(PLATFORM)/stack.done
+	@mkdir -p $(@D)
+	@grep -qF '$(GATE_CONDITION)' $(PLATFORM)/lib/NLDM/$*.lib \
+	  || { echo "$(PLATFORM)/lib/NLDM/$*.lib: no clock-gate condition to leave out"; exit 1; }
+	grep -vF '$(GATE_CONDITION)' $(PLATFORM)/lib/NLDM/$*.lib > $@
+
 # The closing report times each mode and corner in a session of its own, in
 # the sign-off's timer and order, so that its figures are the sign-off's
 CLOSING_DIR   := $(LAYOUT_DIR)/closing
 CLOSING_FILES := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(CLOSING_DIR)/$(mode)_$(corner).txt))
 closing: $(CLOSING_FILES)
 
-# Flip-flop and clock-gate views whose clock-gate arcs hold no condition, so
-# that the registers behind the gates stay clocked with the test enable at 1
-CLOSING_LIBS   := $(CLOSING_DIR)/lib
-GATE_CONDITION := when : "(ENA) + (!ENA * SE)";
-CLOSING_VIEWS  := $(foreach code,SS FF,$(CLOSING_LIBS)/asap7sc7p5t_SEQ_LVT_$(code)_nldm_220123.lib)
-
-$(CLOSING_LIBS)/%.lib: $(PLATFORM)/stack.done
-	@mkdir -p $(@D)
-	@grep -qF '$(GATE_CONDITION)' $(PLATFORM)/lib/NLDM/$*.lib \
-	  || { echo "$(PLATFORM)/lib/NLDM/$*.lib: no clock-gate condition to leave out"; exit 1; }
-	grep -vF '$(GATE_CONDITION)' $(PLATFORM)/lib/NLDM/$*.lib > $@
-
-$(CLOSING_DIR)/%.txt: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(CLOSING_VIEWS) $(STAMPS)/closing_timing.sha
-	$(call time_closing,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$<,$(LAYOUT_DIR)/final.spef,$(CLOSING_DIR))
+$(CLOSING_DIR)/%.txt: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(SEQUENTIAL_SS) $(SEQUENTIAL_FF) \
+                      $(STAMPS)/closing_timing.sha
+	$(call time_closing,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$<,$(LAYOUT_DIR)/final.spef,$(CLOSING_DIR),$(GATE_VIEWS))
 
 $(LAYOUT_DIR)/timing_placed.txt: $(LAYOUT_DIR)/legalize.odb $(STAMPS)/timing.sha
 	$(call lay_out,timing,$(LAYOUT_DIR))
@@ -435,16 +431,17 @@ EXCEPTIONS_SPEF        := $(SPEF)
 EXCEPTIONS_RUN         := the layout in $(LAYOUT_DIR)
 EXCEPTIONS_RST         := doc/exceptions.rst
 EXCEPTIONS_TABLE       := 9
+EXCEPTIONS_LIBS        := $(filter-out %/$(notdir $(SEQUENTIAL_SS)),$(SLOW_LIBS)) $(SEQUENTIAL_SS)
 
 .PHONY: exceptions
 
-exceptions:
+exceptions: $(SEQUENTIAL_SS)
 	@rm -f $(foreach mode,$(MODES),$(EXCEPTIONS_DIR)/$(mode).tsv)
 	@failed=0; \
 	for mode in $(MODES); do \
 	  $(call check_run,scripts/exceptions.tcl,$(EXCEPTIONS_DIR)/$$mode.log,CHECK_MODE=$$mode \
 	    CHECK_SDC=$(EXCEPTIONS_CONSTRAINTS)/dmap_$$mode.sdc CHECK_DEF=$(DEF) CHECK_SPEF=$(EXCEPTIONS_SPEF) \
-	    CHECK_LEFS="$(GDS_LEFS)" CHECK_LIBS="$(SLOW_LIBS)" CHECK_OUT=$(EXCEPTIONS_DIR)/$$mode.tsv,$(CHECK_TIMER)) \
+	    CHECK_LEFS="$(GDS_LEFS)" CHECK_LIBS="$(EXCEPTIONS_LIBS)" CHECK_OUT=$(EXCEPTIONS_DIR)/$$mode.tsv,$(CHECK_TIMER)) \
 	    || failed=1; \
 	done; \
 	[ $$failed -eq 0 ] || exit 1; \

@@ -362,12 +362,11 @@ The generator stops with an error when an exception matches no path, when an exc
 stands inside another command or runs from a line that holds none, when a command carries an
 option that it does not read, and when a name matches no object.
 
-In the shift mode the timer of OpenROAD 26Q2 drops the rising clock edge through a clock gate
-whose test pin is held at 1, because the cell's timing arc for that state has only a falling
-edge. The generator therefore puts each constant on the pins behind the port's buffers and
-inverters and leaves the test pins of the clock gates free, which passes the clock as a held
-test pin does. The func and shift modes then time 33,908 and 33,906 endpoints, as the sign-off
-of run R017 does.
+The clock gates' arcs to GCLK carry a condition on ENA and SE, under which the timer drops the
+rising clock edge when the test pin is held at 1, so that the registers behind the gates would
+go untimed in the shift mode. The generator therefore reads the flip-flop and clock-gate views
+without that condition, as the closing timing report does. The func and shift modes then time
+33,908 and 33,906 endpoints, as the sign-off of run R017 does.
 
 .. include:: exceptions.rst
 

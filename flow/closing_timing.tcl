@@ -9,7 +9,7 @@ set corners [list $::env(CORNER)]
 # at 1 in the shift mode the timer drops their rising edge, and the
 # registers behind the gates go untimed. The copies leave the condition out,
 # which is true whenever SE is 1.
-set sequential_lib_dir $::env(CLOSING_LIBS)
+set sequential_lib_dir $::env(SEQUENTIAL_VIEWS)
 source flow/setup.tcl
 set_thread_count $threads
 

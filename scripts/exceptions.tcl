@@ -95,7 +95,6 @@ read_spef $::env(CHECK_SPEF)
 # and constants wait, because their endpoints are counted on the timing
 # without them.
 set calls {}
-set free_test_pins [dict create]
 namespace eval timer {}
 foreach command $exception_commands {
   rename ::$command ::timer::$command
@@ -108,61 +107,13 @@ proc record_call {command arguments} {
   }
   lappend ::calls [list $command [info script] $::sta::include_line $arguments]
   if {$command in {set_max_delay set_min_delay set_multicycle_path}} {
-    set call [linsert $arguments 0 ::timer::$command]
-    uplevel #0 $call
+    apply_call $command $arguments
   }
 }
 
 proc apply_call {command arguments} {
-  if {$command eq "set_case_analysis" && [lindex $arguments 0] in {0 1 zero one}} {
-    set value [string map {zero 0 one 1} [lindex $arguments 0]]
-    dict for {level pins} [constant_pins [lindex $arguments end] $value] {
-      ::timer::set_case_analysis $level $pins
-    }
-    return
-  }
   set call [linsert $arguments 0 ::timer::$command]
   uplevel #0 $call
-}
-
-# A clock gate whose test pin is held at 1 loses the rising edge of its
-# clock in this timer, because the cell's arc for that state holds only a
-# falling edge. A constant is therefore put on the pins that its buffers and
-# inverters feed, with the value each pin sees, and the test pins of clock
-# gates stay free, which passes the clock as the held test pin does.
-proc constant_pins {objects value} {
-  set pins [dict create]
-  set pending {}
-  foreach object [resolve $objects] {
-    lappend pending [list $object $value]
-  }
-  while {[llength $pending]} {
-    lassign [lindex $pending end] driver level
-    set pending [lrange $pending 0 end-1]
-    if {[object_type $driver] eq "Port"} {
-      set nets [get_nets -quiet [get_full_name $driver]]
-      if {![llength $nets]} {
-        fail "no net is named after port [get_full_name $driver]"
-      }
-    } else {
-      set nets [get_nets -quiet -of_objects $driver]
-    }
-    foreach net $nets {
-      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        set cell [get_property [get_cells -of_objects $pin] ref_name]
-        if {[regexp {^(BUF|HB)} $cell]} {
-          lappend pending [list [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] $level]
-        } elseif {[regexp {^INV} $cell]} {
-          lappend pending [list [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] [expr {1 - $level}]]
-        } elseif {[string match ICG* $cell] && [get_property $pin lib_pin_name] eq "SE"} {
-          dict set ::free_test_pins [get_full_name $pin] 1
-        } else {
-          dict lappend pins $level $pin
-        }
-      }
-    }
-  }
-  return $pins
 }
 
 # The port budgets count from the propagated clock arrival at the registers
@@ -574,12 +525,9 @@ foreach stage {constant waiver bound} {
 # Table rows
 # ----------------------------------------------------------------------------
 
-# The test pins left free are no endpoints under the mode's constants
 set timed [dict create]
 dict for {key slack} [worst_slacks] {
-  if {![dict exists $free_test_pins [lindex $key 1]]} {
-    dict set timed [lindex $key 1] 1
-  }
+  dict set timed [lindex $key 1] 1
 }
 
 set handle [open $output w]
