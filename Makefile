@@ -4,24 +4,47 @@
 
 SHELL := /bin/bash
 
+# Two grades of the block come from one checkout: the released one at
+# 1105.92 MHz (GRADE empty) and the 1228.8 MHz grade (GRADE=1228). They
+# share the platform and the synthesized netlist; each has its own
+# configuration, functional constraints, layout, views and stamps.
+GRADE :=
+ifeq ($(GRADE),)
+  NAME := dmap
+else ifeq ($(GRADE),1228)
+  NAME := dmap_1228
+else
+  $(error GRADE is empty (the released grade) or 1228, not $(GRADE))
+endif
+export GRADE
+SUFFIX := $(if $(GRADE),_$(GRADE))
+
 PLATFORM   := build/platform
 SYNTH_DIR  := build/synth
 FOUR_DIR   := build/synth_four
-LAYOUT_DIR := build/layout
-VIEWS_DIR  := build/views
+LAYOUT_DIR := build/layout$(SUFFIX)
+VIEWS_DIR  := build/views$(SUFFIX)
 CORNERS    := slow typical fast
 MODES      := func shift
-EQUIV_DIR  := build/equiv
+EQUIV_DIR  := build/equiv$(SUFFIX)
 STAMPS     := build/stamps
+STAGE_STAMPS := build/stamps$(SUFFIX)
+CONFIG     := signoff/$(NAME).toml
+COMMITTED_VIEWS := views$(if $(GRADE),/$(NAME))
 
-RTL      := $(sort $(wildcard rtl/*.sv))
-FUNC_SDC := constraints/dmap_func.sdc
+RTL       := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC  := constraints/$(NAME)_func.sdc
+SHIFT_SDC := constraints/dmap_shift.sdc
+SYNTH_SDC := constraints/dmap_func.sdc
+MODE_SDC_func  := $(FUNC_SDC)
+MODE_SDC_shift := $(SHIFT_SDC)
 
 include tools/tools.mk
 
 .PHONY: all stack synth synth-four floorplan place cts route eco closing metal-eco gds views views-commit layout ci-flow \
         equiv clean FORCE \
-        ci bench bench-two bench-four bench-draws mutants mutant-proofs model-check check-floorplan early signoff
+        ci grade-ci grade-files bench bench-two bench-four bench-draws mutants mutant-proofs model-check check-floorplan \
+        early signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -49,23 +72,27 @@ equiv:     $(EQUIV_DIR)/proved
 LAYOUT_INPUTS := flow/config.tcl flow/setup.tcl tools/repair_options.tcl $(FUNC_SDC)
 
 $(STAMPS)/stack.sha: STAMPED = flow/make_stack
-$(STAMPS)/synth.sha: STAMPED = $(RTL) $(FUNC_SDC) tools/synth.tcl
+$(STAMPS)/synth.sha: STAMPED = $(RTL) $(SYNTH_SDC) tools/synth.tcl
 $(STAMPS)/equiv.sha: STAMPED = tools/tools.mk
-$(STAMPS)/gds.sha:   STAMPED = flow/gds.py
-$(STAMPS)/cts.sha:   STAMPED = flow/cts.tcl tools/cts_options.tcl $(LAYOUT_INPUTS)
-$(STAMPS)/eco.sha:   STAMPED = flow/eco.tcl flow/eco_shared.tcl constraints/dmap_shift.sdc $(LAYOUT_INPUTS)
-$(STAMPS)/closing_timing.sha: STAMPED = flow/closing_timing.tcl constraints/dmap_shift.sdc $(LAYOUT_INPUTS)
-$(STAMPS)/reference_sdc.sha: STAMPED = flow/reference_sdc.tcl flow/view_files.tcl constraints/dmap_shift.sdc $(LAYOUT_INPUTS)
-$(STAMPS)/final_timing.sha: STAMPED = flow/final_timing.tcl flow/eco_shared.tcl flow/hold_cells.tcl $(LAYOUT_INPUTS)
-$(STAMPS)/views.sha: STAMPED = flow/views.tcl flow/view_files.tcl $(LAYOUT_INPUTS)
-$(STAMPS)/handoff_sdc.sha: STAMPED = flow/handoff_sdc.tcl flow/view_files.tcl constraints/dmap_shift.sdc \
+$(STAGE_STAMPS)/gds.sha:   STAMPED = flow/gds.py
+$(STAGE_STAMPS)/cts.sha:   STAMPED = flow/cts.tcl tools/cts_options.tcl $(LAYOUT_INPUTS)
+$(STAGE_STAMPS)/eco.sha:   STAMPED = flow/eco.tcl flow/eco_shared.tcl $(SHIFT_SDC) $(LAYOUT_INPUTS)
+$(STAGE_STAMPS)/closing_timing.sha: STAMPED = flow/closing_timing.tcl $(SHIFT_SDC) $(LAYOUT_INPUTS)
+$(STAGE_STAMPS)/reference_sdc.sha: STAMPED = flow/reference_sdc.tcl flow/view_files.tcl $(SHIFT_SDC) $(LAYOUT_INPUTS)
+$(STAGE_STAMPS)/final_timing.sha: STAMPED = flow/final_timing.tcl flow/eco_shared.tcl flow/hold_cells.tcl $(LAYOUT_INPUTS)
+$(STAGE_STAMPS)/views.sha: STAMPED = flow/views.tcl flow/view_files.tcl $(LAYOUT_INPUTS)
+$(STAGE_STAMPS)/handoff_sdc.sha: STAMPED = flow/handoff_sdc.tcl flow/view_files.tcl $(SHIFT_SDC) \
                                      $(LAYOUT_INPUTS)
-$(STAMPS)/%.sha:     STAMPED = flow/$*.tcl $(LAYOUT_INPUTS)
+$(STAGE_STAMPS)/%.sha:     STAMPED = flow/$*.tcl $(LAYOUT_INPUTS)
 
-$(STAMPS)/%.sha: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(STAMPED) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# $(call stamp_rule,FOLDER)
+define stamp_rule
+$(1)/%.sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(STAMPED) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach folder,$(sort $(STAMPS) $(STAGE_STAMPS)),$(eval $(call stamp_rule,$(folder))))
 
 # ----------------------------------------------------------------------------
 # Platform and synthesis
@@ -86,30 +113,30 @@ $(FOUR_DIR)/dmap.v: $(STAMPS)/synth.sha $(PLATFORM)/stack.done
 # Layout stages
 # ----------------------------------------------------------------------------
 
-$(LAYOUT_DIR)/floorplan.odb:    $(SYNTH_DIR)/dmap.v            $(STAMPS)/floorplan.sha
-$(LAYOUT_DIR)/macros.odb:       $(LAYOUT_DIR)/floorplan.odb    $(STAMPS)/macros.sha
-$(LAYOUT_DIR)/pins.odb:         $(LAYOUT_DIR)/macros.odb       $(STAMPS)/pins.sha
-$(LAYOUT_DIR)/taps.odb:         $(LAYOUT_DIR)/pins.odb         $(STAMPS)/taps.sha
-$(LAYOUT_DIR)/power.odb:        $(LAYOUT_DIR)/taps.odb         $(STAMPS)/power.sha
-$(LAYOUT_DIR)/spares.odb:       $(LAYOUT_DIR)/power.odb        $(STAMPS)/spares.sha
-$(LAYOUT_DIR)/scan_swap.odb:    $(LAYOUT_DIR)/spares.odb       $(STAMPS)/scan_swap.sha
-$(LAYOUT_DIR)/global_place.odb: $(LAYOUT_DIR)/scan_swap.odb    $(STAMPS)/global_place.sha
-$(LAYOUT_DIR)/scan_stitch.odb:  $(LAYOUT_DIR)/global_place.odb $(STAMPS)/scan_stitch.sha
-$(LAYOUT_DIR)/gate_clone.odb:   $(LAYOUT_DIR)/scan_stitch.odb  $(STAMPS)/gate_clone.sha
-$(LAYOUT_DIR)/legalize.odb:     $(LAYOUT_DIR)/gate_clone.odb   $(STAMPS)/legalize.sha
+$(LAYOUT_DIR)/floorplan.odb:    $(SYNTH_DIR)/dmap.v            $(STAGE_STAMPS)/floorplan.sha
+$(LAYOUT_DIR)/macros.odb:       $(LAYOUT_DIR)/floorplan.odb    $(STAGE_STAMPS)/macros.sha
+$(LAYOUT_DIR)/pins.odb:         $(LAYOUT_DIR)/macros.odb       $(STAGE_STAMPS)/pins.sha
+$(LAYOUT_DIR)/taps.odb:         $(LAYOUT_DIR)/pins.odb         $(STAGE_STAMPS)/taps.sha
+$(LAYOUT_DIR)/power.odb:        $(LAYOUT_DIR)/taps.odb         $(STAGE_STAMPS)/power.sha
+$(LAYOUT_DIR)/spares.odb:       $(LAYOUT_DIR)/power.odb        $(STAGE_STAMPS)/spares.sha
+$(LAYOUT_DIR)/scan_swap.odb:    $(LAYOUT_DIR)/spares.odb       $(STAGE_STAMPS)/scan_swap.sha
+$(LAYOUT_DIR)/global_place.odb: $(LAYOUT_DIR)/scan_swap.odb    $(STAGE_STAMPS)/global_place.sha
+$(LAYOUT_DIR)/scan_stitch.odb:  $(LAYOUT_DIR)/global_place.odb $(STAGE_STAMPS)/scan_stitch.sha
+$(LAYOUT_DIR)/gate_clone.odb:   $(LAYOUT_DIR)/scan_stitch.odb  $(STAGE_STAMPS)/gate_clone.sha
+$(LAYOUT_DIR)/legalize.odb:     $(LAYOUT_DIR)/gate_clone.odb   $(STAGE_STAMPS)/legalize.sha
 
-$(LAYOUT_DIR)/cts.odb:          $(LAYOUT_DIR)/legalize.odb     $(STAMPS)/cts.sha
-$(LAYOUT_DIR)/scan_order.odb:   $(LAYOUT_DIR)/cts.odb          $(STAMPS)/scan_order.sha
+$(LAYOUT_DIR)/cts.odb:          $(LAYOUT_DIR)/legalize.odb     $(STAGE_STAMPS)/cts.sha
+$(LAYOUT_DIR)/scan_order.odb:   $(LAYOUT_DIR)/cts.odb          $(STAGE_STAMPS)/scan_order.sha
 
 $(LAYOUT_DIR)/%.odb:
 	$(call lay_out,$*,$(LAYOUT_DIR))
 
-$(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def &: $(LAYOUT_DIR)/scan_order.odb $(STAMPS)/route.sha
+$(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def &: $(LAYOUT_DIR)/scan_order.odb $(STAGE_STAMPS)/route.sha
 	$(call lay_out,route,$(LAYOUT_DIR))
 
 # The hold ECO, the views and the own clock check time the routed wires as
 # the sign-off extracts them
-$(LAYOUT_DIR)/%.spef: $(LAYOUT_DIR)/%.def $(STAMPS)/extract.sha $(PLATFORM)/stack.done
+$(LAYOUT_DIR)/%.spef: $(LAYOUT_DIR)/%.def $(STAGE_STAMPS)/extract.sha $(PLATFORM)/stack.done
 	$(call extract,$<,$@)
 
 # Each round of the ECO stage writes its database and DEF together; the
@@ -117,24 +144,24 @@ $(LAYOUT_DIR)/%.spef: $(LAYOUT_DIR)/%.def $(STAMPS)/extract.sha $(PLATFORM)/stac
 # reads the mode files with the reference pins that the sign-off would
 # choose at FF on its input layout.
 $(LAYOUT_DIR)/eco_1.odb $(LAYOUT_DIR)/eco_1.def &: $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.spef \
-    $(foreach mode,$(MODES),$(LAYOUT_DIR)/routed_$(mode)_reference.sdc) $(STAMPS)/eco.sha
+    $(foreach mode,$(MODES),$(LAYOUT_DIR)/routed_$(mode)_reference.sdc) $(STAGE_STAMPS)/eco.sha
 	$(call lay_out_with,eco,ECO_ROUND,1,$(LAYOUT_DIR))
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/eco_1.odb $(LAYOUT_DIR)/eco_1.spef \
-    $(foreach mode,$(MODES),$(LAYOUT_DIR)/eco_1_$(mode)_reference.sdc) $(STAMPS)/eco.sha
+    $(foreach mode,$(MODES),$(LAYOUT_DIR)/eco_1_$(mode)_reference.sdc) $(STAGE_STAMPS)/eco.sha
 	$(call lay_out_with,eco,ECO_ROUND,2,$(LAYOUT_DIR))
 
 # $(call reference_rule,LAYOUT,MODE)
 define reference_rule
-$(LAYOUT_DIR)/$(1)_$(2)_reference.sdc: $(LAYOUT_DIR)/$(1).def $(LAYOUT_DIR)/$(1).spef $(STAMPS)/reference_sdc.sha \
-                                       constraints/dmap_$(2).sdc
+$(LAYOUT_DIR)/$(1)_$(2)_reference.sdc: $(LAYOUT_DIR)/$(1).def $(LAYOUT_DIR)/$(1).spef $(STAGE_STAMPS)/reference_sdc.sha \
+                                       $(MODE_SDC_$(2))
 	$$(call reference_sdc,$(2),$(LAYOUT_DIR)/$(1).def,$(LAYOUT_DIR)/$(1).spef,$$@)
 endef
 $(foreach layout,routed eco_1,$(foreach mode,$(MODES),$(eval $(call reference_rule,$(layout),$(mode)))))
 
 # The closing report of the ECO stage times the final wires as the sign-off
 # extracts them
-$(LAYOUT_DIR)/timing_final.txt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAMPS)/final_timing.sha
+$(LAYOUT_DIR)/timing_final.txt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAGE_STAMPS)/final_timing.sha
 	$(call lay_out,final_timing,$(LAYOUT_DIR))
 
 # Flip-flop and clock-gate views whose clock-gate arcs hold no condition.
@@ -144,7 +171,13 @@ $(LAYOUT_DIR)/timing_final.txt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
 GATE_VIEWS     := $(LAYOUT_DIR)/gate_views
 GATE_CONDITION := when : "(ENA) + (!ENA * SE)";
 SEQUENTIAL_SS  := $(GATE_VIEWS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+SEQUENTIAL_TT  := $(GATE_VIEWS)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
 SEQUENTIAL_FF  := $(GATE_VIEWS)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib
+
+# Every stage of the 1228.8 MHz grade reads them, its hold repair too
+ifneq ($(GRADE),)
+$(LAYOUT_DIR)/floorplan.odb: $(SEQUENTIAL_SS) $(SEQUENTIAL_TT) $(SEQUENTIAL_FF)
+endif
 
 $(GATE_VIEWS)/%.lib: $(PLATFORM)/stack.done
 	@mkdir -p $(@D)
@@ -159,16 +192,16 @@ CLOSING_FILES := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(CLOSING_DI
 closing: $(CLOSING_FILES)
 
 $(CLOSING_DIR)/%.txt: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(SEQUENTIAL_SS) $(SEQUENTIAL_FF) \
-                      $(STAMPS)/closing_timing.sha
+                      $(STAGE_STAMPS)/closing_timing.sha
 	$(call time_closing,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$<,$(LAYOUT_DIR)/final.spef,$(CLOSING_DIR),$(GATE_VIEWS))
 
-$(LAYOUT_DIR)/timing_placed.txt: $(LAYOUT_DIR)/legalize.odb $(STAMPS)/timing.sha
+$(LAYOUT_DIR)/timing_placed.txt: $(LAYOUT_DIR)/legalize.odb $(STAGE_STAMPS)/timing.sha
 	$(call lay_out,timing,$(LAYOUT_DIR))
 
-$(LAYOUT_DIR)/dmap_placed.png: $(LAYOUT_DIR)/legalize.odb $(STAMPS)/picture.sha
+$(LAYOUT_DIR)/dmap_placed.png: $(LAYOUT_DIR)/legalize.odb $(STAGE_STAMPS)/picture.sha
 	$(call draw,picture,$(LAYOUT_DIR)/dmap_placed.def,$@)
 
-$(LAYOUT_DIR)/dmap_routed.png: $(LAYOUT_DIR)/final.def $(STAMPS)/picture.sha
+$(LAYOUT_DIR)/dmap_routed.png: $(LAYOUT_DIR)/final.def $(STAGE_STAMPS)/picture.sha
 	$(call draw,picture,$(LAYOUT_DIR)/final.def,$@)
 
 # The README's pictures, made from the layout pictures and committed
@@ -225,23 +258,23 @@ GDS_LAYOUTS := $(addprefix $(PLATFORM)/gds/, \
   asap7sc7p5t_28_SL_220121a.gds)
 
 # The SRAM has no layout and stays a black box
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(STAMPS)/gds.sha
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(STAGE_STAMPS)/gds.sha
 	$(call merge_gds,$<,$@,fakeram_.*)
 
 # One session for each corner; the typical one also writes LEF, netlist and SDC
-$(VIEWS_DIR)/dmap_%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAMPS)/views.sha
+$(VIEWS_DIR)/dmap_%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAGE_STAMPS)/views.sha
 	$(call lay_out_corner,views,$*,$(VIEWS_DIR))
 
 # One session for each mode, with every corner loaded
-$(VIEWS_DIR)/dmap_%.sdc: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAMPS)/handoff_sdc.sha
+$(VIEWS_DIR)/dmap_%.sdc: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAGE_STAMPS)/handoff_sdc.sha
 	$(call lay_out_with,handoff_sdc,MODE,$*,$(VIEWS_DIR))
 
 # The committed copies, which the sign-off compares with the built ones
 HANDOFF_VIEWS := dmap.lef $(foreach corner,$(CORNERS),dmap_$(corner).lib) $(foreach mode,$(MODES),dmap_$(mode).sdc)
 
 views-commit: views
-	@mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) views/
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(COMMITTED_VIEWS)/
 
 # ----------------------------------------------------------------------------
 # Equivalence of the stitched netlist with the RTL
@@ -255,16 +288,16 @@ $(EQUIV_DIR)/proved: $(LAYOUT_DIR)/scan_stitch.odb $(STAMPS)/equiv.sha
 # Sign-off and project checks
 # ----------------------------------------------------------------------------
 
-SIGNOFF        := signoff run signoff/dmap.toml -j 8
+SIGNOFF        := signoff run $(CONFIG) -j 8
 SIGNOFF_DIR    := build/signoff
 CI_CHECKS      := lock,design,bench,coverage,mutants
 
 # Bench on the RTL alone, for quick work
 bench:
-	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/dmap-bench
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/$(NAME)-bench
 
 mutants:
-	$(SIGNOFF) --only coverage,mutants --out $(SIGNOFF_DIR)/dmap-mutants
+	$(SIGNOFF) --only coverage,mutants --out $(SIGNOFF_DIR)/$(NAME)-mutants
 
 # The simulator's runs with the estimator probe, which the sign-off bench may not
 # hold: every sign-off run at the design point, and short runs at four units
@@ -306,14 +339,29 @@ check-floorplan: $(LAYOUT_DIR)/legalize.odb
 
 # Constraints and taps on the placed DEF
 early: $(LAYOUT_DIR)/legalize.odb
-	$(SIGNOFF) --early $(LAYOUT_DIR)/dmap_placed.def --out $(SIGNOFF_DIR)/dmap-early
+	$(SIGNOFF) --early $(LAYOUT_DIR)/dmap_placed.def --out $(SIGNOFF_DIR)/$(NAME)-early
 
-# Everything that continuous integration runs
+# The 1228.8 MHz grade's design file and constraints are written from the
+# released ones, and must not differ from them in more than the period
+grade-files:
+	scripts/grade_files.py check
+
+# Everything that continuous integration runs; the grade's floorplan check
+# compares with the released grade's placement
 ci:
-	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/dmap-ci
+	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/$(NAME)-ci
 	$(MAKE) bench-two bench-four mutant-proofs
 	$(MAKE) model-check
 	$(MAKE) place equiv
+	$(MAKE) check-floorplan early
+	$(MAKE) grade-files
+	$(MAKE) GRADE=1228 grade-ci
+
+# The grade's bench at its own period, its flow to legal placement, the
+# floorplan check and early sign-off
+grade-ci:
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/$(NAME)-ci
+	$(MAKE) place
 	$(MAKE) check-floorplan early
 
 # ----------------------------------------------------------------------------
@@ -370,8 +418,10 @@ NLDM           := $(PLATFORM)/lib/NLDM
 TYPICAL_LIBS   := $(addprefix $(NLDM)/, asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz \
                   asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz \
                   asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz \
-                  asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz fakeram_256x64.lib)
-SIGNOFF_TIMING := $(SIGNOFF_DIR)/dmap/timing/func
+                  asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz fakeram_256x64.lib \
+                  $(if $(GRADE),asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz \
+                    asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz))
+SIGNOFF_TIMING := $(SIGNOFF_DIR)/$(NAME)/timing/func
 VIEW_CORNERS   := SS:slow TT:typical FF:fast
 
 # Port checks whose worst path the sign-off lists under the port. The setup
@@ -419,6 +469,19 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: all passed"
 
+# Setup slack of the llr_ready cones at SS: every end from the port, and
+# the credit counter and eq_ready from any start. A placed layout (no SPEF)
+# is timed on estimates: make cone-slack CONE_DEF=<DEF> [CONE_SPEF=<SPEF>]
+CONE_DEF  := $(DEF)
+CONE_SPEF := $(SPEF)
+CONE_OUT  := $(CHECKS_DIR)/cone_slack/$(basename $(notdir $(CONE_DEF))).tsv
+
+.PHONY: cone-slack
+
+cone-slack: $(SEQUENTIAL_SS)
+	@$(call check_run,scripts/cone_slack.tcl,$(CONE_OUT:.tsv=.log),CHECK_DEF=$(CONE_DEF) CHECK_SPEF=$(CONE_SPEF) \
+	  CHECK_VIEWS=$(GATE_VIEWS) CHECK_OUT=$(CONE_OUT),$(CHECK_TIMER))
+
 # ----------------------------------------------------------------------------
 # Timing exceptions
 # ----------------------------------------------------------------------------
@@ -455,16 +518,16 @@ exceptions: $(SEQUENTIAL_SS)
 
 # The whole run needs about 36 GB at four cores on this design. RECORD=1
 # has it write its figures into runs/signoff.csv, to be committed.
-SIGNOFF_FULL := signoff run signoff/dmap.toml -j 4 $(if $(RECORD),--record)
+SIGNOFF_FULL := signoff run $(CONFIG) -j 4 $(if $(RECORD),--record)
 
 # Layout from the committed files, the sign-off command, then the own checks;
 # both always run, and either failing fails the target. The supply sources
 # that sign-off reads must be the strap ends of this layout.
 signoff:
 	$(MAKE) layout
-	scripts/supply_sources.py --check $(DEF) signoff/dmap.toml
+	scripts/supply_sources.py --check $(DEF) $(CONFIG)
 	@status=0; \
-	$(SIGNOFF_FULL) --out $(SIGNOFF_DIR)/dmap || status=1; \
+	$(SIGNOFF_FULL) --out $(SIGNOFF_DIR)/$(NAME) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -474,7 +537,7 @@ signoff:
 
 # The tables of one sign-off output, by default the last whole run:
 # make worst-paths WORST_FROM=<output folder> WORST_RUN=<run name>
-WORST_FROM  := $(SIGNOFF_DIR)/dmap
+WORST_FROM  := $(SIGNOFF_DIR)/$(NAME)
 WORST_RUN   :=
 WORST_PATHS := runs/worst_paths.rst
 
@@ -488,4 +551,4 @@ worst-paths:
 # ----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(PLATFORM) $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(STAMPS)
+	rm -rf $(PLATFORM) $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(STAMPS) $(STAGE_STAMPS)

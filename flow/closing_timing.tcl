@@ -18,7 +18,7 @@ set mode   $::env(MODE)
 set corner $::env(CORNER)
 set name   ${mode}_$corner
 
-read_extracted $::env(CLOSING_DEF) $::env(CLOSING_SPEF) constraints/${design}_$mode.sdc
+read_extracted $::env(CLOSING_DEF) $::env(CLOSING_SPEF) [dict get $mode_sdcs $mode]
 
 # ----------------------------------------------------------------------------
 # Slack of every end

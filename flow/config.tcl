@@ -4,12 +4,22 @@
 
 set design             dmap
 set platform           build/platform
-set layout_dir         build/layout
-set views_dir          build/views
 set netlist            build/synth/dmap.v
-set func_sdc           constraints/dmap_func.sdc
-set shift_sdc          constraints/dmap_shift.sdc
 set threads            8
+
+# The released grade runs with GRADE unset or empty; the 1228.8 MHz grade
+# with GRADE=1228 has its own layout and view folders and its own functional
+# constraints. Both start from the same synthesized netlist.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+if {$grade ni {"" 1228}} {
+  error "GRADE is empty (the released grade) or 1228, not $grade"
+}
+set grade_suffix       [expr {$grade eq "" ? "" : "_$grade"}]
+set layout_dir         build/layout$grade_suffix
+set views_dir          build/views$grade_suffix
+set func_sdc           constraints/${design}${grade_suffix}_func.sdc
+set shift_sdc          constraints/dmap_shift.sdc
+set mode_sdcs          [list func $func_sdc shift $shift_sdc]
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -148,3 +158,21 @@ set eco_hold_margin    9.5
 set eco_hold_setup_margin 30
 set eco_rounds         2
 set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# The 1228.8 MHz grade
+# ----------------------------------------------------------------------------
+
+# The released grade derives its core from the netlist's area. The grade
+# keeps the released core, so pins, macros and grid fall where they did. It
+# may use the kit's SLVT cells as well, and every stage reads the flip-flop
+# views whose clock-gate arcs hold no condition, so that the shift mode
+# times the registers behind the gates too.
+set fixed_core         {}
+set extra_vts          {}
+if {$grade eq "1228"} {
+  set fixed_core         {233.712 156.060}
+  set extra_vts          {SLVT}
+  lappend fill_cells     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  set sequential_lib_dir $layout_dir/gate_views
+}

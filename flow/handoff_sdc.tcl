@@ -11,7 +11,7 @@ source flow/view_files.tcl
 set_thread_count $threads
 
 set mode     $::env(MODE)
-set mode_sdc constraints/${design}_$mode.sdc
+set mode_sdc [dict get $mode_sdcs $mode]
 
 read_db $layout_dir/final.odb
 foreach corner $corners {

@@ -9,7 +9,7 @@ source flow/view_files.tcl
 set_thread_count $threads
 
 set mode     $::env(MODE)
-set mode_sdc constraints/${design}_$mode.sdc
+set mode_sdc [dict get $mode_sdcs $mode]
 read_extracted $::env(REFERENCE_DEF) $::env(REFERENCE_SPEF) $mode_sdc
 
 # The sign-off chooses each reference pin with one corner loaded, and at FF

@@ -22,9 +22,15 @@ if {![info exists sequential_lib_dir]} {
 foreach corner $corners {
   set code [dict get $corner_codes $corner]
   set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-  foreach group [list AO_LVT_${code}_nldm_211120.lib.gz INVBUF_LVT_${code}_nldm_220122.lib.gz \
-                      OA_LVT_${code}_nldm_211120.lib.gz SEQ_LVT_${code}_nldm_220123.lib \
-                      SIMPLE_LVT_${code}_nldm_211120.lib.gz INVBUF_RVT_${code}_nldm_220122.lib.gz] {
+  set groups [list AO_LVT_${code}_nldm_211120.lib.gz INVBUF_LVT_${code}_nldm_220122.lib.gz \
+                   OA_LVT_${code}_nldm_211120.lib.gz SEQ_LVT_${code}_nldm_220123.lib \
+                   SIMPLE_LVT_${code}_nldm_211120.lib.gz INVBUF_RVT_${code}_nldm_220122.lib.gz]
+  # A grade with faster flavours adds their combinational cells
+  foreach vt $extra_vts {
+    lappend groups AO_${vt}_${code}_nldm_211120.lib.gz INVBUF_${vt}_${code}_nldm_220122.lib.gz \
+                   OA_${vt}_${code}_nldm_211120.lib.gz SIMPLE_${vt}_${code}_nldm_211120.lib.gz
+  }
+  foreach group $groups {
     set folder [expr {[string match SEQ_* $group] ? $sequential_lib_dir : $lib_dir}]
     read_liberty {*}$corner_option $folder/asap7sc7p5t_$group
   }
@@ -61,11 +67,21 @@ proc load_constraints {sdc} {
 source tools/repair_options.tcl
 
 proc repair_hold {args} {
-  global hold_repair_options
+  global hold_repair_options dont_use_cells extra_vts
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
   unset_dont_use $delay_cells
+  # Hold cells stay LVT: the faster flavours give less delay for their leakage
+  set fast_cells {}
+  if {[llength $extra_vts]} {
+    set fast_cells [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use $fast_cells
+  }
   repair_timing -hold {*}$hold_repair_options {*}$args
   set_dont_use $delay_cells
+  if {[llength $fast_cells]} {
+    unset_dont_use $fast_cells
+    set_dont_use $dont_use_cells
+  }
 }
 
 # Sign-off times the scan paths into SI and judges the slew of the scan and

@@ -275,6 +275,40 @@ verdict scan_chains [expr {![llength $chain_faults]}] \
   [expr {[llength $chain_faults] ? "[llength $chain_faults] faults, first: [lindex $chain_faults 0]" : "lengths $lengths"}]
 
 # ----------------------------------------------------------------------------
+# Released outline
+# ----------------------------------------------------------------------------
+
+# A grade that keeps the released core must also keep its die, pins and
+# macros exactly; the released placed DEF gives them
+proc def_facts {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^DIEAREA .*$} $text die]} {
+    error "check_floorplan: $path has no DIEAREA"
+  }
+  if {![regexp {\nPINS \d+ ;\n.*?\nEND PINS\n} $text pins]} {
+    error "check_floorplan: $path has no PINS section"
+  }
+  set macros [lsort [regexp -all -inline -line {^\s*- \S+ fakeram_\S+ .*$} $text]]
+  return [list $die $pins $macros]
+}
+
+if {[llength $fixed_core] == 2} {
+  set released_def [expr {[info exists ::env(RELEASED_DEF)] ? $::env(RELEASED_DEF) : "build/layout/dmap_placed.def"}]
+  if {![file readable $released_def]} {
+    error "check_floorplan: cannot read the released placed DEF $released_def"
+  }
+  lassign [def_facts $released_def] released_die released_pins released_macros
+  lassign [def_facts $placed_def] die_line pins_text macro_lines
+  verdict released_die [expr {$die_line eq $released_die}] $die_line
+  verdict released_pins [expr {$pins_text eq $released_pins}] \
+    "[regexp -all -line {^    - } $pins_text] pins against [file tail $released_def]"
+  verdict released_macros [expr {$macro_lines eq $released_macros && [llength $macro_lines] == 8}] \
+    "[llength $macro_lines] macros against [file tail $released_def]"
+}
+
+# ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
 

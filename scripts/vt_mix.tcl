@@ -48,6 +48,71 @@ if {[llength $unknown]} {
 }
 
 # ----------------------------------------------------------------------------
+# SLVT by unit
+# ----------------------------------------------------------------------------
+
+# Registers and macros carry the path of their unit; gates, repair buffers
+# and hold cells do not, so each joins the unit of the nearest register that
+# it feeds, as in the synthesis report of cells per unit
+proc unit_of {name} {
+  set path {}
+  foreach level [lrange [split $name .] 0 end-1] {
+    lappend path $level
+    if {[string match u_* $level] && ![string match u_*_gate $level]} {
+      return [join $path .]
+    }
+  }
+  return "(top)"
+}
+
+set front {}
+foreach inst [$block getInsts] {
+  set unit [unit_of [$inst getName]]
+  if {$unit ne "(top)"} {
+    set owner([$inst getName]) $unit
+    lappend front $inst
+  }
+}
+while {[llength $front]} {
+  set next {}
+  foreach inst $front {
+    set unit $owner([$inst getName])
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        if {![info exists owner([$source getName])]} {
+          set owner([$source getName]) $unit
+          lappend next $source
+        }
+      }
+    }
+  }
+  set front $next
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match BLOCK* [$master getType]]} continue
+  set name [$inst getName]
+  set unit [expr {[info exists owner($name)] ? $owner($name) : "(top)"}]
+  if {![info exists unit_cells($unit)]} {
+    set unit_cells($unit) 0
+    set unit_slvt($unit)  0
+  }
+  incr unit_cells($unit)
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr unit_slvt($unit)
+  }
+}
+puts [format "INFO %-44s %8s %8s %7s" unit cells SLVT share]
+foreach unit [lsort [array names unit_cells]] {
+  puts [format "INFO %-44s %8d %8d %6.2f%%" [string map {\\ ""} $unit] $unit_cells($unit) $unit_slvt($unit) \
+    [expr {100.0 * $unit_slvt($unit) / $unit_cells($unit)}]]
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
