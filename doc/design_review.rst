@@ -483,3 +483,70 @@ R016 and R017).
        registers of one clock.
      - ``doc/exceptions.rst``; the generator stops on an exception that matches no path.
 
+
+7 Review of the 1228.8 MHz grade
+================================
+
+The plan of the 1228.8 MHz grade (specification, section 11) was reviewed against the budgets,
+with the released grade's integration notes, run records and constraints. The period, the
+slack lost on each path, the port budgets, the crossing bounds, the reset lengths, the SLVT cap
+and the goals were recomputed and found right. Table 6 lists the faults that were shown, each
+with the run of the grade that covers it. They keep the numbers S1 to S5 of the review of the
+grade's plan, and are not the findings S1 to S6 of table 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - The released notes leave the chip's grid 1.0% (7 mV) of the 3% rail limit beside the
+       block's 2.00%. At 1228.8 MHz the logic draws 40/36 as much, the block's drop rises to
+       about 2.2%, and a chip that keeps its 1.0% reaches about 3.2%. The grid cannot grow,
+       since M7 already holds 34.2% of its tracks against 35%.
+     - serious
+     - The grade's integration notes give the chip's grid 3% less the grade's measured worst
+       drop, per rail, about 0.8% (specification 11.6).
+     - Run R020 measures the drop of each rail at sign-off, and the release record R021 sets
+       it beside the split of the integration notes.
+   * - S2
+     - The floorplan sizes the core from the netlist's area, which gives 541.4 site columns
+       at 48%. A synthesis at the new period only a few um2 larger rounds to 542 columns, a die
+       of 38,358 um2 over the 38,289 um2 limit, with pins, straps and macros moved.
+     - serious
+     - The grade starts from the released netlist, and its floorplan takes the released core
+       as given. A synthesis at the new period is accepted only within 48% plus or minus one
+       point and proven equal to the RTL (specification 11.3).
+     - The floorplan check of the grade (outline, utilization, pins, macros) in run R019, and
+       the die goal at sign-off in run R020.
+   * - S3
+     - The power estimate scaled all of the 77.6 mW by 40/36, the 24 mW of SRAMs at their
+       fixed 3 mW each included, which gave 86 mW instead of 83.6 mW.
+     - minor
+     - Only the logic's 53.6 mW is scaled, which gives 83.6 mW and a worst drop of about 2.2%
+       (specification 11.6).
+     - The grade's sign-off power figure in run R020, an estimate.
+   * - S4
+     - The fan-out of ``llr_ready`` was understated. ``head_free`` reaches 112 registers of the
+       output queue, and ``taken`` reaches the credit counter and ``eq_ready`` of the input
+       stage at the west edge, about 234 um from the ``llr_*`` pins, which moving the queue's
+       head east cannot shorten.
+     - minor
+     - Both cones are named, and the slack of the ``taken`` path is read before a way to
+       close the port is chosen (specification 11.2).
+     - The grade's worst-path tables list the ends of ``llr_ready`` and of the credit counter,
+       at placement in run R019 and at sign-off in run R020.
+   * - S5
+     - The hold rule read as a slack of 0 ps or more, while the released practice keeps 8 ps
+       beyond the uncertainty and repairs to 9.5 ps. The released repair also keeps 30 ps of
+       setup on the ends that it pads, which many ends at 813.8 ps do not have.
+     - minor
+     - The grade keeps 8 ps beyond the uncertainty and repairs to 9.5 ps, and it states its
+       own setup margin for the repair and pads such ends on their short branches only
+       (specification 11.5).
+     - The 20 worst hold ends at FF and SS in both modes, and the hold cells by class, in run
+       R020.

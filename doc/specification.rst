@@ -815,3 +815,136 @@ both modes. It holds 1,211 hold cells
 against about 1,000 planned in section 10.2: 250 on scan-in pins, 776 on data pins, 160 on SRAM
 inputs and 25 elsewhere. The margin over 8 ps and the shift mode account for the difference
 (run R016).
+
+11 Speed grade at 1228.8 MHz
+============================
+
+The block has a second speed grade for modems that run the core at 40 times the 30.72 MHz
+sample base, 1228.8 MHz. It is the same design: the frozen RTL at two hypothesis units, the
+same model, testbench, SRAMs, outline, pins, grid and scan plan. Only the implementation
+differs, and the released grade at 1105.92 MHz stays as released and is built from the same
+checkout.
+
+The grade is its own sign-off level, ``dmap_1228``, configured by ``signoff/dmap_1228.toml``,
+which includes the grade's limits. The testbench takes the grade's clock from
+``designs/dmap_1228.json``. ``make`` builds the grade with ``GRADE=1228`` into
+``build/layout_1228``, and its views are committed in ``views/dmap_1228/``.
+
+11.1 Clocks
+-----------
+
+Table 11 gives the clocks of the grade. Clocks, modes, resets and ports keep their names.
+
+============  =====  ======================  =========================
+clock         mode   period                  uncertainty, setup / hold
+============  =====  ======================  =========================
+``clk_core``  func   813.8 ps (1228.8 MHz)   27 / 8 ps
+``clk_ahb``   func   2.5 ns (400 MHz)        27 / 8 ps
+both          shift  10 ns                   27 / 8 ps
+============  =====  ======================  =========================
+
+Setup and hold are checked at SS and FF with 5% OCV in both modes. The functional constraints
+(``constraints/dmap_1228_func.sdc``) are written by ``scripts/grade_files.py`` from the released
+ones with only the core period changed from 904.2 to 813.8 ps. The shift constraints are the
+released file. The port delays outside the block therefore keep their values in ns, and the
+scan ports of chains 0 to 14 keep half the core period.
+
+11.2 Budgets
+------------
+
+Table 12 derives the budgets at SS at both periods. The stage budget is that of table 8
+recomputed, with the OCV taken as 5% of about 810 ps (about 41 ps) and the same flop overhead
+and local skew.
+
+========================================================  ===========  ===========
+budget                                                    1105.92 MHz  1228.8 MHz
+========================================================  ===========  ===========
+``clk_core`` period (ps)                                  904.2        813.8
+core path, period less 27 ps of uncertainty (ps)          877.2        786.8
+logic and wire in one stage, table 8 (ps)                 about 700    about 615
+equalizer input, period less 360 and 27 (ps)              517.2        426.8
+LLR output, period less 450 and 27 (ps)                   427.2        336.8
+scan ports of chains 0 to 14 in func, half a period (ps)  452.1        406.9
+register bridge crossing, one core period (ps)            904.2        813.8
+worst slack under the one-period bounds, run R017 (ps)    361.5        271.1
+largest latency, 20 cycles (ns)                           18.1         16.3
+latency limit, 24 cycles (ns)                             21.7         19.5
+one element a cycle (Meps)                                1105.92      1228.8
+throughput goal (Meps)                                    1100         1220
+both neighbors colliding, two cycles an element (Meps)    552.96       614.4
+collide goal (Meps)                                       540          600
+========================================================  ===========  ===========
+
+Every path of one core cycle loses 90.4 ps of slack. The slack at 1228.8 MHz under the
+one-period bounds assumes the wires of run R017. On the same layout the worst ``clk_core`` setup
+slack of +31.0 ps would become -59.4 ps, and the +70.4 ps of ``llr_ready`` would become
+-20.0 ps. The worst core paths of run R017 run from stage 14 into the product of stage 15 in the
+hypothesis units, and from the estimator's gain into its variance. The grade is therefore closed
+in layout, with the RTL, model and testbench unchanged, and the clock tree keeps the limits of
+table 6.
+
+``llr_ready`` reaches 112 registers of the output queue through ``head_free``. Through
+``taken`` it also reaches the credit counter and ``eq_ready`` of the input stage at the west
+edge, about 234 um from the ``llr_*`` pins, a path that moving the queue's head registers east
+cannot shorten. The slack of the ``taken`` path is read before a change is chosen for the port,
+and the grade's worst-path tables must list the ends of both cones, at placement and at sign-off.
+
+The collide stream of 1,600 elements a symbol takes 3,200 cycles and a swap hold of at most 33
+cycles (section 5.3), which gives at least 608.1 Meps against the goal of 600.
+
+11.3 Netlist and outline
+------------------------
+
+The grade starts from the released grade's synthesized netlist. The released floorplan derives
+the core from the netlist's area (section 8.1), where (11,889 + 5,618) / 0.48 gives 541.4 site
+columns, rounded to 541. A netlist a few um2 larger rounds to 542 columns and a die of
+239.976 x 159.840 um (38,358 um2), over the die limit of 38,289 um2, and moves the pins, straps
+and macros. The grade's floorplan therefore takes the released core of 233.712 x 156.060 um
+(die 239.544 x 159.840 um) as given, and the pins, macros and grid fall where they did.
+
+The grade has had no synthesis of its own. A synthesis at 813.8 ps is accepted only if its
+starting utilization in this core stays within 48% plus or minus one point, which is 11,524 to
+12,254 um2 of standard cells with the flops at SDFHx1 size, and if the equivalence checker
+proves it equal to the RTL.
+
+11.4 Threshold voltage
+----------------------
+
+Besides LVT, the grade's layout reads the kit's SLVT combinational cells (the AO, INVBUF, OA and
+SIMPLE groups). Flip-flops, clock gates and clock-tree buffers stay LVT. Apart from the hold
+repair's delay cells (section 11.5), RVT serves only as the ports' driver. SLVT may take at most
+25% of the standard cells, about 20,400 of the 81,825 placed cells of run R017, and the
+project's own check ``vt-mix`` measures the share on the final layout. Run R019 gives the share
+at the first placement and run R020 at sign-off.
+
+11.5 Hold
+---------
+
+The grade keeps the hold practice of section 10.5. Every path, ports included, must have a hold
+slack of at least 8 ps beyond the 8 ps hold uncertainty at FF and SS, in the func and shift
+modes. Hold is repaired once, in the ECO stage after the chains take the clock tree's order,
+to a margin of 9.5 ps. The delay cells may be LVT or RVT, never SLVT.
+
+SLVT shortens the short paths as well as the long ones. At 813.8 ps many ends close with less
+than 30 ps of setup. The grade's repair keeps the released setup margin of 30 ps at SS: a delay
+cell goes on the path into an end only where that end keeps 30 ps, and an end with less gets
+its cells on the short branch of its fan-in, ahead of the point where the long path joins.
+Every layout stage of the grade reads the flip-flop views whose clock-gate arcs hold no
+condition, so that the shift-mode repair also sees the registers behind the clock gates.
+
+11.6 Power and IR drop
+----------------------
+
+The logic's power scales with the clock by 40/36, and the SRAMs keep their fixed 3 mW each.
+Of the 77.6 mW at TT in run R017, 24 mW are the SRAMs', so the grade draws about
+53.6 x 40/36 + 24 = 83.6 mW. The leakage that the SLVT cells add is not counted in this
+figure.
+
+The grid is the released one, and it cannot grow, since M7 already holds 34.2% of its tracks
+against 35%. On it the worst rail's static drop, 2.00% in run R017, is expected near
+2.00% x 40/36 = 2.2% against the limit of 3%. The drops of the block and of the chip's grid add, so the 1.0% (7 mV) that
+the released integration notes leave to the chip's grid no longer holds, and a chip that kept
+it would reach about 3.2%. For this grade the chip's grid gets 3% less the grade's measured
+worst drop, per rail, about 0.8% (5.6 mV at 0.7 V). The integration notes give the measured
+figure. The power and IR-drop figures of this section are estimates, since each SRAM is taken
+at a fixed 3 mW.
