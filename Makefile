@@ -370,7 +370,7 @@ grade-ci:
 
 # Each check takes its file from the command line and judges the final
 # layout by default
-CHECKS_DIR    := build/checks
+CHECKS_DIR    := build/checks$(SUFFIX)
 NETLIST       := $(VIEWS_DIR)/dmap.v
 DB            := $(LAYOUT_DIR)/final.odb
 DEF           := $(LAYOUT_DIR)/final.def
@@ -383,7 +383,8 @@ OWN_CHECKS    := scan-shift xprop vt-mix grid-share clock-tree layers lef-gds li
 .PHONY: own-checks $(OWN_CHECKS)
 
 scan-shift:
-	SIMULATOR_COMMAND="$(SHIFT_SIMULATOR)" scripts/scan_shift.py $(NETLIST) --work $(CHECKS_DIR)/scan_shift
+	SIMULATOR_COMMAND="$(SHIFT_SIMULATOR)" scripts/scan_shift.py $(NETLIST) --chains $(LAYOUT_DIR)/scan_chains.txt \
+	  --work $(CHECKS_DIR)/scan_shift
 
 xprop:
 	SIMULATOR_COMMAND="$(XPROP_SIMULATOR)" scripts/xprop.sh $(RTL_DIR)
@@ -539,12 +540,16 @@ signoff:
 # make worst-paths WORST_FROM=<output folder> WORST_RUN=<run name>
 WORST_FROM  := $(SIGNOFF_DIR)/$(NAME)
 WORST_RUN   :=
-WORST_PATHS := runs/worst_paths.rst
+WORST_PATHS := runs/worst_paths$(SUFFIX).rst
+
+# Tables of make cone-slack, each as LABEL=TSV (placed=..., final=...), the final layout last
+WORST_CONES :=
 
 .PHONY: worst-paths
 
 worst-paths:
-	scripts/worst_paths.py $(WORST_FROM) $(WORST_PATHS) $(if $(WORST_RUN),--run "$(WORST_RUN)")
+	scripts/worst_paths.py $(WORST_FROM) $(WORST_PATHS) $(if $(WORST_RUN),--run "$(WORST_RUN)") \
+	  $(addprefix --cones ,$(WORST_CONES))
 
 # ----------------------------------------------------------------------------
 # Clean

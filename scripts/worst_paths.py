@@ -371,6 +371,25 @@ COLUMNS = (
 )
 
 
+def read_cones(path):
+    """Rows of a cone-slack table, each with start, class, end and slack."""
+    try:
+        lines = [line.rstrip("\n") for line in path.open() if not line.startswith("#")]
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if not lines or lines[0].split("\t") != ["start", "class", "end", "slack"]:
+        fail(f"{path} has no cone-slack header")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 4 or not re.fullmatch(r"-?[0-9.]+", fields[3]):
+            fail(f"{path}: line {number} is not a cone-slack row: {line!r}")
+        rows.append(dict(zip(("start", "class", "end", "slack"), fields)))
+    if not rows:
+        fail(f"{path} holds no end")
+    return rows
+
+
 def path_table(rows):
     return simple_table([header for header, _ in COLUMNS], [[row[key] for _, key in COLUMNS] for row in rows])
 
@@ -380,7 +399,7 @@ def title(text, mark, over=False):
     return ([rule] if over else []) + [text, rule, ""]
 
 
-def write_document(output, source, results, stages):
+def write_document(output, source, results, stages, cones):
     name = output.name
     lines = [
         ".. " + "-" * 76,
@@ -421,6 +440,45 @@ def write_document(output, source, results, stages):
             lines += path_table(results[mode, kind])
             lines.append("")
 
+    if cones:
+        section += 1
+        lines += title(f"{section} The llr_ready cones", "=")
+        lines += [
+            "``llr_ready`` reaches the output queue through ``head_free``, and the credit counter and",
+            "``eq_ready`` of the input stage through ``taken``. The cone tables come from",
+            "``make cone-slack``, which times every end that ``llr_ready`` reaches and every path into",
+            "the credit counter and ``eq_ready`` at SS, in the closing report's timer. A placed layout is",
+            "timed on placement estimates with ideal clocks, a routed one on its extraction.",
+            "",
+        ]
+        number += 1
+        lines += [f"Table {number} gives the number of ends and the worst setup slack of each class.", ""]
+        summary = []
+        for label, rows in cones:
+            classes = {}
+            for row in rows:
+                key = (row["start"], row["class"])
+                count, worst_slack = classes.get(key, (0, None))
+                slack = float(row["slack"])
+                classes[key] = (count + 1, slack if worst_slack is None else min(worst_slack, slack))
+            for (start, kind), (count, worst_slack) in sorted(classes.items()):
+                summary.append([label, "any" if start == "any" else f"``{start}``", kind, str(count),
+                                f"{worst_slack:+.1f}"])
+        lines += simple_table(["layout", "from", "to", "ends", "worst slack (ps)"], summary)
+        lines.append("")
+        label, rows = cones[-1]
+        number += 1
+        lines += [f"Table {number} lists the ends of the credit counter and ``eq_ready``, and the five",
+                  f"worst ends of the output queue, on the {label} layout.", ""]
+        counter = sorted({row["end"]: row for row in rows if row["class"] != "output queue"}.values(),
+                         key=lambda row: float(row["slack"]))
+        queue = sorted((row for row in rows if row["class"] == "output queue"),
+                       key=lambda row: float(row["slack"]))[:5]
+        lines += simple_table(["end", "class", "slack (ps)"],
+                              [[f"``{shown(row['end'])}``", row["class"], f"{float(row['slack']):+.1f}"]
+                               for row in counter + queue])
+        lines.append("")
+
     number += 1
     lines += title(f"{section + 1} Units outside the pipeline", "=")
     lines += [f"Table {number} gives the names of the units that the pipeline table does not hold.", ""]
@@ -438,7 +496,17 @@ def main():
     parser.add_argument("signoff", type=Path, help="sign-off output folder (holds timing/)")
     parser.add_argument("output", type=Path, help="RST file to write")
     parser.add_argument("--run", help="name of the run, written in place of the folder")
+    parser.add_argument("--cones", action="append", default=[], metavar="LABEL=TSV",
+                        help="a table of make cone-slack and the layout it timed; repeatable, last on the final layout")
     arguments = parser.parse_args()
+
+    cones = []
+    for entry in arguments.cones:
+        label, _, path = entry.partition("=")
+        if not path:
+            fail(f"--cones {entry!r} is not LABEL=TSV")
+        rows = read_cones(Path(path))
+        cones.append((label, rows))
 
     for label in LABELS:
         if not any(stage == label for _, stage in STAGE_RULES):
@@ -459,7 +527,7 @@ def main():
         used.update(row["end stage"] for row in rows)
 
     source = arguments.run or f"the sign-off output in ``{arguments.signoff}``"
-    write_document(arguments.output, source, results, used)
+    write_document(arguments.output, source, results, used, cones)
     print(f"worst_paths: wrote {arguments.output}")
 
 
