@@ -204,11 +204,11 @@ $(LAYOUT_DIR)/dmap_placed.png: $(LAYOUT_DIR)/legalize.odb $(STAGE_STAMPS)/pictur
 $(LAYOUT_DIR)/dmap_routed.png: $(LAYOUT_DIR)/final.def $(STAGE_STAMPS)/picture.sha
 	$(call draw,picture,$(LAYOUT_DIR)/final.def,$@)
 
-# The README's pictures, made from the layout pictures and committed
-doc/dmap_layout.png: $(LAYOUT_DIR)/dmap_placed.png
+# The README's pictures of each grade, made from the layout pictures and committed
+doc/$(NAME)_layout.png: $(LAYOUT_DIR)/dmap_placed.png
 	convert $< -resize 800x -colors 64 -strip $@
 
-doc/dmap_routed.png: $(LAYOUT_DIR)/dmap_routed.png
+doc/$(NAME)_routed.png: $(LAYOUT_DIR)/dmap_routed.png
 	convert $< -resize 800x -colors 64 -strip $@
 
 # ----------------------------------------------------------------------------

@@ -11,7 +11,7 @@ Goldenseal-DMAP run log
 
 Each row is one run of the flow on the full design with eight fakeram_256x64 macros, at four
 hypothesis units up to R009 and at two from R010. Timing is clk_core at SS 0.63 V 100 C with 5% derates and 27 ps setup
-uncertainty. Before the clock tree it is taken with ideal clocks. A dash marks a figure that the
+uncertainty, at 904.2 ps for the released grade and at 813.8 ps for the 1228.8 MHz grade (R019 on). Before the clock tree it is taken with ideal clocks. A dash marks a figure that the
 stage does not produce. The records in this folder give the cause and the fix behind each run
 that decided something.
 
@@ -36,6 +36,8 @@ R015  07c19ea  metal ECO GDS    +14.2 (10)  0         +5.1 (10)  -         0    
 R016  49e9e3f  one hold repair  +31.0 (11)  0         +9.1 (11)  0         0    18,690 (12)  r016_hold_at_its_cause.rst
 R017  49e9e3f  release run      +31.0       0         +9.1       0         0    18,690 (12)  r017_release_1_1.rst
 R018  768775e  metal ECO trial  +30.7 (10)  0         +9.1 (10)  -         0    18,690 (12)  r018_metal_eco_trials_1_1.rst
+R019  c991116  routed GDS       +24.0 (13)  0         +9.6 (13)  0         0    18,336 (14)  r019_grade_1228_layout.rst
+R020  c991116  whole sign-off   +24.0       0         +9.6       0         0    18,336 (14)  r020_grade_1228_signoff.rst
 ====  =======  ===============  ==========  ========  =========  ========  ===  ===========  ===================================
 
 Notes to the table:
@@ -64,3 +66,8 @@ Notes to the table:
 12. 1,211 hold cells and 98 spare-cell clusters. Placed standard-cell area as sign-off counts
     it (13,072 um2) plus macro area. R017 ran ``make signoff RECORD=1`` in one call from a clean
     checkout.
+13. The 1228.8 MHz grade, with ``clk_core`` at 813.8 ps: the closing report in the sign-off's
+    timer, equal to the sign-off of R020 on every path group.
+14. The 1228.8 MHz grade: 16,191 SLVT cells and 1,151 hold cells. Placed standard-cell area as
+    sign-off counts it (12,718 um2) plus macro area. R020 ran ``make signoff GRADE=1228`` in the
+    working checkout; only the record, not yet written for the grade, failed.

@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------------
 """Lists the worst hold ends at FF of the functional mode, with the slack that
 the hold ECO stage, the closing report and the sign-off each read. A layout
-from before the closing report existed takes - for CLOSING_TSV.
+from before the closing report existed takes - for CLOSING_TSV, and a mode
+or corner that the stage does not list takes - for STAGE_TSV.
 
 usage: hold_table.py STAGE_TSV CLOSING_TSV SIGNOFF_TSV COUNT TITLE
 """
@@ -71,33 +72,35 @@ def signoff_line(fields):
 def main():
     if len(sys.argv) != 6:
         fail(__doc__.strip().splitlines()[-1])
-    stage = read_ends(sys.argv[1], stage_line)
+    stage = read_ends(sys.argv[1], stage_line) if sys.argv[1] != "-" else None
     closing = read_ends(sys.argv[2], closing_line) if sys.argv[2] != "-" else None
     signoff = read_ends(sys.argv[3], signoff_line)
     count = int(sys.argv[4])
-    missing = [end for end in signoff if end not in stage or (closing is not None and end not in closing)]
+    if stage is None and closing is None:
+        fail("neither a stage nor a closing table is given")
+    missing = [end for end in signoff if any(table is not None and end not in table for table in (stage, closing))]
     if missing:
         fail("%d sign-off ends have no stage or closing figure, such as %s" % (len(missing), missing[0]))
 
+    # The first own table given is set against the sign-off
+    own, own_name = (stage, "stage") if stage is not None else (closing, "closing report")
     worst = sorted(signoff, key=lambda end: signoff[end][0])[:count]
     rows = []
     for end in worst:
-        row = [signoff[end][1], end, "%.1f" % stage[end][0]]
-        if closing is not None:
-            row.append("%.1f" % closing[end][0])
-        row += ["%.1f" % signoff[end][0], "%+.1f" % (stage[end][0] - signoff[end][0])]
+        row = [signoff[end][1], end]
+        row += ["%.1f" % table[end][0] for table in (stage, closing) if table is not None]
+        row += ["%.1f" % signoff[end][0], "%+.1f" % (own[end][0] - signoff[end][0])]
         rows.append(row)
-    heads = ["Start", "End", "Stage (ps)"]
-    if closing is not None:
-        heads.append("Closing (ps)")
-    heads += ["Sign-off (ps)", "Stage - sign-off"]
+    heads = ["Start", "End"]
+    heads += [head for head, table in (("Stage (ps)", stage), ("Closing (ps)", closing)) if table is not None]
+    heads += ["Sign-off (ps)", ("Stage" if stage is not None else "Closing") + " - sign-off"]
     print(sys.argv[5])
     print()
     print("\n".join(simple_table(heads, rows)))
-    spread = [stage[end][0] - signoff[end][0] for end in signoff]
+    spread = [own[end][0] - signoff[end][0] for end in signoff]
     print()
-    print("Over all %d ends the stage read between %+.1f and %+.1f ps of the sign-off's hold." %
-          (len(spread), min(spread), max(spread)))
+    print("Over all %d ends the %s read between %+.1f and %+.1f ps of the sign-off's hold." %
+          (len(spread), own_name, min(spread), max(spread)))
 
 
 if __name__ == "__main__":
