@@ -177,6 +177,7 @@ The block's own static drop, from the strap ends to every cell and SRAM pin, is 
 limit of 3% (run R017, an estimate, since each SRAM is taken at a fixed 3 mW). The drops of the
 block and of the chip's grid add. If the rail's whole static budget is the 3% of the
 specification, the chip's grid may drop at most 1.0% (7 mV) down to the strap ends.
+Section 12.4 gives the split for the 1228.8 MHz grade, whose own drop is larger.
 
 5 Clocks
 ========
@@ -402,3 +403,114 @@ constants of each mode in Tables 9 and 10, and 67,814 timed endpoints, as Table 
 because the sign-off also counts the bypass gate input ``u_bypass/A2`` of each reset
 synchronizer under the false hold path from its port in the func mode, while the table counts
 it under the port's bound only, since the pin has no hold check.
+
+12 The 1228.8 MHz grade
+=======================
+
+The 1228.8 MHz grade is the same ``dmap`` block with ``clk_core`` at 813.8 ps (specification,
+section 11). It has the ports, outline, pins, supply grid and scan chains of the released grade,
+``clk_ahb`` keeps 2.5 ns, and both clocks keep 10 ns in the shift mode. Its sign-off level is
+``dmap_1228``. This section gives what differs for the grade, and all that it does not name is
+as in sections 1 to 11. The grade's figures come from run R020, the sign-off of the grade's
+layout (commit c991116), and the released figures from run R017. Run R020 passed every check of
+the level but the record check, whose row is written by a release run.
+
+12.1 Hand-off views
+-------------------
+
+``make views GRADE=1228`` writes the grade's views into ``build/views_1228/``, and
+``make views-commit GRADE=1228`` copies them into ``views/dmap_1228/``. The committed views are
+the LEF ``dmap.lef``, the timing models ``dmap_slow.lib``, ``dmap_typical.lib`` and
+``dmap_fast.lib``, and the mode SDCs ``dmap_func.sdc`` and ``dmap_shift.sdc``. The sign-off's
+rebuilt check compares them with the built ones as in section 2.2 (entries ``[[rebuilt]]`` in
+``signoff/dmap_1228.toml``), and it passed in run R020. The banner of each hand-off SDC names
+the reference pins chosen on the grade's layout, which take the place of those in Table 2.
+
+The grade's LEF differs from the released one only by two obstruction layers over the whole
+outline, SLVTN and SLVTP, which carry the SLVT implant. Size, pins and metal obstructions are
+the same. Both grades keep the cell name ``dmap``, so a chip uses one grade or the other.
+
+12.2 Clocks
+-----------
+
+Table 12 gives the insertion delay and skew of each tree from the project's own clock check, on
+the sign-off's parasitics and without derates, and the sign-off's mean arrival at the registers,
+from which the port budgets count (run R020). A top that reads the block by its timing model
+counts the budgets from the clock edge plus these arrivals.
+
+======  ==============  ==========  =============  ==============  ==========  =============
+corner  clk_core        clk_core    clk_core mean  clk_ahb         clk_ahb     clk_ahb mean
+        insertion (ps)  skew (ps)   arrival (ps)   insertion (ps)  skew (ps)   arrival (ps)
+======  ==============  ==========  =============  ==============  ==========  =============
+SS      314.9           59.5        288.9          105.2           5.0         99.3
+TT      243.7           44.6        221.0          75.3            4.7         70.9
+FF      203.3           35.9        182.3          58.3            4.4         54.9
+======  ==============  ==========  =============  ==============  ==========  =============
+
+Against the released grade's own check in section 5, the ``clk_core`` insertion is 8.9 to
+9.8 ps longer, and its skew is 3.9 ps smaller at SS, the same at TT and 2.6 ps larger at FF.
+
+12.3 Port timing
+----------------
+
+Table 13 gives the delay outside the block in the functional mode at 813.8 ps. The shift mode
+keeps the budgets of Table 7.
+
+=================================  ============  =====================
+ports                              clock         functional (max/min)
+=================================  ============  =====================
+``eq_*`` inputs and ``eq_ready``   ``clk_core``  360 / 0 ps
+``llr_*``                          ``clk_core``  450 / 0 ps
+``ahb_*``                          ``clk_ahb``   1,250 / 0 ps
+``scan_*`` of chains 0 to 14       ``clk_core``  406.9 / 0 ps
+``scan_in[15]``, ``scan_out[15]``  ``clk_ahb``   1,250 / 0 ps
+``rst_core_n``, ``rst_ahb_n``      own clock     one period, no hold
+=================================  ============  =====================
+
+Table 14 gives the worst port slack of each interface in the functional mode, setup at SS and
+hold at FF, in ps. A port in parentheses is the one of the worst path. The sign-off lists only
+the worst path at each endpoint, so a path from an input is not shown where another start beats
+it at the same endpoint.
+
+====================  ========================  ========================  ====================
+interface             setup at SS, run R020     hold at FF, run R020      run R017 setup / hold
+====================  ========================  ========================  ====================
+equalizer inputs      103.0 (``eq_dss``)        11.0 (``eq_collide[0]``)  175.4 / 19.1
+``eq_ready``          258.2                     66.1                      348.0 / 62.9
+``llr_ready``         37.1                      15.6                      70.4 / 22.3
+LLR outputs           147.6 (``llr_data[40]``)  53.0 (``llr_data[36]``)   251.6 / 47.8
+AHB inputs            954.3                     10.7 (``ahb_addr[3]``)    948.6 / 10.8
+AHB outputs           1085.7                    45.0                      1049.8 / 45.5
+scan inputs           182.8 (``scan_in[8]``)    13.2 (``scan_in[15]``)    197.2 / 13.3
+scan outputs          142.2                     36.9                      210.1 / 44.1
+====================  ========================  ========================  ====================
+
+Hold is met with at least 9.6 ps to spare at FF and 18.8 ps at SS in both modes, on every path,
+ports included (run R020). As for the released grade, the block keeps 8 ps of that for flat
+timing at the top.
+
+12.4 Power and supply
+---------------------
+
+The grade draws 82.4 mW at TT on the mixed workload, against 77.6 mW for the released grade
+(run R020, an estimate). The supply straps and pins are those of section 4, and the chip feeds
+them in the same way. The block's own static drop is 2.11% (14.8 mV) on VDD and 2.08%
+(14.5 mV) on VSS at 0.7 V (run R020, an estimate). The drops of the block and of the chip's grid
+add, so with this grade the chip's grid may drop at most 3% less the grade's drop on each rail,
+as Table 15 gives. A chip grid that kept the 1.0% (7 mV) of section 4 would take the grade's
+rails above 3%.
+
+====  ===============  ======================  =====================
+rail  block's drop     chip's grid, at most    released grade, chip
+====  ===============  ======================  =====================
+VDD   2.11% (14.8 mV)  0.89% (6.2 mV)          1.0% (7 mV)
+VSS   2.08% (14.5 mV)  0.92% (6.5 mV)          1.0% (7 mV)
+====  ===============  ======================  =====================
+
+12.5 Cells
+----------
+
+SLVT cells make up 20.8% of the grade's standard cells (16,191 of 77,799), against the
+specification's cap of 25%. The leakage at TT is 1.26 mW, against 1.14 mW for the released grade
+(run R020, an estimate). The hold repair placed 1,151 hold cells, all LVT, against the released
+grade's 1,211. The 98 clusters of spare cells are as released (section 9).

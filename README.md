@@ -7,7 +7,9 @@ to two LTE neighbours, keeps a per-tone estimate of each neighbour's gain in eig
 SRAMs, and scores every element under up to four hypotheses (no CRS, either neighbour, both) in
 two hypothesis units, so that an element that collides with both neighbours takes two cycles.
 The block is one flat level on ASAP7 with a seven-metal stack (M8 and M9 removed), clocked at
-1105.92 MHz, with an AHB-Lite register port on an asynchronous 400 MHz clock.
+1105.92 MHz, with an AHB-Lite register port on an asynchronous 400 MHz clock. A second speed
+grade, `dmap_1228`, runs the same frozen design at 1228.8 MHz; it has its own layout and views
+and is built from the same checkout with `GRADE=1228`.
 
 ![Routed layout](doc/dmap_routed.png)
 
@@ -67,6 +69,36 @@ names its run (runs/) and the commit that made it.
 | timing models against the sign-off | within 5 ps (own check) | 27 port checks at SS, TT, FF within 0.7 ps | R017, 49e9e3f |
 | metal-only ECO on the spare cells | base layers unchanged | a removed gate and an added spare flop on the clock tree: frozen, routing, LVS and DRC passed, the bench fails on each planted change | R018, 768775e |
 
+### The 1228.8 MHz grade
+
+The grade `dmap_1228` (specification, section 11) is the released design laid out again for a
+core clock of 813.8 ps, with SLVT cells on the repair's paths, in the released outline with the
+released pins, macros, grid and scan chains. Its whole sign-off (`make signoff GRADE=1228`, run
+R020) passed every check but the record, which holds no row for the grade until a run with
+`RECORD=1` writes it, and the project's own checks passed. Its hand-off views are committed in
+views/dmap_1228/. The routed layout is in `doc/dmap_1228_routed.png`.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| core clock, setup slack at SS | >= 0 at 813.8 ps | +24.0 ps, sign-off, func | R020, c991116 |
+| hold slack at FF | >= 0, 8 ps kept for the top | +9.6 ps, func and shift | R020, c991116 |
+| hold slack at SS | >= 0, 8 ps kept for the top | +18.8 ps, func and shift | R020, c991116 |
+| closing report against the sign-off | within 2 ps | equal in every path group at SS and FF, both modes | R020, c991116 |
+| `llr_ready` setup slack at SS | >= 0 | +37.1 ps (credit counter), +44.5 ps (output queue) | R020, c991116 |
+| throughput, worst load | >= 1220 Meps | 1228.8 Meps | R020 bench, c991116 |
+| throughput, both neighbours colliding | >= 600 Meps | 609.6 Meps | R020 bench, c991116 |
+| latency, input to LLR | <= 24 cycles | 20 cycles (16.3 ns) | R020 bench, c991116 |
+| die area | <= 38,289 um2 | 38,289 um2, die, pins and macros equal to the released placement | R020, c991116 |
+| clock skew / insertion at SS | <= 80 ps / <= 350 ps | 59.5 ps / 314.9 ps (own check) | R020, c991116 |
+| clock-pin slew at TT | <= 60 ps | 50.5 ps (sign-off clocks) | R020, c991116 |
+| SLVT share | <= 25% of cells | 20.8%, 16,191 of 77,799 cells | R020, c991116 |
+| grid share of M6 / M7 tracks | <= 35% | 29.7% / 34.2% (own check) | R020, c991116 |
+| static IR drop per rail | <= 3% | VDD 2.11%, VSS 2.08% (estimate) | R020, c991116 |
+| power, mixed workload at TT | - | 82.4 mW (estimate) | R020, c991116 |
+| hold cells | released 1,211 | 1,151: 212 on scan-in, 685 on data, 174 on SRAM inputs, 80 on short branches | R020, c991116 |
+| scan chains, signals on M2 to M7, control outputs after reset | as released | passed (own checks) | R020, c991116 |
+| hand-off views against the rebuilt ones | equal | 6 of 6 equal (sign-off rebuilt check) | R020, c991116 |
+
 Paths that touch the SRAMs, the power and the IR drop are estimates, since the SRAM's timing
 view is typical only and its power a fixed 3 mW.
 
@@ -79,11 +111,12 @@ does not measure.
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes, release notes |
-| `views/` | hand-off views: LEF abstract, timing models at SS, TT and FF, SDC of each mode |
+| `views/` | hand-off views: LEF abstract, timing models at SS, TT and FF, SDC of each mode; those of the 1228.8 MHz grade in views/dmap_1228/ |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact reference model and its self-check |
 | `tb/` | self-checking top-level testbench, simulation cell models |
-| `constraints/` | SDC for the functional and scan-shift modes |
+| `constraints/` | SDC for the functional and scan-shift modes, and the 1228.8 MHz grade's functional SDC |
+| `designs/` | the 1228.8 MHz grade's design file for the sign-off |
 | `flow/` | stack derivation and layout stages (OpenROAD Tcl) |
 | `tools/` | tool commands, synthesis script and tool notes (see tools/README.rst) |
 | `scripts/` | table generators and the project's own checks |
@@ -98,7 +131,7 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants on the RTL, the bench with the estimator probe at two units and short runs at four, the mutant proof, the model check, the flow to legal placement, equivalence of the stitched netlist, the floorplan check and early sign-off (about 8 minutes) |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants on the RTL, the bench with the estimator probe at two units and short runs at four, the mutant proof, the model check, the flow to legal placement, equivalence of the stitched netlist, the floorplan check and early sign-off; then for the 1228.8 MHz grade the check of its generated files, its bench, its flow to legal placement, its floorplan check against the released placement and its early sign-off (about 12 minutes) |
 | `make bench` | the testbench's eleven runs under the sign-off command (tb/README.rst) |
 | `make bench-two`, `make bench-four` | the bench in the simulator with the estimator probe, every run at two units, short runs at four |
 | `make bench-draws` | every bench run over 40 stimulus draws, failing near any score limit (not in CI) |
@@ -113,6 +146,9 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 | `make metal-eco ECO_NETLIST=... ECO_DIR=...` | a changed copy of the hand-off netlist made in metal alone on the spare cells, rerouted, extracted and timed in its own folder (integration notes, section 9) |
 | `make own-checks` | the project's own checks on the final layout and its hand-off views |
 | `make signoff` | the layout, the check of the supply sources, the whole sign-off run and the own checks (about 45 minutes, up to 36 GB); `RECORD=1` writes the figures into runs/signoff.csv |
+| `make ... GRADE=1228` | any of the targets above for the 1228.8 MHz grade, in build/layout_1228, build/views_1228 and views/dmap_1228 |
+| `make grade-files` | checks that the grade's design file and functional constraints are those that `scripts/grade_files.py write` makes from the released ones |
+| `make cone-slack GRADE=1228` | the setup slack of every end in the `llr_ready` cones (build/checks_1228/cone_slack) |
 
 ## Open items
 
@@ -131,6 +167,10 @@ No sign-off check fails and signoff/pending is empty. These stay open in the pro
   Mutant 23 is caught only by a stream that steps back within a word, outside the ascending
   order that the specification asks for.
 - The estimator's swap guard cannot be reached from the ports and stays unexercised.
+- The 1228.8 MHz grade's repair changed cells to SLVT on paths that already met as well, so its
+  20.8% of SLVT cells is more than the failing cones need (R019); a repair confined to failing
+  paths was not tried. The late launch clock of release 1.1's worst path (53 ps, through a copy
+  of a clock gate with 17 loads) was not mended, since the grade met its period without it.
 - The timing models' clock-to-output arcs carry no derate, so the top must derate the model as
   any cell (integration notes, section 10).
 - The metal-only ECO stage maps only functions that the spare clusters hold (no XOR, AND or
