@@ -500,6 +500,7 @@ EXCEPTIONS_LIBS        := $(filter-out %/$(notdir $(SEQUENTIAL_SS)),$(SLOW_LIBS)
 .PHONY: exceptions
 
 exceptions: $(SEQUENTIAL_SS)
+	@[ -z "$(GRADE)" ] || { echo "exceptions: the tables are written for the released grade only"; exit 1; }
 	@rm -f $(foreach mode,$(MODES),$(EXCEPTIONS_DIR)/$(mode).tsv)
 	@failed=0; \
 	for mode in $(MODES); do \
