@@ -230,3 +230,118 @@ inverter and a status bit on a spare flip-flop on the layout of release 1.1. Bot
 layouts passed the frozen, routing, LVS and DRC checks, with changed wires in the DRC deck's
 sampled windows this time, and the gate-level simulation failed on both planted changes, as it
 must. The released layout and views do not change.
+
+5 Release 1.2
+=============
+
+Release 1.2 of the ``dmap`` block is commit 83e906f. It adds the 1228.8 MHz grade
+``dmap_1228`` beside the released grade, which stays as released 1.1: the same configuration,
+constraints, layout and views, and a rebuild at 83e906f gives the final DEF and GDS of 1.1
+byte for byte. Both grades were signed off from one clean checkout of that commit in run R021.
+
+5.1 The grade added
+-------------------
+
+Modems that run the core at 40 times the 30.72 MHz sample base need the block at 1228.8 MHz, a
+period of 813.8 ps. The grade is the same design: the RTL frozen at 0cc2e53 at two hypothesis
+units, the same model, testbench, SRAMs, outline, pins, grid and scan chains. Only the
+implementation differs (specification, section 11):
+
+- its own sign-off level with the locked limits of the grade, a design file with
+  ``clk_core`` at 0.8138 ns and functional constraints that differ from the released ones
+  only in the core period, both written by ``scripts/grade_files.py`` and checked in CI,
+- the released synthesized netlist in the released core, taken as given, so that pins,
+  macros and grid are those of 1.1 (the floorplan check compares them),
+- the kit's SLVT combinational cells available to the layout's setup repair, 20.8% of the
+  standard cells against a cap of 25%,
+- the hold repair on condition-free flip-flop views in every stage, so that the shift mode's
+  repair sees the registers behind the clock gates too (the weakness of 1.1 mended at its
+  depth for the new layout), keeping 30 ps of setup and LVT hold cells,
+- its own layout, views (``views/dmap_1228/``), records (R019 to R021) and worst-path tables
+  (``runs/worst_paths_1228.rst``).
+
+``make`` builds the grade with ``GRADE=1228``. The released grade's commands are unchanged.
+
+5.2 Checksums
+-------------
+
+Table 5 gives the checksums of the grade's built hand-off files from the release run. The
+released grade's files equal those of table 3.
+
+======================================  ================================================================
+file                                    sha256
+======================================  ================================================================
+``build/layout_1228/final.gds``         b2b7103a8d564b5245c94e4b41ec723e748636dff1f2ccbb069eea396c57bd83
+``build/layout_1228/final.def``         0c9c1b5c3ec74771ffb7f1fe2d22ce6a45964f9150be425f2be8b0589dfe7a1f
+``build/views_1228/dmap.v``             a70d0612fadf81634c20109338d62922c6603f8c16a1f77997b2a02bdfa66acf
+``build/views_1228/dmap_slow.spef``     5529fc6120ecd5c6ce00f4bbc6e6f104c33b087debe5fc8b5df8e4139a046855
+``build/views_1228/dmap_typical.spef``  cd2240020db1bc6ee1d5496b8d889aaeb3ff872ecc5232f127048ed149d35c74
+``build/views_1228/dmap_fast.spef``     da59ca991d3c7cf6ecc339a8fb6e8302a167072e4ce06402d1fdae063ef34f5a
+======================================  ================================================================
+
+5.3 Sign-off
+------------
+
+A clean checkout of commit 83e906f beside the locked limits ran, one after the other (run R021):
+
+- ``make signoff RECORD=1``: status 0, SIGNOFF PASS for ``dmap`` with 29 checks passed, every
+  own check passed, and the final DEF, GDS, netlist and SPEF of release 1.1,
+- ``signoff run signoff/dmap.toml --release``: SIGNOFF PASS, 30 checks passed, the record
+  compared,
+- ``make signoff GRADE=1228 RECORD=1``: status 0, SIGNOFF PASS for ``dmap_1228`` with 29 checks
+  passed, every own check passed, and the grade's record written into ``runs/signoff.csv``,
+- ``signoff run signoff/dmap_1228.toml --release``: SIGNOFF PASS, 30 checks passed, the record
+  compared.
+
+The lock and the rebuilt views were compared in every run.
+
+Table 6 gives the figures of both grades from the release run. Figures that rest on the SRAM's
+typical-only timing view or its fixed 3 mW are estimates.
+
+=====================================  ===========================  ===========================
+figure                                 released grade               1228.8 MHz grade
+=====================================  ===========================  ===========================
+``clk_core`` period                    904.2 ps                     813.8 ps
+setup slack at SS, func                +31.0 ps                     +24.0 ps
+hold slack at FF, func and shift       +9.1 ps                      +9.6 ps
+hold slack at SS, func and shift       +19.1 ps                     +18.8 ps
+throughput, worst load                 1106.0 Meps (>= 1100)        1228.8 Meps (>= 1220)
+throughput, both neighbours colliding  548.7 Meps (>= 540)          609.6 Meps (>= 600)
+latency                                20 cycles (<= 24)            20 cycles (<= 24)
+die area                               38,289 um2                   38,289 um2
+static IR drop, VDD / VSS              2.00% / 2.00% (estimate)     2.11% / 2.08% (estimate)
+chip grid's share of the 3%            1.0% (7 mV)                  0.89% / 0.92% (6.2 / 6.5 mV)
+power, mixed workload at TT            77.6 mW (estimate)           82.4 mW (estimate)
+clock skew / insertion at SS (own)     63.4 / 305.1 ps              59.5 / 314.9 ps
+SLVT share                             0%                           20.8%
+grid share of M6 / M7 tracks           29.7% / 34.2%                29.7% / 34.2%
+placed standard cells                  81,825 (1,211 hold)          77,799 (1,151 hold)
+mutants caught                         29 of 30, 16 of 20           29 of 30, 16 of 20
+line / branch coverage                 99.5% / 99.3%                99.5% / 99.3%
+=====================================  ===========================  ===========================
+
+5.4 Open items
+--------------
+
+No sign-off check fails in either grade and the pending lists are empty. The open items of
+section 3.4 stand for the released grade. For the 1228.8 MHz grade:
+
+- Its setup repair changed cells to SLVT on paths that already met as well, so its 20.8% of
+  SLVT cells is more than the failing cones need (R019). A repair confined to failing paths was
+  not tried.
+- The late launch clock of 1.1's worst path (53 ps, through a copy of a clock gate with 17
+  loads) was not mended, since the grade met its period without it.
+- The grid share of M7 stays 34.2% against 35%, and the grade's static drop leaves the chip's
+  grid 0.89% on VDD, less than the 1.0% of the released grade (integration notes, section 12).
+- The grade's timing models, like the released ones, carry nominal clock-to-output arcs.
+- Both grades share the platform, the netlist and their stamps in one checkout, so two makes
+  that renew those stamps at the same time collide: a checkout builds one grade at a time.
+
+5.5 Rebuilding release 1.1
+--------------------------
+
+The released grade at commit 83e906f is release 1.1 byte for byte: ``make layout`` or
+``make signoff`` in a clean clone of 83e906f rebuilds the GDS, netlist and SPEF of table 3, as
+run R021 did. Commit 49e9e3f itself rebuilds them as well, but its lock copy predates the
+grade's locked limits, so beside the current locked files its lock check is expected to fail.
+That was not run again for release 1.2.

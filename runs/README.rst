@@ -38,6 +38,7 @@ R017  49e9e3f  release run      +31.0       0         +9.1       0         0    
 R018  768775e  metal ECO trial  +30.7 (10)  0         +9.1 (10)  -         0    18,690 (12)  r018_metal_eco_trials_1_1.rst
 R019  c991116  routed GDS       +24.0 (13)  0         +9.6 (13)  0         0    18,336 (14)  r019_grade_1228_layout.rst
 R020  c991116  whole sign-off   +24.0       0         +9.6       0         0    18,336 (14)  r020_grade_1228_signoff.rst
+R021  83e906f  release run      +24.0 (15)  0         +9.6 (15)  0         0    18,336 (15)  r021_release_1_2.rst
 ====  =======  ===============  ==========  ========  =========  ========  ===  ===========  ===================================
 
 Notes to the table:
@@ -71,3 +72,6 @@ Notes to the table:
 14. The 1228.8 MHz grade: 16,191 SLVT cells and 1,151 hold cells. Placed standard-cell area as
     sign-off counts it (12,718 um2) plus macro area. R020 ran ``make signoff GRADE=1228`` in the
     working checkout; only the record, not yet written for the grade, failed.
+15. Release 1.2 from a clean checkout: the 1228.8 MHz grade's figures; the released grade's
+    run in the same checkout repeated R017's figures, and its final DEF and GDS equal those of
+    release 1.1.

@@ -17,3 +17,21 @@ dmap,setup_slack_ns,0.031002
 dmap,synth_cells,71619
 dmap,timed_endpoints,67814
 dmap,wire_length_um,456417
+dmap_1228,bench_collide_throughput_meps,609.6
+dmap_1228,bench_latency_cycles,20
+dmap_1228,bench_mixed_end_ns,116647
+dmap_1228,bench_mixed_start_ns,43136.7
+dmap_1228,bench_throughput_meps,1228.8
+dmap_1228,cell_area_um2,12717.5
+dmap_1228,core_area_um2,26376.7
+dmap_1228,die_area_um2,38288.7
+dmap_1228,excepted_endpoints,8294
+dmap_1228,exceptions,36
+dmap_1228,hold_slack_ns,0.009555
+dmap_1228,max_delays_ns,13.3138
+dmap_1228,period_ns,0.8138
+dmap_1228,power_mw,82.3882
+dmap_1228,setup_slack_ns,0.02403
+dmap_1228,synth_cells,71619
+dmap_1228,timed_endpoints,67840
+dmap_1228,wire_length_um,447518

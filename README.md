@@ -20,6 +20,14 @@ edge. The legally placed design is in `doc/dmap_layout.png`.
 
 ## Status
 
+**Release 1.2 is commit 83e906f.** It holds two grades of the block. From one clean checkout
+of that commit (run R021), `make signoff RECORD=1` and `make signoff GRADE=1228 RECORD=1` each
+rebuilt every result to the GDS and the hand-off views and gave SIGNOFF PASS (29 checks passed)
+with the project's own checks passing too, and `signoff run ... --release` gave SIGNOFF PASS
+with 30 checks passed, the record compared, on both `signoff/dmap.toml` and
+`signoff/dmap_1228.toml`. The released grade at 1105.92 MHz is release 1.1 byte for byte: its
+final DEF, GDS, netlist and SPEF have the checksums of release 1.1.
+
 **Release 1.1 is commit 49e9e3f.** `make signoff RECORD=1`, run in one call from a clean
 checkout of that commit, rebuilt every result to the GDS and the hand-off views, and the
 sign-off command gave SIGNOFF PASS (29 checks passed) in both modes, with the project's own
@@ -27,7 +35,7 @@ checks passing too. `signoff run signoff/dmap.toml --release` on the same build 
 PASS with 30 checks passed, the record compared too (run R017). Against release 1.0 (commit 4aeeb90, R014) it
 repairs hold once, on the sign-off's parasitics and reference pins, so that at least 8 ps of
 hold stay inside the block on every path, and its closing timing report equals the sign-off's.
-The release notes (doc/releases.rst) list both releases, the checksums of the GDS, netlist and
+The release notes (doc/releases.rst) list the releases, the checksums of the GDS, netlist and
 SPEF, and what is open.
 
 The design point is two hypothesis units (`HYP_UNITS` = 2, the RTL's default); four units
@@ -73,10 +81,11 @@ names its run (runs/) and the commit that made it.
 
 The grade `dmap_1228` (specification, section 11) is the released design laid out again for a
 core clock of 813.8 ps, with SLVT cells on the repair's paths, in the released outline with the
-released pins, macros, grid and scan chains. Its whole sign-off (`make signoff GRADE=1228`, run
-R020) passed every check but the record, which holds no row for the grade until a run with
-`RECORD=1` writes it, and the project's own checks passed. Its hand-off views are committed in
-views/dmap_1228/. The routed layout is in `doc/dmap_1228_routed.png`.
+released pins, macros, grid and scan chains. It is signed off in release 1.2 (run R021: SIGNOFF
+PASS, and `--release` PASS with its record compared), with the project's own checks passing.
+The first whole sign-off of the same layout (R020) gave every figure below; R021 repeated them
+on the same final DEF. Its hand-off views are committed in views/dmap_1228/. The routed layout
+is in `doc/dmap_1228_routed.png`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -167,6 +176,8 @@ No sign-off check fails and signoff/pending is empty. These stay open in the pro
   Mutant 23 is caught only by a stream that steps back within a word, outside the ascending
   order that the specification asks for.
 - The estimator's swap guard cannot be reached from the ports and stays unexercised.
+- Both grades share the platform, the synthesized netlist and their stamps in one checkout, so
+  two makes that renew those stamps at the same time collide: build one grade at a time (R021).
 - The 1228.8 MHz grade's repair changed cells to SLVT on paths that already met as well, so its
   20.8% of SLVT cells is more than the failing cones need (R019); a repair confined to failing
   paths was not tried. The late launch clock of release 1.1's worst path (53 ps, through a copy
