@@ -2,8 +2,9 @@
 # ----------------------------------------------------------------------------
 # hold_table.py: worst hold ends by stage and sign-off
 # ----------------------------------------------------------------------------
-"""Lists the worst hold ends at FF of the functional mode, with the slack that
-the hold ECO stage, the closing report and the sign-off each read. A layout
+"""Lists the worst hold ends of one mode and corner, with the slack that the
+hold ECO stage (functional mode at FF only), the closing report and the
+sign-off each read. A layout
 from before the closing report existed takes - for CLOSING_TSV, and a mode
 or corner that the stage does not list takes - for STAGE_TSV.
 

@@ -165,9 +165,11 @@ No sign-off check fails and signoff/pending is empty. These stay open in the pro
 
 - The block holds 1,211 hold cells against about 1,000 in the plan; the hold repair's margin
   over 8 ps and the shift mode account for the difference (R016).
-- The hold repair chooses its shift-mode reference pins among the registers that no clock gate
-  drives, because the timer drops the gated clocks with the test enable held at 1 (R017). The
-  sign-off reads the same worst hold in both modes.
+- The released grade's hold repair chooses its shift-mode reference pins among the registers
+  that no clock gate drives, because the timer drops the gated clocks with the test enable held
+  at 1 (R017). The sign-off reads the same worst hold in both modes. The 1228.8 MHz grade reads
+  the condition-free flip-flop views in every stage, so its repair and its reference pins see
+  the gated registers too (R019).
 - The grid takes 34.2% of the M7 tracks by the own check, 0.8 points under the limit.
 - Size: 71,619 synthesized cells at two units against the requirements' estimate of about
   50,000; the planned size is now that count (specification, section 10.4).
