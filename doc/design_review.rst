@@ -550,3 +550,62 @@ grade's plan, and are not the findings S1 to S6 of table 1.
        (specification 11.5).
      - The 20 worst hold ends at FF and SS in both modes, and the hold cells by class, in run
        R020.
+
+8 Review of the output-stall ECO
+================================
+
+The plan of the ECO revision (specification, section 12) was reviewed with the released
+interface, RTL, constraints, the metal-only ECO stage and the records of its trials, and
+concrete cases were worked through it. Chain balance with two more flip-flops (a spread of
+0.3%), the spare supply for about 20 cells, the absence of a new clock-domain crossing, the
+port-register skew and the registered stall path of about 450 ps over about 245 um against
+786.8 ps were found sound. Table 7 lists the faults that were shown, each fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - The first plan put a sticky bit in STATUS, cleared by writing 1 to COMMAND bit 1. The
+       read of STATUS and the clearing write are two bridge accesses, applied in the core at
+       least about 15 ns apart (17 core cycles at 904.2 ps, 19 at 813.8 ps). A stall in cycles
+       c+3 to c+7 after the read at c sets the flag by c+9, and the clear at c+17 removes it,
+       so the next slot reads 0 although its LLRs were late. Clearing on a STATUS read instead
+       would let every poll of READ_BANK or SWAP_BUSY clear the flag.
+     - serious
+     - The flag has its own register, STALL at 0x038, cleared by its own read in the core
+       cycle that applies the read, and a set in that cycle wins. COMMAND and STATUS are
+       unchanged (specification 12.1, interface section 6).
+     - The patched testbench's ``stall_read`` test: a stall in the cycles before, in and after
+       the cycle that applies a STALL read, a STATUS poll that leaves the flag set, and a write
+       to STALL that changes nothing.
+   * - E2
+     - Up to 48 um of new clock wire and an SDFHx1 clock pin add about 7 to 9 fF to a leaf. A
+       BUFx4 leaf driver at FF slows by about 0.59 ps/fF, so the leaf's sinks are clocked
+       about 4 to 5 ps later. The releases leave hundreds of ends at 9.5 to 9.7 ps of hold, so
+       an end captured on that leaf falls to about 5 ps, below the 8 ps kept for the top,
+       while the sign-off's bar of 0 still passes.
+     - serious
+     - The leaf is chosen by the hold slack of the ends that its sinks capture, with the
+       clock wire kept short, and the hold scope covers every end captured by a sink of a
+       rerouted leaf, in both modes at FF and SS (specification 12.4).
+     - The ECO levels' table of the 20 worst hold ends at FF and SS in both modes, with the
+       ends on each rerouted leaf before and after the change.
+   * - E3
+     - The stall condition is one NOR2 of the ``llr_valid`` register's inverted output and
+       ``llr_ready``. A synchronous reset on the stall register adds a third input, which the
+       spare clusters lack, and two or three more gates on the ``llr_ready`` branch. The reset
+       cannot be seen in function, since ``llr_valid`` clears at the first reset edge and the
+       flag's own reset removes the stray stall, so a mutant that drops it survives. A NOR2 on
+       the port net itself would also break the rule that a port meets only buffers and
+       inverters.
+     - minor
+     - The stall register has no reset, with the reason written in the RTL, and it takes
+       ``llr_ready`` after the port's input buffer (specification 12.2).
+     - The equivalence of the ECO's final netlist with the patched RTL, and the mutant run on
+       the patched copy.

@@ -188,7 +188,7 @@ CONTROL write applied at the edge that accepts an     The element uses the value
 element                                               every stage.
 core reset between the two cycles of an element       The element is dropped with every other element in
 that collides with both neighbors                     flight; nothing of its first cycle survives.
-release of rst_core_n and rst_ahb_n                  The order is free, and so is releasing both in one
+release of rst_core_n and rst_ahb_n                   The order is free, and so is releasing both in one
                                                       cycle. The AHB side answers ERROR until the core's
                                                       release has crossed to it.
 element with eq_crs_last that collides with both      The bank swap waits for the element's second cycle,
@@ -204,4 +204,60 @@ two hypotheses with equal N_h                         The lower hypothesis index
 AHB accesses back to back                             One access at a time. The next address phase is
                                                       taken only when the data phase before it completes,
                                                       so accesses are applied in the bus order.
+====================================================  ====================================================
+
+6 ECO revision: output-stall flag
+=================================
+
+The ECO revision of the block (levels ``dmap_stall`` and ``dmap_1228_stall``) adds one register
+to table 2 and changes nothing else at the ports. In that revision 0x038 is a valid address,
+and every address above it still gives an ERROR response. The released levels ``dmap`` and
+``dmap_1228`` do not have the register and answer 0x038 with ERROR. Table 4 gives the register.
+
+=======  ==================  ====  ===========  ===================================================
+offset   name                type  reset        fields
+=======  ==================  ====  ===========  ===================================================
+0x038    STALL               RC    0x00000000   [0] OUTPUT_STALLED, set one ``clk_core`` cycle after
+                                                each cycle with ``llr_valid`` 1 and ``llr_ready`` 0
+=======  ==================  ====  ===========  ===================================================
+
+A read returns OUTPUT_STALLED as it stands in the core cycle in which the bridge applies the
+read, and clears it at the end of that cycle. A write is answered OKAY and changes nothing.
+Bits 31 to 1 read 0. The flag is set only through the output handshake. A read of STATUS, or any
+other access, leaves it unchanged. A core reset clears the flag, and an AHB reset alone leaves
+it. Every read clears the flag, so only one agent may read STALL.
+
+Table 5 gives the outcome wherever a request meets the flag.
+
+====================================================  ====================================================
+case                                                  outcome
+====================================================  ====================================================
+stall (``llr_valid`` 1, ``llr_ready`` 0) in the       The set wins. The read returns the flag as it stood
+cycle before the core cycle that applies a STALL      in that cycle, and the flag is 1 afterwards, so the
+read                                                  next read returns 1.
+stall in the core cycle that applies a STALL read     The read returns the flag as it stood, and the flag
+                                                      is cleared. The stall sets it again one cycle
+                                                      later, so the next read returns 1.
+stall in the cycle after the core cycle that          The read returned the flag before it, and the stall
+applies a STALL read                                  sets it again. The next read returns 1.
+STATUS read while the flag is set                     STATUS is returned as before, and the flag stays
+                                                      set.
+write to STALL                                        OKAY response; the flag keeps its value.
+core reset, in mid-traffic or not                     The flag is cleared, and so is a stall seen in the
+                                                      last cycle before the reset. A read of STALL in the
+                                                      first cycle after the reset returns 0, unless a
+                                                      stall has been seen since.
+AHB reset alone                                       The flag keeps its value. The first read of STALL
+                                                      that completes after the reset returns it and
+                                                      clears it.
+read of STALL in the first cycle after a reset        After a core reset the access gets ERROR until the
+                                                      release has crossed (table 3). The first read that
+                                                      completes with OKAY returns 0 unless a stall has
+                                                      been seen since the release. After an AHB reset
+                                                      alone the read returns the flag.
+both resets together                                  The flag is cleared.
+AHB reset during a STALL read                         The core may have applied the read before the
+                                                      reset, which clears the flag, while the master
+                                                      gets no data. Software counts a STALL read that an
+                                                      AHB reset interrupted as a read of 1.
 ====================================================  ====================================================

@@ -948,3 +948,113 @@ it would reach about 3.2%. For this grade the chip's grid gets 3% less the grade
 worst drop, per rail, about 0.8% (5.6 mV at 0.7 V). The integration notes give the measured
 figure. The power and IR-drop figures of this section are estimates, since each SRAM is taken
 at a fixed 3 mW.
+
+12 ECO revision: output-stall flag
+==================================
+
+The latency limit of 24 cycles (section 1) holds only while the decoder keeps ``llr_ready``
+high, and the HARQ timeline is planned on it. The ECO revision adds a sticky flag with which
+firmware can tell a slot in which the decoder held ``llr_ready`` low. It is made as a functional
+ECO on both released layouts, in the metal layers alone. The RTL, testbench, constraints and
+layout scripts of the releases stay as they are and still build the released databases byte
+for byte. The change is kept as two patches in ``eco/output_stalled/``, one for the RTL and one
+for the testbench, which ``make`` applies to a copy of ``rtl/`` and ``tb/``.
+
+Table 13 names the two ECO levels.
+
+=========================  ============================  ================================
+item                       1105.92 MHz                   1228.8 MHz
+=========================  ============================  ================================
+sign-off level             ``dmap_stall``                ``dmap_1228_stall``
+configuration              ``signoff/dmap_stall.toml``   ``signoff/dmap_1228_stall.toml``
+limits                     those of ``dmap``             those of ``dmap_1228``
+frozen start               release 1.1 final layout      release 1.2 grade's final layout
+=========================  ============================  ================================
+
+12.1 Function
+-------------
+
+A new read-only register STALL at byte address 0x038 holds one bit, OUTPUT_STALLED (bit 0).
+Every ``clk_core`` cycle in which ``llr_valid`` is 1 and ``llr_ready`` is 0 sets the flag one
+cycle later. A read of STALL returns the flag and clears it in the core cycle in which the
+bridge applies the read, so that the read and the clear are one step and no stall can fall
+between them. If a set and that clear fall in one cycle, the set wins, and the next read
+returns 1. Writes to STALL are answered OKAY and change nothing.
+
+The flag has its own word because firmware polls STATUS for READ_BANK and SWAP_BUSY, and such
+polls must not clear it. STATUS and COMMAND are unchanged. The flag is read through the bridge
+like every register, so the change adds no clock-domain crossing. A core reset clears the
+flag, and an AHB reset alone leaves it. Only one agent may read STALL, the one that judges the
+slots, since every read clears it.
+
+12.2 Structure
+--------------
+
+The change adds two registers. The stall register ``u_output.stall`` stands beside the
+``llr_valid`` register at the east edge. Its condition is one NOR2 of the ``llr_valid``
+register's inverted output and ``llr_ready`` after the port's input buffer, because a port may
+meet only buffers and inverters. The flag register ``u_registers.output_stalled`` stands with
+the read decode and the read multiplexer at the southwest corner, and is synchronously reset
+from the core's synchronized reset like every register of the map. The bridge's last valid
+word moves from 0x034 to 0x038, so that the address decode in the ``clk_ahb`` half accepts the
+new word.
+
+The stall register has no reset. A core reset holds the synchronized reset for at least 16
+core cycles (section 7.2). Its first edge clears ``llr_valid``, the second clears the stall
+register, and the flag's own reset covers both edges, so a reset term on the stall register would be logic that no test can
+observe. It would also need a third NOR input, which the spare clusters lack.
+
+No combinational path from ``llr_ready`` crosses the block. The ``taken`` path to the credit
+counter at the west edge is already the 1228.8 MHz grade's tightest port cone (section 11.2),
+and the stall register adds only one gate input to the buffered ``llr_ready`` net. The
+registered stall crosses about 245 um to the flag in a full cycle.
+
+12.3 Budgets
+------------
+
+Table 14 gives the budgets of the new paths at SS. The crossing of about 245 um is built from
+spare buffers, each hop within the 48 um reach of a spare (section 8.5), about six BUFx2 and
+about 450 ps.
+
+======================================================================  ===========  ===========
+path                                                                    1105.92 MHz  1228.8 MHz
+======================================================================  ===========  ===========
+core path, period less 27 ps of uncertainty (ps)                        877.2        786.8
+``llr_ready`` input to the stall register, period less 360 and 27 (ps)  517.2        426.8
+stall register to flag register, about 245 um (ps)                      877.2        786.8
+flag register to the bridge's read word (ps)                            877.2        786.8
+======================================================================  ===========  ===========
+
+The new paths must meet setup at SS with at least 0 ps of slack, and the slack of the
+``llr_ready`` cones (output queue, credit counter and ``eq_ready``) is listed before and after
+the change on both grades.
+
+12.4 Spare cells, scan and hold
+-------------------------------
+
+The new logic is derived from the patched RTL by ``scripts/eco_netlist.py`` and mapped onto the
+spare functions of table 5a, and the changed register cones are cut where a net of the
+released layout already carries the same function. The equivalence checker proves the ECO's
+final netlist equal to the patched RTL. The spare cells that each level uses, and those left,
+are listed in the release notes.
+
+Both new flip-flops join the nearest ``clk_core`` chain, so the block stays full scan. Chains 0
+to 14 go from 1,067 or 1,068 flip-flops to at most 1,070, within 5% of each other. Each spare
+flip-flop's clock pin moves from its cluster's tie onto a free-running ``clk_core`` leaf of the
+tree. About 48 um of new clock wire and one clock pin add about 8 fF to a leaf and clock its
+existing sinks about 4 to 5 ps later at FF, while hundreds of ends sit at 9.5 to 9.7 ps of hold
+after the release's repair. The leaf is therefore chosen by the hold slack of the ends that its
+sinks capture, and the new clock wire is kept short. The tree keeps the limits of table 6 with
+the new sinks.
+
+Hold keeps the practice of section 10.5: at least 8 ps beyond the 8 ps hold uncertainty at FF
+and SS, in both modes, on every new or changed net, on the scan links, on the ``llr_ready``
+branch, and on every end captured by a sink of a leaf that gained a clock pin. A miss is
+repaired with spare buffers and the router's wire.
+
+12.5 Masks
+----------
+
+Cells, their places, fill, pins and the outline stay as released, so the base layers do not
+change. Only wires and vias on M1 to M7 and V0 to V6 may change. The release notes list, for
+each level, the GDS layers whose shapes differ from the release.
