@@ -213,6 +213,7 @@ The ECO revision of the block (levels ``dmap_stall`` and ``dmap_1228_stall``) ad
 to table 2 and changes nothing else at the ports. In that revision 0x038 is a valid address,
 and every address above it still gives an ERROR response. The released levels ``dmap`` and
 ``dmap_1228`` do not have the register and answer 0x038 with ERROR. Table 4 gives the register.
+Its type RC is read-only, cleared by a read.
 
 =======  ==================  ====  ===========  ===================================================
 offset   name                type  reset        fields
@@ -221,8 +222,9 @@ offset   name                type  reset        fields
                                                 each cycle with ``llr_valid`` 1 and ``llr_ready`` 0
 =======  ==================  ====  ===========  ===================================================
 
-A read returns OUTPUT_STALLED as it stands in the core cycle in which the bridge applies the
-read, and clears it at the end of that cycle. A write is answered OKAY and changes nothing.
+A read of any size returns OUTPUT_STALLED as it stands in the core cycle in which the bridge
+applies the read (section 4), and clears it at the end of that cycle, also when its byte lanes
+do not hold bit 0. A write is answered OKAY and changes nothing.
 Bits 31 to 1 read 0. The flag is set only through the output handshake. A read of STATUS, or any
 other access, leaves it unchanged. A core reset clears the flag, and an AHB reset alone leaves
 it. Every read clears the flag, so only one agent may read STALL.
@@ -247,14 +249,16 @@ core reset, in mid-traffic or not                     The flag is cleared, and s
                                                       last cycle before the reset. A read of STALL in the
                                                       first cycle after the reset returns 0, unless a
                                                       stall has been seen since.
-AHB reset alone                                       The flag keeps its value. The first read of STALL
-                                                      that completes after the reset returns it and
-                                                      clears it.
+AHB reset alone                                       The flag keeps its value. The AHB side answers
+                                                      ERROR until its view of the core's status has
+                                                      crossed again, and the first read of STALL that
+                                                      completes with OKAY returns the flag and clears it.
 read of STALL in the first cycle after a reset        After a core reset the access gets ERROR until the
                                                       release has crossed (table 3). The first read that
                                                       completes with OKAY returns 0 unless a stall has
                                                       been seen since the release. After an AHB reset
-                                                      alone the read returns the flag.
+                                                      alone the first read that completes with OKAY
+                                                      returns the flag.
 both resets together                                  The flag is cleared.
 AHB reset during a STALL read                         The core may have applied the read before the
                                                       reset, which clears the flag, while the master
