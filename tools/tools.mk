@@ -23,20 +23,44 @@ SLOW_LIBS = $(addprefix $(abspath $(PLATFORM))/lib/NLDM/, \
   asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
   fakeram_256x64.lib)
 
+# The SLVT combinational views at the slow corner
+SLVT_SLOW_LIBS = $(foreach lib,$(SLOW_LIBS),$(if $(findstring _LVT_SS_,$(lib)),$(subst _LVT_,_SLVT_,$(lib))))
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
 # The RTL is copied first, so that the reference for the equivalence check
 # is read from the same text as the netlist
-# $(call synthesize,FOLDER[,HYP_UNITS])
+# $(call synthesize,FOLDER[,HYP_UNITS[,RTL_FILES]])
 define synthesize
-	@rm -rf $(1)/rtl && mkdir -p $(1)/rtl && cp $(RTL) $(1)/rtl/
+	@rm -rf $(1)/rtl && mkdir -p $(1)/rtl && cp $(or $(3),$(RTL)) $(1)/rtl/
 	@start=$$(date +%s); \
 	$(SYNTHESIS) tools/synth.tcl $(1) $(THREADS) $(PLATFORM) $(1)/rtl $(2) > $(1)/synth.log 2>&1 \
 	  || { tail -20 $(1)/synth.log; exit 1; }; \
 	grep -h 'FLOW-040' $(1)/synth.log; \
 	echo "synthesis: $$(( $$(date +%s) - start )) s"
+endef
+
+# The metal-only ECO netlist of a patched synthesis on the spare cells of a
+# routed netlist. The script maps its cones with SYNTHESIS_COMMAND, which
+# reads eco_cone.sv and writes eco_cone_mapped.v in the folder where it
+# runs, with every cell but the spare functions barred. Tie cells stand for
+# constants, which the ECO netlist writes as 1'b0 and 1'b1. The SLVT views
+# are read for the 1228.8 MHz grade. The folder derive beside the ECO
+# netlist holds the cones, the table of new cells, the report and the copy
+# for the equivalence proof.
+# $(call derive_eco,BASE,PATCHED,ECO_NETLIST)
+define derive_eco
+	@mkdir -p $(dir $(3))derive
+	@start=$$(date +%s); \
+	SYNTHESIS_COMMAND="$(SYNTHESIS) -e 'read_liberty $(SLOW_LIBS)' 'set_dont_use *' \
+	  'unset_dont_use {INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2xp5_ASAP7_75t_L NOR2xp33_ASAP7_75t_L AO22x1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}' \
+	  'set_port_buffer -none' 'read_rtl -top eco_cone eco_cone.sv' 'synthesize -goal area' 'write_netlist eco_cone_mapped.v'" \
+	scripts/eco_netlist.py --base $(1) --patched $(2) \
+	  --liberty $(SLOW_LIBS) $(SLVT_SLOW_LIBS) \
+	  --work $(dir $(3))derive --output $(3) --proof-output $(dir $(3))derive/proof.v || exit 1; \
+	echo "derivation: $$(( $$(date +%s) - start )) s"
 endef
 
 # ----------------------------------------------------------------------------
@@ -180,6 +204,9 @@ endef
 # Scan shifts nothing with scan_en held at 0, and the scan outputs, which the
 # RTL ties low, leave both designs. Where the RTL leaves a value unknown, the
 # netlist may take any value there.
+# The netlist's cells: the 1228.8 MHz grade's layout also holds SLVT cells
+EQUIV_LIBS = $(SLOW_LIBS) $(if $(GRADE),$(SLVT_SLOW_LIBS))
+
 # $(call prove_equal,NETLIST,SYNTHESIS_FOLDER,FOLDER)
 define prove_equal
 	@rm -rf $(3) && mkdir -p $(3)/in
@@ -198,7 +225,7 @@ define prove_equal
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'dmap'"; \
 	  echo "verilog_design2_top: 'dmap'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: $$unknowns"; \
 	  echo "coarse_cells: true"; \
