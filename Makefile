@@ -19,21 +19,34 @@ endif
 export GRADE
 SUFFIX := $(if $(GRADE),_$(GRADE))
 
+# The output-stall ECO of either grade (ECO=stall) is a level of its own: the
+# grade's released layout changed in the metal layers alone, with its own
+# layout, views, stamps and configuration. The release is only read.
+ECO :=
+ifneq ($(filter-out stall,$(ECO)),)
+  $(error ECO is empty (the release) or stall, not $(ECO))
+endif
+GRADE_NAME := $(NAME)
+NAME       := $(NAME)$(if $(ECO),_$(ECO))
+LEVEL      := $(SUFFIX)$(if $(ECO),_$(ECO))
+
 PLATFORM   := build/platform
 SYNTH_DIR  := build/synth
 FOUR_DIR   := build/synth_four
-LAYOUT_DIR := build/layout$(SUFFIX)
-VIEWS_DIR  := build/views$(SUFFIX)
+RELEASE_DIR   := build/layout$(SUFFIX)
+RELEASE_VIEWS := build/views$(SUFFIX)
+LAYOUT_DIR := build/layout$(LEVEL)
+VIEWS_DIR  := build/views$(LEVEL)
 CORNERS    := slow typical fast
 MODES      := func shift
-EQUIV_DIR  := build/equiv$(SUFFIX)
+EQUIV_DIR  := build/equiv$(LEVEL)
 STAMPS     := build/stamps
-STAGE_STAMPS := build/stamps$(SUFFIX)
+STAGE_STAMPS := build/stamps$(LEVEL)
 CONFIG     := signoff/$(NAME).toml
-COMMITTED_VIEWS := views$(if $(GRADE),/$(NAME))
+COMMITTED_VIEWS := views$(if $(GRADE)$(ECO),/$(NAME))
 
 RTL       := $(sort $(wildcard rtl/*.sv))
-FUNC_SDC  := constraints/$(NAME)_func.sdc
+FUNC_SDC  := constraints/$(GRADE_NAME)_func.sdc
 SHIFT_SDC := constraints/dmap_shift.sdc
 SYNTH_SDC := constraints/dmap_func.sdc
 MODE_SDC_func  := $(FUNC_SDC)
@@ -43,7 +56,7 @@ include tools/tools.mk
 
 .PHONY: all stack synth synth-four floorplan place cts route eco closing metal-eco gds views views-commit layout ci-flow \
         equiv clean FORCE \
-        ci grade-ci grade-files bench bench-two bench-four bench-draws mutants mutant-proofs model-check check-floorplan \
+        ci grade-ci eco-ci grade-files bench bench-two bench-four bench-draws mutants mutant-proofs model-check check-floorplan \
         early signoff
 .DELETE_ON_ERROR:
 
@@ -110,8 +123,45 @@ $(FOUR_DIR)/dmap.v: $(STAMPS)/synth.sha $(PLATFORM)/stack.done
 	$(call synthesize,$(FOUR_DIR),4)
 
 # ----------------------------------------------------------------------------
+# Output-stall ECO: patched copy of the RTL and testbench
+# ----------------------------------------------------------------------------
+
+# The ECO levels' RTL and testbench are the released files with the patches
+# of eco/output_stalled applied to a copy; rtl/ and tb/ stay as released
+STALL_DIR     := build/stall
+STALL_PATCHES := eco/output_stalled/rtl.patch eco/output_stalled/tb.patch
+TB_FILES      := $(sort $(wildcard tb/*.sv))
+
+$(STAMPS)/stall_copy.sha: STAMPED = $(RTL) $(TB_FILES) $(STALL_PATCHES)
+
+.PHONY: eco-copy eco-files
+
+eco-copy: $(STALL_DIR)/copied
+
+$(STALL_DIR)/copied: $(STAMPS)/stall_copy.sha
+	@rm -rf $(STALL_DIR)/rtl $(STALL_DIR)/tb && mkdir -p $(STALL_DIR)
+	@cp -r rtl tb $(STALL_DIR)/
+	@for patch in $(STALL_PATCHES); do \
+	  patch -s -d $(STALL_DIR) -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+# The ECO levels' design files are written from their grades'
+eco-files:
+	scripts/eco_files.py check
+
+# ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
+
+# The hold ECO, the views and the own clock check time the routed wires as
+# the sign-off extracts them
+$(LAYOUT_DIR)/%.spef: $(LAYOUT_DIR)/%.def $(STAGE_STAMPS)/extract.sha $(PLATFORM)/stack.done
+	$(call extract,$<,$@)
+
+# A grade's layout from its synthesized netlist; an ECO level has rules of
+# its own below
+ifeq ($(ECO),)
 
 $(LAYOUT_DIR)/floorplan.odb:    $(SYNTH_DIR)/dmap.v            $(STAGE_STAMPS)/floorplan.sha
 $(LAYOUT_DIR)/macros.odb:       $(LAYOUT_DIR)/floorplan.odb    $(STAGE_STAMPS)/macros.sha
@@ -133,11 +183,6 @@ $(LAYOUT_DIR)/%.odb:
 
 $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/routed.def &: $(LAYOUT_DIR)/scan_order.odb $(STAGE_STAMPS)/route.sha
 	$(call lay_out,route,$(LAYOUT_DIR))
-
-# The hold ECO, the views and the own clock check time the routed wires as
-# the sign-off extracts them
-$(LAYOUT_DIR)/%.spef: $(LAYOUT_DIR)/%.def $(STAGE_STAMPS)/extract.sha $(PLATFORM)/stack.done
-	$(call extract,$<,$@)
 
 # Each round of the ECO stage writes its database and DEF together; the
 # second round repairs on the extraction of the first one's wires. Each
@@ -163,6 +208,8 @@ $(foreach layout,routed eco_1,$(foreach mode,$(MODES),$(eval $(call reference_ru
 # extracts them
 $(LAYOUT_DIR)/timing_final.txt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAGE_STAMPS)/final_timing.sha
 	$(call lay_out,final_timing,$(LAYOUT_DIR))
+
+endif
 
 # Flip-flop and clock-gate views whose clock-gate arcs hold no condition.
 # With the test enable held at 1 the timer drops the rising edge of the
@@ -215,11 +262,17 @@ doc/$(NAME)_routed.png: $(LAYOUT_DIR)/dmap_routed.png
 # Metal-only ECO
 # ----------------------------------------------------------------------------
 
-# make metal-eco ECO_NETLIST=<changed netlist> ECO_DIR=<folder>. The stage
-# reads the released layout and writes only its own folder, so it does not
-# depend on the release, which make must never rebuild under it.
+# The stage reads a released layout and writes only its own folder: it maps
+# the changed netlist onto spare cells, with scan and clock, and a second
+# round repairs hold on the first round's extracted wires. make must never
+# rebuild the release under it, so the release is a plain prerequisite.
+ifeq ($(ECO),)
+
+# A trial on the released layout:
+# make metal-eco ECO_NETLIST=<changed netlist> ECO_DIR=<folder>
 ECO_DIR     := build/metal_eco
 ECO_NETLIST :=
+ECO_RELEASE := $(LAYOUT_DIR)
 
 ifeq ($(abspath $(ECO_DIR)),$(abspath $(LAYOUT_DIR)))
   $(error ECO_DIR must not be $(LAYOUT_DIR), which holds the released layout)
@@ -229,18 +282,74 @@ metal-eco: export ECO_DIR := $(ECO_DIR)
 metal-eco: export ECO_NETLIST := $(ECO_NETLIST)
 metal-eco: $(ECO_DIR)/timing_final.txt $(ECO_DIR)/final.gds
 
-$(ECO_DIR)/final.odb $(ECO_DIR)/final.def &: $(ECO_NETLIST) flow/metal_eco.tcl flow/eco_shared.tcl \
-                                             scripts/netlist_changes.py
-	$(call lay_out,metal_eco,$(ECO_DIR))
-
-$(ECO_DIR)/final.spef: $(ECO_DIR)/final.def flow/extract.tcl
+$(ECO_DIR)/%.spef: $(ECO_DIR)/%.def $(STAGE_STAMPS)/extract.sha $(PLATFORM)/stack.done
 	$(call extract,$<,$@)
 
-$(ECO_DIR)/timing_final.txt: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef flow/final_timing.tcl
-	$(call lay_out,final_timing,$(ECO_DIR))
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(STAGE_STAMPS)/gds.sha
 	$(call merge_gds,$<,$@,fakeram_.*)
+
+else
+
+# The output-stall ECO level: the patched RTL's synthesis and the ECO
+# netlist derived from it against the released netlist
+ECO_DIR     := $(LAYOUT_DIR)
+ECO_NETLIST := $(LAYOUT_DIR)/eco_netlist.v
+ECO_RELEASE := $(RELEASE_DIR)
+STALL_SYNTH := $(STALL_DIR)/synth
+
+export ECO_DIR
+export ECO_NETLIST
+export ECO_VIEWS_DIR := $(VIEWS_DIR)
+
+$(STAMPS)/stall_synth.sha: STAMPED = tools/synth.tcl $(SYNTH_SDC)
+
+$(STALL_SYNTH)/dmap.v: $(STALL_DIR)/copied $(STAMPS)/stall_synth.sha $(PLATFORM)/stack.done
+	$(call synthesize,$(STALL_SYNTH),,$(STALL_DIR)/rtl/*.sv)
+
+$(ECO_NETLIST): $(RELEASE_VIEWS)/dmap.v $(STALL_SYNTH)/dmap.v scripts/eco_netlist.py
+	$(call derive_eco,$(RELEASE_VIEWS)/dmap.v,$(STALL_SYNTH)/dmap.v,$@)
+
+# The GDS layers whose shapes differ from the release, and a picture of the
+# changed wires over the release's metal
+.PHONY: masks
+
+masks: $(LAYOUT_DIR)/masks.txt
+
+$(LAYOUT_DIR)/masks.txt $(LAYOUT_DIR)/dmap_changes.png &: $(RELEASE_DIR)/final.gds $(LAYOUT_DIR)/final.gds \
+    scripts/mask_changes.py
+	$(PYTHON_EXE) scripts/mask_changes.py $(RELEASE_DIR)/final.gds $(LAYOUT_DIR)/final.gds \
+	  $(PLATFORM)/KLayout/asap7.lyp $(LAYOUT_DIR)/masks.txt $(LAYOUT_DIR)/dmap_changes.png
+
+doc/$(NAME)_changes.png: $(LAYOUT_DIR)/dmap_changes.png
+	convert $< -resize 800x -colors 64 -strip $@
+
+# The ends on every clock leaf that gained a spare flop's clock pin, with
+# their hold in both modes at FF and SS on the release and on the ECO
+.PHONY: leaf-hold
+
+leaf-hold: $(LAYOUT_DIR)/leaf_hold.rst
+
+$(LAYOUT_DIR)/leaf_hold.rst: $(LAYOUT_DIR)/final.odb $(CLOSING_FILES) scripts/leaf_hold_table.py
+	scripts/leaf_hold_table.py $(LAYOUT_DIR)/leaf_ends_release.txt $(RELEASE_DIR)/closing $(LAYOUT_DIR)/closing \
+	  "Hold of the ends on the clock leaves that gained a clock pin, release / ECO" > $@
+
+endif
+
+$(STAGE_STAMPS)/metal_eco.sha: STAMPED = flow/metal_eco.tcl flow/spare_cells.tcl flow/eco_shared.tcl scripts/netlist_changes.py \
+                                         $(LAYOUT_INPUTS)
+$(STAGE_STAMPS)/metal_eco_hold.sha: STAMPED = flow/metal_eco_hold.tcl flow/spare_cells.tcl flow/eco_shared.tcl \
+                                              $(LAYOUT_INPUTS)
+
+$(ECO_DIR)/eco_1.odb $(ECO_DIR)/eco_1.def &: $(ECO_RELEASE)/final.odb $(ECO_RELEASE)/final.spef $(ECO_NETLIST) \
+    $(STAGE_STAMPS)/metal_eco.sha
+	$(call lay_out,metal_eco,$(ECO_DIR))
+
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def &: $(ECO_DIR)/eco_1.odb $(ECO_DIR)/eco_1.spef \
+    $(STAGE_STAMPS)/metal_eco_hold.sha
+	$(call lay_out,metal_eco_hold,$(ECO_DIR))
+
+$(ECO_DIR)/timing_final.txt: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(STAGE_STAMPS)/final_timing.sha
+	$(call lay_out,final_timing,$(ECO_DIR))
 
 # ----------------------------------------------------------------------------
 # GDS and hand-off views
@@ -280,9 +389,16 @@ views-commit: views
 # Equivalence of the stitched netlist with the RTL
 # ----------------------------------------------------------------------------
 
+ifeq ($(ECO),)
 $(EQUIV_DIR)/proved: $(LAYOUT_DIR)/scan_stitch.odb $(STAMPS)/equiv.sha
 	$(call prove_equal,$(LAYOUT_DIR)/dmap_stitched.v,$(SYNTH_DIR),$(EQUIV_DIR))
 	@touch $@
+else
+# An ECO level's final netlist against the patched RTL
+$(EQUIV_DIR)/proved: $(VIEWS_DIR)/dmap_typical.lib $(STALL_SYNTH)/dmap.v $(STAMPS)/equiv.sha
+	$(call prove_equal,$(VIEWS_DIR)/dmap.v,$(STALL_SYNTH),$(EQUIV_DIR))
+	@touch $@
+endif
 
 # ----------------------------------------------------------------------------
 # Sign-off and project checks
@@ -356,6 +472,13 @@ ci:
 	$(MAKE) check-floorplan early
 	$(MAKE) grade-files
 	$(MAKE) GRADE=1228 grade-ci
+	$(MAKE) ECO=stall eco-ci
+
+# The ECO levels' design files, the ECO's patches applied to a copy, and the
+# patched bench at the released period
+eco-ci:
+	$(MAKE) eco-files eco-copy
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/$(NAME)-ci
 
 # The grade's bench at its own period, its flow to legal placement, the
 # floorplan check and early sign-off
@@ -370,12 +493,12 @@ grade-ci:
 
 # Each check takes its file from the command line and judges the final
 # layout by default
-CHECKS_DIR    := build/checks$(SUFFIX)
+CHECKS_DIR    := build/checks$(LEVEL)
 NETLIST       := $(VIEWS_DIR)/dmap.v
 DB            := $(LAYOUT_DIR)/final.odb
 DEF           := $(LAYOUT_DIR)/final.def
 SPEF          := $(LAYOUT_DIR)/final.spef
-RTL_DIR       := rtl
+RTL_DIR       := $(if $(ECO),$(STALL_DIR)/rtl,rtl)
 CHECK_CORNERS := SS TT FF
 CHECK_MODES   := func shift
 OWN_CHECKS    := scan-shift xprop vt-mix grid-share clock-tree layers lef-gds liberty-ports handoff-sdc
@@ -526,7 +649,9 @@ SIGNOFF_FULL := signoff run $(CONFIG) -j 4 $(if $(RECORD),--record)
 # both always run, and either failing fails the target. The supply sources
 # that sign-off reads must be the strap ends of this layout.
 signoff:
+	$(if $(ECO),$(MAKE) layout ECO=)
 	$(MAKE) layout
+	$(if $(ECO),$(MAKE) equiv masks leaf-hold)
 	scripts/supply_sources.py --check $(DEF) $(CONFIG)
 	@status=0; \
 	$(SIGNOFF_FULL) --out $(SIGNOFF_DIR)/$(NAME) || status=1; \
@@ -541,7 +666,7 @@ signoff:
 # make worst-paths WORST_FROM=<output folder> WORST_RUN=<run name>
 WORST_FROM  := $(SIGNOFF_DIR)/$(NAME)
 WORST_RUN   :=
-WORST_PATHS := runs/worst_paths$(SUFFIX).rst
+WORST_PATHS := runs/worst_paths$(LEVEL).rst
 
 # Tables of make cone-slack, each as LABEL=TSV (placed=..., final=...), the final layout last
 WORST_CONES :=

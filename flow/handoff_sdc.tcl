@@ -13,6 +13,12 @@ set_thread_count $threads
 set mode     $::env(MODE)
 set mode_sdc [dict get $mode_sdcs $mode]
 
+# The released layout, or the folder of a metal-only ECO with views of its own
+if {[info exists ::env(ECO_DIR)] && $::env(ECO_DIR) ne ""} {
+  set layout_dir $::env(ECO_DIR)
+  set views_dir  $::env(ECO_VIEWS_DIR)
+}
+
 read_db $layout_dir/final.odb
 foreach corner $corners {
   read_spef -corner $corner $layout_dir/final.spef

@@ -11,6 +11,12 @@ source flow/setup.tcl
 source flow/view_files.tcl
 set_thread_count $threads
 
+# The released layout, or the folder of a metal-only ECO with views of its own
+if {[info exists ::env(ECO_DIR)] && $::env(ECO_DIR) ne ""} {
+  set layout_dir $::env(ECO_DIR)
+  set views_dir  $::env(ECO_VIEWS_DIR)
+}
+
 read_db $layout_dir/final.odb
 file mkdir $views_dir
 
