@@ -261,9 +261,11 @@ def main():
         lengths.append(len(flops))
         inverting.append(int(inverted))
         stitched += len(flops)
-    # Spare flops stay out of the chains
+    # Spare flops stay out of the chains until a metal-only ECO puts their
+    # clock pins on the tree, which takes them into a chain
     scan_flops = sum(1 for instance, cell in netlist.cells.items()
-                     if SCAN_FLOP.match(cell) and not instance.startswith(SPARE))
+                     if SCAN_FLOP.match(cell) and not (instance.startswith(SPARE)
+                                                       and netlist.pins[instance].get("CLK", "").startswith(SPARE)))
     if stitched != scan_flops:
         fail(f"{stitched} of {scan_flops} scan flops lie in the chains")
     print(f"scan_shift: {arguments.netlist}, {len(netlist.cells)} cells, {scan_flops} scan flops "
