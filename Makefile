@@ -306,7 +306,7 @@ $(STAMPS)/stall_synth.sha: STAMPED = tools/synth.tcl $(SYNTH_SDC)
 $(STALL_SYNTH)/dmap.v: $(STALL_DIR)/copied $(STAMPS)/stall_synth.sha $(PLATFORM)/stack.done
 	$(call synthesize,$(STALL_SYNTH),,$(STALL_DIR)/rtl/*.sv)
 
-$(ECO_NETLIST): $(RELEASE_VIEWS)/dmap.v $(STALL_SYNTH)/dmap.v scripts/eco_netlist.py
+$(ECO_NETLIST): $(RELEASE_VIEWS)/dmap.v $(STALL_SYNTH)/dmap.v scripts/eco_netlist.py scripts/netlist_changes.py
 	$(call derive_eco,$(RELEASE_VIEWS)/dmap.v,$(STALL_SYNTH)/dmap.v,$@)
 
 # The GDS layers whose shapes differ from the release, and a picture of the
@@ -394,9 +394,15 @@ $(EQUIV_DIR)/proved: $(LAYOUT_DIR)/scan_stitch.odb $(STAMPS)/equiv.sha
 	$(call prove_equal,$(LAYOUT_DIR)/dmap_stitched.v,$(SYNTH_DIR),$(EQUIV_DIR))
 	@touch $@
 else
-# An ECO level's final netlist against the patched RTL
-$(EQUIV_DIR)/proved: $(VIEWS_DIR)/dmap_typical.lib $(STALL_SYNTH)/dmap.v $(STAMPS)/equiv.sha
-	$(call prove_equal,$(VIEWS_DIR)/dmap.v,$(STALL_SYNTH),$(EQUIV_DIR))
+# An ECO level's final netlist against the patched RTL. The checker pairs
+# no register through a cloned clock gate or under a spare's name, so it
+# reads a copy with the clones merged and the used spare flops named as in
+# the patched synthesis.
+$(EQUIV_DIR)/proved: $(VIEWS_DIR)/dmap_typical.lib $(STALL_SYNTH)/dmap.v $(STAMPS)/equiv.sha \
+    scripts/proof_copy.py scripts/eco_netlist.py
+	scripts/proof_copy.py $(VIEWS_DIR)/dmap.v --liberty $(EQUIV_LIBS) --spares $(LAYOUT_DIR)/spares_used.txt \
+	  --output $(LAYOUT_DIR)/dmap_proof.v
+	$(call prove_equal,$(LAYOUT_DIR)/dmap_proof.v,$(STALL_SYNTH),$(EQUIV_DIR))
 	@touch $@
 endif
 
