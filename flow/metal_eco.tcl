@@ -324,6 +324,16 @@ set leaf_hold_floor [expr {$eco_hold_margin + 6.0}]
 set leaf_choices {}
 file delete $eco_dir/leaf_ends_release.txt
 
+# The released setup slack of every existing pin that the change connects,
+# which ranks the cones for their spares
+set end_slacks [dict create]
+foreach change $changes {
+  lassign $change action name pin net_name
+  if {$action ne "connect"} continue
+  set slack [get_property [get_pins [pin_name [find_iterm [find_inst $name] $pin]]] slack_max]
+  dict set end_slacks $net_name [expr {[string is double -strict $slack] ? $slack : 1e6}]
+}
+
 global_route -start_incremental
 
 # Pins of existing cells first, so that each new gate is measured from the
@@ -525,9 +535,60 @@ dict for {name place} $new_places {
   puts $handle [format "%-40s %8.2f %8.2f" $name {*}$place]
 }
 close $handle
-foreach change $pending {
-  lassign $change action name master_name
-  lappend mapped [map_onto_spare $name $master_name [lrange $change 3 end] [dict get $new_places $name]]
+# Each cell is ranked by the released setup slack of the ends that it feeds
+# through new cells, a new flop's data input counting as the tightest. The
+# tightest cones take the nearest spares, so that their wires stay short.
+proc cell_ranks {cells end_slacks} {
+  set readers [dict create]
+  set outputs [dict create]
+  set ranks [dict create]
+  dict for {name cell} $cells {
+    lassign $cell master_name connections
+    dict for {pin net_name} $connections {
+      if {$pin in {Y QN}} {
+        dict set outputs $name $net_name
+      } else {
+        dict lappend readers $net_name $name
+        if {$pin eq "D"} {
+          dict set ranks $name -1e6
+        }
+      }
+    }
+  }
+  dict for {name cell} $cells {
+    set pending [list $name]
+    set seen {}
+    set rank 1e6
+    while {[llength $pending]} {
+      set current [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      if {$current in $seen} continue
+      lappend seen $current
+      if {[dict exists $ranks $current] && $current ne $name} {
+        set rank [expr {min($rank, [dict get $ranks $current])}]
+        continue
+      }
+      if {![dict exists $outputs $current]} continue
+      set net_name [dict get $outputs $current]
+      if {[dict exists $end_slacks $net_name]} {
+        set rank [expr {min($rank, [dict get $end_slacks $net_name])}]
+      }
+      if {[dict exists $readers $net_name]} {
+        lappend pending {*}[dict get $readers $net_name]
+      }
+    }
+    if {![dict exists $ranks $name]} {
+      dict set ranks $name $rank
+    }
+  }
+  return $ranks
+}
+
+set ranks [cell_ranks $cells $end_slacks]
+set ranked [lsort -real -index 0 [lmap change $pending {list [dict get $ranks [lindex $change 1]] $change}]]
+foreach entry $ranked {
+  lassign [lindex $entry 1] action name master_name
+  lappend mapped [map_onto_spare $name $master_name [lrange [lindex $entry 1] 3 end] [dict get $new_places $name]]
 }
 
 # ----------------------------------------------------------------------------
