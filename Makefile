@@ -269,7 +269,10 @@ doc/$(NAME)_routed.png: $(LAYOUT_DIR)/dmap_routed.png
 ifeq ($(ECO),)
 
 # A trial on the released layout:
-# make metal-eco ECO_NETLIST=<changed netlist> ECO_DIR=<folder>
+# make metal-eco ECO_NETLIST=<changed netlist> ECO_DIR=<folder>. The
+# release's own stages read no ECO folder, also when an ECO level's make
+# calls them.
+unexport ECO_DIR ECO_VIEWS_DIR ECO_NETLIST
 ECO_DIR     := build/metal_eco
 ECO_NETLIST :=
 ECO_RELEASE := $(LAYOUT_DIR)
