@@ -134,7 +134,7 @@ TB_FILES      := $(sort $(wildcard tb/*.sv))
 
 $(STAMPS)/stall_copy.sha: STAMPED = $(RTL) $(TB_FILES) $(STALL_PATCHES)
 
-.PHONY: eco-copy eco-files
+.PHONY: eco-copy eco-files eco-mutants
 
 eco-copy: $(STALL_DIR)/copied
 
@@ -149,6 +149,54 @@ $(STALL_DIR)/copied: $(STAMPS)/stall_copy.sha
 # The ECO levels' design files are written from their grades'
 eco-files:
 	scripts/eco_files.py check
+
+# One-token mutants of the ECO's logic, each in its own copy of the patched
+# RTL and testbench, which the stall run or the workload must fail. The copy
+# without a mutant must pass both runs first.
+STALL_MUTANT_DIR     := build/stall_mutants
+STALL_MUTANT_PATCHES := eco/output_stalled/mutants
+STALL_MUTANTS        := $(sort $(basename $(notdir $(wildcard $(STALL_MUTANT_PATCHES)/*.patch))))
+STALL_MUTANT_RUNS    := "+test=stall_set,stall_read,stall_resets +seed=16" "+test=workload"
+STALL_MUTANT_JOBS    := 8
+
+# The bench's sources in a copy; the reference model stays the released one
+copy_sources = $(patsubst rtl/%,$(1)/rtl/%,$(patsubst tb/%,$(1)/tb/%,$(BENCH_SOURCES)))
+
+eco-mutants: $(STALL_DIR)/copied
+	@rm -rf $(STALL_MUTANT_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(STALL_MUTANT_DIR)/unmutated/failed || exit 1; \
+	if [ -s $(STALL_MUTANT_DIR)/unmutated/failed ]; then \
+	  echo "FAIL unmutated copy:" $$(cat $(STALL_MUTANT_DIR)/unmutated/failed); exit 1; \
+	fi; \
+	echo "PASS unmutated copy"; \
+	$(MAKE) --no-print-directory -j $(STALL_MUTANT_JOBS) $(STALL_MUTANTS:%=$(STALL_MUTANT_DIR)/%/failed) || exit 1; \
+	survivors=; \
+	for name in $(STALL_MUTANTS); do \
+	  if [ -s $(STALL_MUTANT_DIR)/$$name/failed ]; then \
+	    echo "caught   $$name:" $$(cat $(STALL_MUTANT_DIR)/$$name/failed); \
+	  else \
+	    echo "SURVIVED $$name: both runs pass"; \
+	    survivors="$$survivors $$name"; \
+	  fi; \
+	done; \
+	echo "$$(( $(words $(STALL_MUTANTS)) - $$(echo $$survivors | wc -w) )) of $(words $(STALL_MUTANTS)) mutants caught in $$(( $$(date +%s) - start )) s"; \
+	[ -z "$$survivors" ] || { echo "survivors:$$survivors"; exit 1; }
+
+# The file failed names the runs that fail in the copy. A run without the
+# bench's verdict, such as a mutant that does not compile, stops the target
+# rather than count as caught.
+$(STALL_MUTANT_DIR)/%/failed:
+	@rm -rf $(@D) && mkdir -p $(@D) && cp -r $(STALL_DIR)/rtl $(STALL_DIR)/tb $(@D)/
+	$(if $(filter-out unmutated,$*),@patch -s -d $(@D) -p1 --no-backup-if-mismatch < $(STALL_MUTANT_PATCHES)/$*.patch \
+	  || { echo "$*.patch does not apply"; exit 1; })
+	@for run in $(STALL_MUTANT_RUNS); do \
+	  log=$(@D)/$$(echo "$$run" | tr -d '+' | tr ' ' ',').log; \
+	  $(BENCH_SIMULATOR) --cache $(@D)/cache -GHYP_UNITS=2 $(call copy_sources,$(@D)) $$run > $$log 2>&1; \
+	  status=$$?; \
+	  grep -q '^BENCH ' $$log || { echo "$*: no verdict of the bench in $$log" >&2; exit 1; }; \
+	  $(bench_passed) || { tests=$${run%% *}; printf '%s ' "$${tests#+}"; }; \
+	done > $@.new && mv $@.new $@
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -483,11 +531,12 @@ ci:
 	$(MAKE) GRADE=1228 grade-ci
 	$(MAKE) ECO=stall eco-ci
 
-# The ECO levels' design files, the ECO's patches applied to a copy, and the
-# patched bench at the released period
+# The ECO levels' design files, the ECO's patches applied to a copy, the
+# patched bench at the released period and the ECO's own mutants
 eco-ci:
 	$(MAKE) eco-files eco-copy
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/$(NAME)-ci
+	$(MAKE) eco-mutants
 
 # The grade's bench at its own period, its flow to legal placement, the
 # floorplan check and early sign-off

@@ -1,0 +1,12 @@
+# mutant of the output-stall logic: the flag's set term stuck at 1
+--- a/rtl/dmap_registers.sv
++++ b/rtl/dmap_registers.sv
+@@ -185,7 +185,7 @@
+     if (rst)
+       output_stalled <= 1'b0;
+     else
+-      output_stalled <= stall | (output_stalled & ~stall_read);
++      output_stalled <= 1'b1 | (output_stalled & ~stall_read);
+   end
+ 
+   // ==========================================================================

@@ -1,0 +1,12 @@
+# mutant of the output-stall logic: bit 3 of the bridge's LAST_WORD inverted (10'h006 for 10'h00E)
+--- a/rtl/dmap_ahb_bridge.sv
++++ b/rtl/dmap_ahb_bridge.sv
+@@ -32,7 +32,7 @@
+   input  logic [31:0] read_data
+ );
+ 
+-  localparam logic [9:0] LAST_WORD = 10'h00E;
++  localparam logic [9:0] LAST_WORD = 10'h006;
+ 
+   // ==========================================================================
+   // Reset status crossing

@@ -1,0 +1,12 @@
+# mutant of the output-stall logic: llr_valid inverted in the stall register's condition
+--- a/rtl/dmap_output.sv
++++ b/rtl/dmap_output.sv
+@@ -130,7 +130,7 @@
+   // is reset as well. A reset term could never be observed, and the spare
+   // cells for the metal change have no three-input NOR.
+   always_ff @(posedge clk) begin
+-    stall <= llr_valid & ~llr_ready;
++    stall <= ~llr_valid & ~llr_ready;
+   end
+ 
+ endmodule
