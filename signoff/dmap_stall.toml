@@ -5,6 +5,12 @@
 include = "signoff/dmap.limits.toml"
 design  = "designs/dmap_stall.json"
 
+# The equivalence check compares the ECO's layout, made from the released
+# synthesis, with the patch's own synthesis, which mapped the multipliers
+# differently (4,317 FAx1 against 4,559), and its undecided multiplier
+# registers need more time than the default
+patience = 12
+
 # The design file takes the RTL and testbench from the patched copy in
 # build/stall; synth is the patched RTL's own synthesis, against which the
 # equivalence check judges the ECO's final netlist
