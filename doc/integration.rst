@@ -274,41 +274,54 @@ chain of the routed netlist.
 section 8.5), 1,176 cells in all. Each holds two INVx2, two BUFx2, two NAND2xp5, two NOR2xp33,
 an AO22x1 for a multiplexer, an SDFHx1, and a TIEHI and a TIELO that tie every input. The
 instances are named ``spare_<row>_<column>_<kind><n>``, so an ECO finds the nearest ones by
-name and location. The spare flip-flops are in no scan chain.
+name and location. The spare flip-flops are in no scan chain until an ECO uses one.
 
-A logic fix is made in the metal layers alone by ``make metal-eco ECO_NETLIST=<changed netlist>
-ECO_DIR=<folder>``, where the changed netlist is a copy of ``build/views/dmap.v`` with the fix in it.
-The stage reads the released database, writes only its own folder, and stops with an error on
-any change that it cannot make. Each added gate, and each gate whose cell changes, goes onto
-the nearest free spare of the same function within 48 um of the pins that it drives and reads.
-A spare is free while its inputs are on its cluster's tie net and its output is open. A gate
-that leaves the logic stays placed, with its output open and its inputs tied low. Only the nets
-whose pins changed are routed again, so that every cell, place and fill cell stays as released,
-and the stage stops if any moved. It then extracts the wires as the sign-off does and writes the
-closing timing report of the hold ECO stage and the GDS in its folder. The result is judged
-against the release by the sign-off's frozen check, and like any layout by its routing, LVS and
-DRC checks, with ``signoff/dmap_eco_trial.toml`` and ``-D layout=<folder>``. In the trial of
-run R013, one inverter on a register's output took a spare 10.8 um away, three nets were routed
-again, and the frozen check passed with no cell added or moved. The same trial passed the
-frozen, routing, LVS and DRC checks in run R015, after release 1.0.
+A logic fix is made in the metal layers alone on a released layout. The ECO revision of
+section 13 is built by ``make ECO=stall`` (with ``GRADE=1228`` for that grade), and a trial by
+``make metal-eco ECO_NETLIST=<changed netlist> ECO_DIR=<folder>``, where the changed netlist is a
+copy of ``build/views/dmap.v`` with the fix in it. The stage reads the released database, writes
+only its own folder, and stops with an error on any change that it cannot make. Table 8a gives
+its steps.
 
-An added flip-flop goes onto a spare SDFHx1 in the same way, placed by its data pins. Its clock
-pin names the clock by the clock port or by any net of that clock's tree, and the stage connects
-it to the nearest leaf net below the named net within 48 um of the spare. A leaf is a net that
-already clocks registers and is reached from the named net through buffers or pairs of
-inverters, so the clock port gives a free-running leaf and a clock gate's output gives a leaf
-behind that gate. The leaf net is routed again as a whole. Scan pins that the changed netlist
-leaves open or ties with ``1'b0`` stay on the cluster's tie, and the flip-flop then joins no
-scan chain. Scan pins given nets are wired as any other pin. Every other input of a mapped gate
-must be connected. The frozen check counts the moved clock pin of a spare flip-flop as a change
-of the clock tree. ``signoff/dmap_eco_flop_trial.toml`` excepts that change for spare
-flip-flops and serves a trial that uses one, because an exception that matches no change fails.
-The project's clock check (``make clock-tree DB=<folder>/final.odb SPEF=<folder>/final.spef``)
-counts such a flip-flop as a sink. On the layout of release 1.1, run R018 took out an
-inverter and added a status bit on a spare flip-flop. Both layouts passed the frozen, routing,
-LVS and DRC checks, and the clock skew and insertion delay stayed as released. The trials ran on
-copies, so release 1.1 keeps all 98 clusters and 1,176 spare cells. The status bit took three of
-them (a flip-flop, a NOR2xp33 and an AO22x1), which would leave 1,173 in such a layout.
+=================  ==========================================================================
+step               what is done
+=================  ==========================================================================
+changes            The changed netlist is compared with the database's own, gate by gate.
+places             Every new or changed gate gets a place at the median of the pins on its
+                   nets, placed cells fixed and new cells at their latest estimate, repeated
+                   until the places settle. A flip-flop counts only its data input. A signal
+                   that reaches the gate through a tree of buffers or inverter pairs pulls on
+                   no place, and the gate reads the copy of it nearest to its spare.
+spares             Each gate takes the nearest free spare of its function, within three
+                   reaches (144 um) where those near it are used. A spare is free while its
+                   inputs are on its cluster's tie net and its output is open. A gate that
+                   leaves the logic stays placed, with its output open and its inputs tied
+                   low.
+clock              A new flip-flop's clock pin goes onto a free-running leaf of the named clock
+                   within 48 um of the spare. Of those leaves, the nearest one whose captured
+                   ends keep at least 15.5 ps of hold at FF and SS in both modes is taken, or
+                   the one that keeps the most. The table of the leaf's ends as released is
+                   written.
+scan               A new flip-flop joins the nearest chain of its clock, ahead of the nearest
+                   flip-flop of that chain, whose scan input and scan enable it takes. The
+                   chain list is written again.
+repeaters          Loads more than 48 um from their driver are moved behind a chain of spare
+                   BUFx2, each within 48 um of the one before.
+routing            Only the nets whose pins changed are routed again, and the stage stops if
+                   any cell moved. The wires are extracted as the sign-off does.
+hold               A second round repairs every end under 9.5 ps of hold at FF or SS in either
+                   mode, or under the release's own worst end where that is lower, with spare
+                   buffers ahead of the end, keeping 30 ps of setup. Then the closing timing
+                   report, GDS and views are written.
+=================  ==========================================================================
+
+The result is judged against the release by the sign-off's frozen check, and like any layout
+by its routing, LVS and DRC checks. The frozen check counts the moved clock pin of a spare
+flip-flop as a change of the clock tree, so the ECO levels' configurations except the spare
+flip-flops from it. In the trial of run R013, one inverter on a register's output took a spare
+10.8 um away, and in run R018 a status bit took a spare flip-flop on the layout of release 1.1,
+before the stage learnt to join chains, add repeaters and repair hold. Both passed the frozen,
+routing, LVS and DRC checks.
 
 10 Known limits
 ===============
@@ -514,3 +527,78 @@ SLVT cells make up 20.8% of the grade's standard cells (16,191 of 77,799), again
 specification's cap of 25%. The leakage at TT is 1.26 mW, against 1.14 mW for the released grade
 (run R020, an estimate). The hold repair placed 1,151 hold cells, all LVT, against the released
 grade's 1,211. The 98 clusters of spare cells are as released (section 9).
+
+13 The output-stall ECO revision
+================================
+
+The ECO revision adds the STALL register (interface specification, section 6) to both grades,
+made in the metal layers alone on each released layout (specification, section 12). Its sign-off
+levels are ``dmap_stall`` and ``dmap_1228_stall``. Ports, outline, pins, supply grid, clocks,
+modes and constraints are those of the level's grade, and all that this section does not name
+is as in sections 1 to 12. The figures come from run R024, the sign-off of both levels.
+
+13.1 Build and views
+--------------------
+
+``make ECO=stall`` (with ``GRADE=1228`` for that grade) applies the patches of
+``eco/output_stalled`` to a copy of the RTL and testbench in ``build/stall``, synthesizes the
+copy, derives the ECO netlist against the grade's routed netlist, and lays it out on the
+released database into ``build/layout_stall`` (``build/layout_1228_stall``). The release is
+only read, and ``make layout`` of the grade must have built it. ``make views-commit ECO=stall``
+copies the level's timing models and mode SDCs into ``views/dmap_stall/``
+(``views/dmap_1228_stall/``). The LEF is the grade's, unchanged, and the sign-off's rebuilt check
+compares the level's built LEF with it. The netlist, SPEF and GDS are written by make.
+
+13.2 Scan chains
+----------------
+
+Both new flip-flops are in chains of ``clk_core``. Table 16 gives the chains that changed;
+every other chain is as in Table 8 or section 12.
+
+===============  ===============  ====================  ==============================================
+level            chain            flip-flops            new flip-flop, ahead of
+===============  ===============  ====================  ==============================================
+dmap_stall       13               1,067 to 1,068        stall register, ``u_output.g_slot[23].held[7]``
+dmap_stall       2                1,068 to 1,069        flag register, ``front4[52]``
+dmap_1228_stall  13               1,067 to 1,068        stall register, ``u_output.g_slot[24].held[12]``
+dmap_1228_stall  1                1,067 to 1,068        flag register, ``u_registers.init_variance[9]``
+===============  ===============  ====================  ==============================================
+
+``make scan-shift ECO=stall`` shifts a pattern through every chain of the level's routed
+netlist, the two new flip-flops included.
+
+13.3 Clocks, timing and supply
+------------------------------
+
+Each spare flip-flop's clock pin adds one sink to a free-running ``clk_core`` leaf, chosen so
+that the ends that the leaf's sinks capture keep their hold. Table 17 gives what the ECO levels
+change against their releases (run R024; skew and insertion from the project's own clock check
+at SS, power and drop from the sign-off, estimates).
+
+=====================================  =====================  =====================
+figure                                 dmap_stall             dmap_1228_stall
+=====================================  =====================  =====================
+``clk_core`` sinks                     16,025 (16,023 + 2)    16,025 (16,023 + 2)
+skew / insertion at SS                 63.4 / 305.4 ps        59.6 / 314.8 ps
+worst hold of the rerouted leaves'     16.4 ps before and     16.6 ps before,
+ends                                   after                  16.5 ps after
+setup / hold slack (SS / FF)           +31.0 / +9.1 ps        +24.0 / +9.6 ps
+power at TT                            77.5 mW                82.4 mW
+worst rail's drop                      2.00%                  2.11%
+=====================================  =====================  =====================
+
+The ports, their budgets and the reference pins of the hand-off SDCs are those of the grade,
+since no port path changed. The stall register adds one load to the ``llr_ready`` cone inside
+the block, which moved its slack by at most 3.8 ps (run R023).
+
+13.4 Spare cells and masks
+--------------------------
+
+Each level uses 35 spare cells for the logic and its two flip-flops (16 NOR2xp33, 8 NAND2xp5,
+8 INVx2, an AO22x1 and two SDFHx1) and BUFx2 as repeaters and hold buffers: 46 cells in all on
+``dmap_stall`` and 50 on ``dmap_1228_stall``, which leaves 1,130 and 1,126 of the 1,176. A
+further ECO on these layouts finds fewer spares near the southwest corner, where the change
+used most of the clusters within 48 um.
+
+The GDS layers whose shapes differ from the release are M2 to M7 and V1 to V6 on both levels,
+twelve masks. M1, V0 and every base layer are as released (``make masks ECO=stall``).

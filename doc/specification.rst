@@ -991,9 +991,11 @@ slots, since every read clears it.
 --------------
 
 The change adds two registers. The stall register ``u_output.stall`` stands beside the
-``llr_valid`` register at the east edge. Its condition is one NOR2 of the ``llr_valid``
-register's inverted output and ``llr_ready`` after the port's input buffer, because a port may
-meet only buffers and inverters. The flag register ``u_registers.output_stalled`` stands with
+``llr_valid`` register at the east edge. Its condition is ``llr_valid`` and not ``llr_ready``,
+taken after the port's input buffer, because a port may meet only buffers and inverters. The
+released netlist already holds that function as the output queue's inverted head-free net, so
+the stall register reads that net and needs no gate of its own (a NOR2 of the ``llr_valid``
+register's inverted output and the buffered ``llr_ready`` where no such net exists). The flag register ``u_registers.output_stalled`` stands with
 the read decode and the read multiplexer at the southwest corner, and is synchronously reset
 from the core's synchronized reset like every register of the map. The bridge's last valid
 word moves from 0x034 to 0x038, so that the address decode in the ``clk_ahb`` half accepts the
@@ -1033,10 +1035,13 @@ the change on both grades.
 -------------------------------
 
 The new logic is derived from the patched RTL by ``scripts/eco_netlist.py`` and mapped onto the
-spare functions of table 5a, and the changed register cones are cut where a net of the
-released layout already carries the same function. The equivalence checker proves the ECO's
-final netlist equal to the patched RTL. The spare cells that each level uses, and those left,
-are listed in the release notes.
+spare functions of table 5a. Each cone is cut where a net of the released layout already
+carries the same function. A changed register keeps its released input and takes that input
+OR, AND or XOR one net of the new cone where such a net is proven: the read word's bit 0
+becomes the released bit OR (select 0x038 AND flag), and the AHB decode the released decode AND
+not word 0xE. The equivalence checker proves the ECO's final netlist equal to the patched RTL.
+Each level uses 35 spare cells for the logic and its two flip-flops, and up to 15 spare BUFx2
+as repeaters and hold buffers (run R023), out of 1,176.
 
 Both new flip-flops join the nearest ``clk_core`` chain, so the block stays full scan. Chains 0
 to 14 go from 1,067 or 1,068 flip-flops to at most 1,070, within 5% of each other. Each spare
@@ -1056,5 +1061,6 @@ repaired with spare buffers and the router's wire.
 ----------
 
 Cells, their places, fill, pins and the outline stay as released, so the base layers do not
-change. Only wires and vias on M1 to M7 and V0 to V6 may change. The release notes list, for
-each level, the GDS layers whose shapes differ from the release.
+change. Only wires and vias on M1 to M7 and V0 to V6 may change. On both levels the layers M2
+to M7 and V1 to V6 differ from the release, twelve masks, and M1, V0 and every base layer are
+unchanged (``make masks ECO=stall``, run R024).

@@ -39,6 +39,9 @@ R018  768775e  metal ECO trial  +30.7 (10)  0         +9.1 (10)  -         0    
 R019  c991116  routed GDS       +24.0 (13)  0         +9.6 (13)  0         0    18,336 (14)  r019_grade_1228_layout.rst
 R020  c991116  whole sign-off   +24.0       0         +9.6       0         0    18,336 (14)  r020_grade_1228_signoff.rst
 R021  83e906f  release run      +24.0 (15)  0         +9.6 (15)  0         0    18,336 (15)  r021_release_1_2.rst
+R022  4bf5119  ECO netlist      -           -         -          -         -    -            r022_stall_eco_netlist.rst
+R023  31fc9b0  metal-only ECO   +31.0 (16)  0         +9.1 (16)  0         0    18,690 (16)  r023_stall_metal_layouts.rst
+R024  ca41c7b  whole sign-off   +31.0 (17)  0         +9.1 (17)  0         0    18,690 (17)  r024_stall_signoff.rst
 ====  =======  ===============  ==========  ========  =========  ========  ===  ===========  ===================================
 
 Notes to the table:
@@ -75,3 +78,9 @@ Notes to the table:
 15. Release 1.2 from a clean checkout: the 1228.8 MHz grade's figures; the released grade's
     run in the same checkout repeated R017's figures, and its final DEF and GDS equal those of
     release 1.1.
+16. The output-stall ECO on the released grade, the closing report of the routed layout; on
+    the 1228.8 MHz grade +24.0 ps setup and +9.6 ps hold. No cell was added or moved, so the
+    area is the release's.
+17. Both ECO levels, ``dmap_stall`` and ``dmap_1228_stall`` (+24.0 ps, +9.6 ps), in the working
+    checkout: every check passed but equiv, whose undecided multiplier registers stand in
+    ``signoff/pending``.

@@ -7,9 +7,10 @@ design  = "designs/dmap_stall.json"
 
 # The equivalence check compares the ECO's layout, made from the released
 # synthesis, with the patch's own synthesis, which mapped the multipliers
-# differently (4,317 FAx1 against 4,559), and its undecided multiplier
-# registers need more time than the default
-patience = 12
+# differently (4,317 FAx1 against 4,559). Four times the default time-outs
+# took its undecided multiplier registers from 355 to 6 on the released
+# grade; twelve times left the same 6 (signoff/pending).
+patience = 4
 
 # The design file takes the RTL and testbench from the patched copy in
 # build/stall; synth is the patched RTL's own synthesis, against which the

@@ -20,6 +20,16 @@ edge. The legally placed design is in `doc/dmap_layout.png`.
 
 ## Status
 
+**The ECO revision that holds STALL is not released yet.** The output-stall flag (register
+STALL at 0x038, interface specification section 6) is made on both released layouts in the
+metal layers alone, as the sign-off levels `dmap_stall` and `dmap_1228_stall` (`make ... ECO=stall`).
+Releases 1.1 and 1.2 do not hold STALL and answer 0x038 with ERROR. On both levels every
+sign-off check but the equivalence check passed in run R024, with no cell added, removed, resized
+or moved, and the project's own checks passed; the equivalence check left multiplier registers
+undecided against the patch's own synthesis (see the open items). The project's own proof of
+each final netlist against the patched RTL passed. Release 1.3, a release run of all four levels
+from a clean checkout, has not been made.
+
 **Release 1.2 is commit 83e906f.** It holds two grades of the block. From one clean checkout
 of that commit (run R021), `make signoff RECORD=1` and `make signoff GRADE=1228 RECORD=1` each
 rebuilt every result to the GDS and the hand-off views and gave SIGNOFF PASS (29 checks passed)
@@ -115,17 +125,42 @@ The skew, insertion, grid share, Vt mix, scan shift and four-state figures come 
 project's own checks (`make own-checks`), which stand in for targets that the sign-off command
 does not measure.
 
+### The output-stall ECO levels
+
+The ECO levels keep the figures of their grades above except where this table gives others. Their
+figures come from run R024 at commit ca41c7b (R023 for the layout, R022 for the netlist).
+doc/dmap_stall_changes.png and doc/dmap_1228_stall_changes.png draw the changed wires over each
+release (`make masks ECO=stall`).
+
+| target | limit | dmap_stall | dmap_1228_stall |
+|---|---|---|---|
+| core clock, setup slack at SS | >= 0 | +31.0 ps (release +31.0) | +24.0 ps (release +24.0) |
+| hold slack at FF / SS | >= 0, 8 ps kept for the top | +9.1 / +19.3 ps | +9.6 / +19.2 ps |
+| new paths, setup at SS | >= 0 | flag +389.3 ps, stall +221.7 ps, read word +347.9 ps (closing report) | flag +326.6 ps, stall +157.3 ps, read word +264.4 ps |
+| `llr_ready` cones, setup at SS | >= 0 | queue +68.3, credit counter +81.7, `eq_ready` +90.2 ps | queue +44.8, credit counter +40.9, `eq_ready` +49.4 ps |
+| cells added, removed, resized, moved | 0 (frozen against the release's final DEF) | 0, 0, 0, 0; 100 nets rerouted | 0, 0, 0, 0; 105 nets rerouted |
+| masks that change | wires and vias only | M2 to M7, V1 to V6 | M2 to M7, V1 to V6 |
+| spare cells used / left | 1,176 | 46 / 1,130 | 50 / 1,126 |
+| clock skew / insertion at SS | <= 80 / <= 350 ps | 63.4 / 305.4 ps (own check) | 59.6 / 314.8 ps (own check) |
+| scan chains | every chain shifts, within 5% | 16 chains of 83 and 1,067 to 1,069 (own check) | 16 chains of 83 and 1,067 to 1,068 |
+| ends on the leaves that gained a clock pin | hold kept | worst 16.4 ps before and after | worst 16.6 ps before, 16.5 ps after |
+| throughput / latency | as the grade | 1106.0 Meps, 20 cycles | 1228.8 Meps, 20 cycles |
+| static IR drop, power at TT | <= 3% | 2.00%, 77.5 mW (estimates) | 2.11%, 82.4 mW (estimates) |
+| mutants of the new logic | every one caught | 47 of 47 (own set); the sign-off's draw had none there | the same patches |
+| ECO netlist against the patched RTL | proven | equivalent, before layout and final (own proof) | equivalent, before layout and final |
+
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes, release notes |
-| `views/` | hand-off views: LEF abstract, timing models at SS, TT and FF, SDC of each mode; those of the 1228.8 MHz grade in views/dmap_1228/ |
+| `views/` | hand-off views: LEF abstract, timing models at SS, TT and FF, SDC of each mode; those of the 1228.8 MHz grade in views/dmap_1228/, and of the ECO levels in views/dmap_stall/ and views/dmap_1228_stall/ |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact reference model and its self-check |
 | `tb/` | self-checking top-level testbench, simulation cell models |
 | `constraints/` | SDC for the functional and scan-shift modes, and the 1228.8 MHz grade's functional SDC |
-| `designs/` | the 1228.8 MHz grade's design file for the sign-off |
+| `designs/` | the design files of the 1228.8 MHz grade and of the two ECO levels for the sign-off |
+| `eco/` | the output-stall ECO's patches of the RTL and the testbench, which make applies to a copy |
 | `flow/` | stack derivation and layout stages (OpenROAD Tcl) |
 | `tools/` | tool commands, synthesis script and tool notes (see tools/README.rst) |
 | `scripts/` | table generators and the project's own checks |
@@ -140,7 +175,7 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants on the RTL, the bench with the estimator probe at two units and short runs at four, the mutant proof, the model check, the flow to legal placement, equivalence of the stitched netlist, the floorplan check and early sign-off; then for the 1228.8 MHz grade the check of its generated files, its bench, its flow to legal placement, its floorplan check against the released placement and its early sign-off (11 to 14 minutes) |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants on the RTL, the bench with the estimator probe at two units and short runs at four, the mutant proof, the model check, the flow to legal placement, equivalence of the stitched netlist, the floorplan check and early sign-off; then for the 1228.8 MHz grade the check of its generated files, its bench, its flow to legal placement, its floorplan check against the released placement and its early sign-off; then the ECO levels' design files, the ECO patches applied to a copy and the patched bench at 1105.92 MHz |
 | `make bench` | the testbench's eleven runs under the sign-off command (tb/README.rst) |
 | `make bench-two`, `make bench-four` | the bench in the simulator with the estimator probe, every run at two units, short runs at four |
 | `make bench-draws` | every bench run over 40 stimulus draws, failing near any score limit (not in CI) |
@@ -152,7 +187,10 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 | `make worst-paths WORST_FROM=... WORST_RUN=...` | the ten worst setup and hold paths of each mode of a sign-off output, with path group and pipeline stage (runs/worst_paths.rst) |
 | `make exceptions` | the table of timing exceptions of both modes with the endpoints that each covers (doc/exceptions.rst) |
 | `make views-commit` | copies the LEF, the three timing models and the two hand-off SDCs from build/views into views/, to be committed |
-| `make metal-eco ECO_NETLIST=... ECO_DIR=...` | a changed copy of the hand-off netlist made in metal alone on the spare cells, rerouted, extracted and timed in its own folder (integration notes, section 9) |
+| `make metal-eco ECO_NETLIST=... ECO_DIR=...` | a trial: a changed copy of the hand-off netlist made in metal alone on the spare cells of the released layout, in its own folder (integration notes, section 9) |
+| `make ... ECO=stall` | any of the layout, view, check and sign-off targets for the output-stall ECO level of the grade (`dmap_stall`, or `dmap_1228_stall` with `GRADE=1228`): the patched copy in build/stall, its synthesis, the ECO netlist and the metal-only layout on the released database in build/layout_stall or build/layout_1228_stall (integration notes, section 13) |
+| `make eco-copy`, `make eco-files` | the RTL and testbench patches of eco/output_stalled applied to a copy in build/stall; the check that the ECO levels' design files are those that `scripts/eco_files.py write` makes |
+| `make equiv ECO=stall`, `make masks ECO=stall`, `make leaf-hold ECO=stall` | the ECO level's final netlist proven equal to the patched RTL; the GDS layers that differ from the release with a picture of the changed wires; the hold of the ends on every clock leaf that gained a clock pin, release against ECO |
 | `make own-checks` | the project's own checks on the final layout and its hand-off views |
 | `make signoff` | the layout, the check of the supply sources, the whole sign-off run and the own checks (about 45 minutes, up to 36 GB); `RECORD=1` writes the figures into runs/signoff.csv |
 | `make ... GRADE=1228` | any of the targets above for the 1228.8 MHz grade, in build/layout_1228, build/views_1228 and views/dmap_1228 |
@@ -161,7 +199,9 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 
 ## Open items
 
-No sign-off check fails and signoff/pending is empty. These stay open in the project's own terms:
+On the released levels no sign-off check fails. signoff/pending holds one row for each ECO level, the
+sign-off's equivalence check (below), with the project's own proof standing in. These stay open
+in the project's own terms:
 
 - The block holds 1,211 hold cells against about 1,000 in the plan; the hold repair's margin
   over 8 ps and the shift mode account for the difference (R016).
@@ -187,7 +227,17 @@ No sign-off check fails and signoff/pending is empty. These stay open in the pro
 - The timing models' clock-to-output arcs carry no derate, so the top must derate the model as
   any cell (integration notes, section 10).
 - The metal-only ECO stage maps only functions that the spare clusters hold (no XOR, AND or
-  flop with reset), leaves a removed gate placed with its inputs tied, adds no clock gate,
-  stitches no scan chain and repairs no hold, and a second ECO cannot stack on an ECO layout
-  (R018). The DRC deck samples 77 of 384 windows, and the spare flop's own wires in trial B
-  fell outside them.
+  flop with reset), adds no clock gate, and a second ECO cannot stack on an ECO layout. Since
+  R023 it places new cells jointly, joins new flip-flops to scan chains, chooses their clock
+  leaves by hold, adds repeaters beyond 48 um and repairs hold with spare buffers.
+- The ECO levels' equivalence check against the patch's own synthesis leaves multiplier
+  registers undecided (355 on `dmap_stall` and 1 on `dmap_1228_stall` at the default
+  time-outs, 6 on `dmap_stall` at four times them), because that synthesis mapped the
+  multipliers differently from the released one that the layouts keep (R024). The rtl check
+  and the project's own proof of each final netlist against the patched RTL pass.
+- The ECO's stall register reads the output queue's existing `llr_valid & ~llr_ready` net and
+  adds one load to the `llr_ready` cone (at most 2.1 ps on the released grade; the grade's
+  cones moved by -0.5 to +3.8 ps, R023).
+- Release 1.3 (a release run of the four levels from one clean checkout) is not made; the
+  patched testbench's README still describes its own mutants as run by hand, which
+  `make eco-mutants` now runs.
