@@ -60,8 +60,7 @@ proc register_clock {iterm} {
   if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
     return 0
   }
-  set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-  return [get_property [get_pins $name] is_register_clock]
+  return [get_property [get_pins [pin_name $iterm]] is_register_clock]
 }
 
 # Leaf nets below a clock net, each as {net points}: the nets that the net
@@ -127,16 +126,7 @@ proc leaves_in_reach {root point} {
 proc leaf_holds {nets} {
   set ends [dict create]
   foreach net $nets {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![register_clock $iterm]} continue
-      foreach input [[$iterm getInst] getITerms] {
-        if {[$input isInputSignal] && [[$input getMTerm] getSigType] eq "SIGNAL"} {
-          lappend pins [pin_name $input]
-        }
-      }
-    }
-    dict set ends [$net getName] $pins
+    dict set ends [$net getName] [leaf_end_pins $net]
   }
   set worst [dict create]
   set passes {{} with_scan_free}
@@ -202,11 +192,11 @@ proc choose_leaf {root point} {
 # Mapping onto spares
 # ----------------------------------------------------------------------------
 
-# A new or changed gate goes onto the nearest free spare of its function,
-# measured from the pins that it drives and reads. Every input must be
-# given except the scan pins of a flop, which then stay on the cluster's
-# tie. A clock pin names its clock by the port or any net of the tree, and
-# goes onto the nearest leaf below that net within reach of the spare.
+# A new or changed gate goes onto the free spare of its function nearest to
+# its estimated place. Every input must be given except the scan pins of a
+# flop, which the scan step below wires. A clock pin names its clock by the
+# port or any net of the tree, and goes onto a leaf below that net within
+# reach of the spare, chosen by the hold of the ends that the leaf captures.
 set scan_pins {SI SE}
 
 proc map_onto_spare {name master_name connections centre} {
@@ -312,7 +302,6 @@ proc map_onto_spare {name master_name connections centre} {
 
 set pins_before [net_pins]
 set places [cell_places]
-
 
 # Where the spares of a function near a gate are used up, it takes one up to
 # three reaches away; the repeaters below keep each hop of its nets in reach

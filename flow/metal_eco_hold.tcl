@@ -29,12 +29,7 @@ proc short_ends {margin} {
     foreach corner {fast slow} {
       tee -variable report -quiet [list report_checks -corner $corner -path_delay min -slack_max $margin \
         -group_path_count 100000 -endpoint_path_count 1 -format end -digits 2]
-      foreach line [split $report \n] {
-        if {![regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> pin slack]} continue
-        if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
-          dict set ends $pin $slack
-        }
-      }
+      set ends [report_ends $report $ends]
     }
   }
   eval $body
@@ -70,7 +65,7 @@ dict for {pin slack} $short {
   if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name terminal]} {
     error "metal_eco_hold: the short end $pin ($slack ps) is a port, which spare buffers cannot reach"
   }
-  set inst  [find_inst [string map {\\ ""} $inst_name]]
+  set inst  [find_inst $inst_name]
   set iterm [find_iterm $inst $terminal]
   set count [expr {int(ceil(($hold_floor - $slack) / $buffer_hold))}]
   set setup [get_property [get_pins [pin_name $iterm]] slack_max]

@@ -224,20 +224,27 @@ proc leaf_end_pins {net} {
   return $pins
 }
 
-# Hold slack of given end pins at one corner, as a dict by pin
-proc end_hold {pins corner} {
-  set slacks [dict create]
-  if {![llength $pins]} {
-    return $slacks
-  }
-  tee -variable report -quiet [list report_checks -to [get_pins $pins] -corner $corner -path_delay min \
-    -group_path_count 100000 -endpoint_path_count 1 -format end -digits 2]
+# The worst slack of each end in a report of the end format, as a dict
+# by pin name without escapes, folded into a given dict
+proc report_ends {report {slacks {}}} {
   foreach line [split $report \n] {
-    if {[regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> pin slack]} {
-      dict set slacks [string map {\\ ""} $pin] $slack
+    if {![regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> pin slack]} continue
+    set pin [string map {\\ ""} $pin]
+    if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
+      dict set slacks $pin $slack
     }
   }
   return $slacks
+}
+
+# Hold slack of given end pins at one corner, as a dict by pin
+proc end_hold {pins corner} {
+  if {![llength $pins]} {
+    return [dict create]
+  }
+  tee -variable report -quiet [list report_checks -to [get_pins $pins] -corner $corner -path_delay min \
+    -group_path_count 100000 -endpoint_path_count 1 -format end -digits 2]
+  return [report_ends $report]
 }
 
 # A table of every end captured on the given leaves, with its hold slack at
