@@ -24,13 +24,14 @@ gds   = "build/layout_stall/final.gds"
 # Metal-only change
 # ------------------------------------------------------------------------------
 
-# The spare flip-flops that the ECO uses have their clock pins moved from
-# their clusters' tie nets onto leaves of the tree, which the check counts
-# as a change of the clock tree
+# The two spare flip-flops that the ECO uses, the stall register beside
+# llr_valid and the flag register at the southwest corner, have their clock
+# pins moved from their clusters' tie nets onto leaves of the tree, which
+# the check counts as a change of the clock tree
 [frozen]
 start  = "build/layout/final.def"
 keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-except = ["spare_*_flop*"]
+except = ["spare_2_13_flop0*", "spare_1_2_flop0*"]
 reason = "a metal-only ECO rewires spare cells and may change wires and vias alone"
 
 # The ECO's own targets: no cell added, removed, resized or moved; the nets

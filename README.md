@@ -232,7 +232,7 @@ in the project's own terms:
   leaves by hold, adds repeaters beyond 48 um and repairs hold with spare buffers.
 - The ECO levels' equivalence check against the patch's own synthesis leaves multiplier
   registers undecided (355 on `dmap_stall` and 1 on `dmap_1228_stall` at the default
-  time-outs, 6 on `dmap_stall` at four times them), because that synthesis mapped the
+  time-outs, 6 on `dmap_stall` at four and twelve times them, 1 on `dmap_1228_stall` at four times), because that synthesis mapped the
   multipliers differently from the released one that the layouts keep (R024). The rtl check
   and the project's own proof of each final netlist against the patched RTL pass.
 - The ECO's stall register reads the output queue's existing `llr_valid & ~llr_ready` net and
