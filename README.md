@@ -175,7 +175,7 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants on the RTL, the bench with the estimator probe at two units and short runs at four, the mutant proof, the model check, the flow to legal placement, equivalence of the stitched netlist, the floorplan check and early sign-off; then for the 1228.8 MHz grade the check of its generated files, its bench, its flow to legal placement, its floorplan check against the released placement and its early sign-off; then the ECO levels' design files, the ECO patches applied to a copy and the patched bench at 1105.92 MHz |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants on the RTL, the bench with the estimator probe at two units and short runs at four, the mutant proof, the model check, the flow to legal placement, equivalence of the stitched netlist, the floorplan check and early sign-off; then for the 1228.8 MHz grade the check of its generated files, its bench, its flow to legal placement, its floorplan check against the released placement and its early sign-off; then the ECO levels' design files, the ECO patches applied to a copy, the patched bench at 1105.92 MHz and the ECO's own mutants (about 14 minutes on a clean clone) |
 | `make bench` | the testbench's eleven runs under the sign-off command (tb/README.rst) |
 | `make bench-two`, `make bench-four` | the bench in the simulator with the estimator probe, every run at two units, short runs at four |
 | `make bench-draws` | every bench run over 40 stimulus draws, failing near any score limit (not in CI) |
