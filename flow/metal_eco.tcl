@@ -445,7 +445,6 @@ proc nearest_tree_net {net_name point} {
 # only its inputs count.
 proc data_nets {master_name connections} {
   global scan_pins
-  set function [cell_function $master_name]
   set flop [regexp {^S?DF} $master_name]
   set nets {}
   dict for {pin net_name} $connections {
