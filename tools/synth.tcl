@@ -60,7 +60,15 @@ read_sdc -read_dir /opt/signoff constraints/dmap_func.sdc
 # Build and write
 # ----------------------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+# A patched copy of the RTL is built as the released run built its operators
+# (synthesize -like), so that its multipliers keep the released form and the
+# ECO's layout, made from the released netlist, can be proved against it
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  synthesize -stages $out_dir/stages -like $::env(SYNTH_LIKE)
+} else {
+  synthesize -stages $out_dir/stages
+}
+report_choices > $out_dir/choices.txt
 report_results
 report_results > $out_dir/results.txt
 report_estimate > $out_dir/estimate.txt

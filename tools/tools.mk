@@ -31,14 +31,17 @@ SLVT_SLOW_LIBS = $(foreach lib,$(SLOW_LIBS),$(if $(findstring _LVT_SS_,$(lib)),$
 # ----------------------------------------------------------------------------
 
 # The RTL is copied first, so that the reference for the equivalence check
-# is read from the same text as the netlist
-# $(call synthesize,FOLDER[,HYP_UNITS[,RTL_FILES]])
+# is read from the same text as the netlist. Every run writes choices.txt,
+# how it built its operators; a run given CHOICES builds them as that file
+# tells.
+# $(call synthesize,FOLDER[,HYP_UNITS[,RTL_FILES[,CHOICES]]])
 define synthesize
 	@rm -rf $(1)/rtl && mkdir -p $(1)/rtl && cp $(or $(3),$(RTL)) $(1)/rtl/
 	@start=$$(date +%s); \
-	$(SYNTHESIS) tools/synth.tcl $(1) $(THREADS) $(PLATFORM) $(1)/rtl $(2) > $(1)/synth.log 2>&1 \
+	SYNTH_LIKE=$(4) $(SYNTHESIS) tools/synth.tcl $(1) $(THREADS) $(PLATFORM) $(1)/rtl $(2) > $(1)/synth.log 2>&1 \
 	  || { tail -20 $(1)/synth.log; exit 1; }; \
 	grep -h 'FLOW-040' $(1)/synth.log; \
+	$(if $(4),grep -h 'FLOW-063' $(1)/synth.log;) \
 	echo "synthesis: $$(( $$(date +%s) - start )) s"
 endef
 
