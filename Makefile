@@ -357,6 +357,21 @@ $(STAMPS)/stall_synth.sha: STAMPED = tools/synth.tcl $(SYNTH_SDC)
 $(STALL_SYNTH)/dmap.v: $(STALL_DIR)/copied $(STAMPS)/stall_synth.sha $(PLATFORM)/stack.done
 	$(call synthesize,$(STALL_SYNTH),,$(STALL_DIR)/rtl/*.sv)
 
+# The patch once more, its operators built as the released run built them
+# (that run's choices file). Its multipliers then take the released form,
+# which the ECO's layout keeps, and the sign-off's equivalence check pairs
+# them register by register; against the plain synthesis above it left
+# multiplier registers undecided. The ECO netlist is still derived from the
+# plain synthesis, whose cone of the new address decode is half the size
+# (R025).
+STALL_LIKE := $(STALL_DIR)/synth_like
+
+$(SYNTH_DIR)/choices.txt: $(SYNTH_DIR)/dmap.v
+
+$(STALL_LIKE)/dmap.v: $(STALL_DIR)/copied $(SYNTH_DIR)/choices.txt $(STAMPS)/stall_synth.sha \
+    $(PLATFORM)/stack.done
+	$(call synthesize,$(STALL_LIKE),,$(STALL_DIR)/rtl/*.sv,$(SYNTH_DIR)/choices.txt)
+
 $(ECO_NETLIST): $(RELEASE_VIEWS)/dmap.v $(STALL_SYNTH)/dmap.v scripts/eco_netlist.py scripts/netlist_changes.py
 	$(call derive_eco,$(RELEASE_VIEWS)/dmap.v,$(STALL_SYNTH)/dmap.v,$@)
 
@@ -709,7 +724,7 @@ SIGNOFF_FULL := signoff run $(CONFIG) -j 4 $(if $(RECORD),--record)
 signoff:
 	$(if $(ECO),$(MAKE) layout ECO=)
 	$(MAKE) layout
-	$(if $(ECO),$(MAKE) equiv masks leaf-hold)
+	$(if $(ECO),$(MAKE) equiv masks leaf-hold $(STALL_LIKE)/dmap.v)
 	scripts/supply_sources.py --check $(DEF) $(CONFIG)
 	@status=0; \
 	$(SIGNOFF_FULL) --out $(SIGNOFF_DIR)/$(NAME) || status=1; \

@@ -5,18 +5,17 @@
 include = "signoff/dmap_1228.limits.toml"
 design  = "designs/dmap_1228_stall.json"
 
-# The equivalence check compares the ECO's layout, made from the released
-# synthesis, with the patch's own synthesis, which mapped the multipliers
-# differently (4,317 FAx1 against 4,559). Four times the default time-outs
-# took its undecided multiplier registers from 355 to 6 on the released
-# grade; twelve times left the same 6 (signoff/pending).
-patience = 4
-
 # The design file takes the RTL and testbench from the patched copy in
-# build/stall; synth is the patched RTL's own synthesis, against which the
-# equivalence check judges the ECO's final netlist
+# build/stall. synth is the patched RTL synthesized once more with the
+# operators built as the released run built them, so that its multipliers
+# have the form that the ECO's layout keeps from the released netlist; the
+# equivalence check judges the ECO's final netlist against it. Against the
+# patch's plain synthesis (4,317 FAx1 against the released 4,559) it left
+# multiplier registers undecided (R024); against this one it decided every
+# register at the default time-outs (R025)
+
 [files]
-synth = "build/stall/synth/dmap.v"
+synth = "build/stall/synth_like/dmap.v"
 def   = "build/layout_1228_stall/final.def"
 gds   = "build/layout_1228_stall/final.gds"
 
