@@ -543,7 +543,9 @@ is as in sections 1 to 12. The figures come from run R024, the sign-off of both 
 ``make ECO=stall`` (with ``GRADE=1228`` for that grade) applies the patches of
 ``eco/output_stalled`` to a copy of the RTL and testbench in ``build/stall``, synthesizes the
 copy, derives the ECO netlist against the grade's routed netlist, and lays it out on the
-released database into ``build/layout_stall`` (``build/layout_1228_stall``). The release is
+released database into ``build/layout_stall`` (``build/layout_1228_stall``). For the sign-off's
+equivalence check it synthesizes the copy once more with the released synthesis's operator
+forms, into ``build/stall/synth_like`` (run R025). The release is
 only read, and ``make layout`` of the grade must have built it. ``make views-commit ECO=stall``
 copies the level's timing models and mode SDCs into ``views/dmap_stall/``
 (``views/dmap_1228_stall/``). The LEF is the grade's, unchanged, and the sign-off's rebuilt check

@@ -1040,6 +1040,9 @@ carries the same function. A changed register keeps its released input and takes
 OR, AND or XOR one net of the new cone where such a net is proven: the read word's bit 0
 becomes the released bit OR (select 0x038 AND flag), and the AHB decode the released decode AND
 not word 0xE. The equivalence checker proves the ECO's final netlist equal to the patched RTL.
+The sign-off's equivalence check compares it register by register with a second synthesis of
+the patched RTL whose operators are built as in the released synthesis, so that the
+multipliers, which the layout keeps from the release, have the same form in both (run R025).
 Each level uses 35 spare cells for the logic and its two flip-flops, and up to 15 spare BUFx2
 as repeaters and hold buffers (run R023), out of 1,176.
 

@@ -42,6 +42,7 @@ R021  83e906f  release run      +24.0 (15)  0         +9.6 (15)  0         0    
 R022  4bf5119  ECO netlist      -           -         -          -         -    -            r022_stall_eco_netlist.rst
 R023  31fc9b0  metal-only ECO   +31.0 (16)  0         +9.1 (16)  0         0    18,690 (16)  r023_stall_metal_layouts.rst
 R024  ca41c7b  whole sign-off   +31.0 (17)  0         +9.1 (17)  0         0    18,690 (17)  r024_stall_signoff.rst
+R025  fbaf043  equiv check      -           -         -          -         -    -            r025_stall_equiv_released_forms.rst
 ====  =======  ===============  ==========  ========  =========  ========  ===  ===========  ===================================
 
 Notes to the table:
@@ -83,4 +84,7 @@ Notes to the table:
     area is the release's.
 17. Both ECO levels, ``dmap_stall`` and ``dmap_1228_stall`` (+24.0 ps, +9.6 ps), in the working
     checkout: every check passed but equiv, whose undecided multiplier registers stand in
-    ``signoff/pending``.
+    ``signoff/pending`` until R025.
+18. R025: the sign-off's equivalence check alone on the ECO layouts of R023 and R024, against the
+    patch synthesized in the released operator forms: passed on both levels. A derivation of
+    the ECO netlist from that synthesis stopped in the metal-only stage (record).
