@@ -535,7 +535,8 @@ The ECO revision adds the STALL register (interface specification, section 6) to
 made in the metal layers alone on each released layout (specification, section 12). Its sign-off
 levels are ``dmap_stall`` and ``dmap_1228_stall``. Ports, outline, pins, supply grid, clocks,
 modes and constraints are those of the level's grade, and all that this section does not name
-is as in sections 1 to 12. The figures come from run R024, the sign-off of both levels.
+is as in sections 1 to 12. The figures come from run R024, the sign-off of both levels, and
+release run R026 repeated them on the same layouts.
 
 13.1 Build and views
 --------------------

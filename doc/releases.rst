@@ -345,3 +345,146 @@ The released grade at commit 83e906f is release 1.1 byte for byte: ``make layout
 run R021 did. Commit 49e9e3f itself rebuilds them as well, but its lock copy predates the
 grade's locked limits, so beside the current locked files its lock check is expected to fail.
 That was not run again for release 1.2.
+
+6 Changes after 1.2
+===================
+
+Commits 29c3777 to fbaf043 add the output-stall ECO revision (specification, section 12): the
+patches of the RTL and the testbench in ``eco/output_stalled``, the derivation of the ECO
+netlist from the patched synthesis (``scripts/eco_netlist.py``), the metal-only stage mended for
+joint placement, buffered signals, spare reach, scan stitching, clock leaves chosen by hold and a
+hold round on spare buffers (``flow/metal_eco.tcl``, ``flow/metal_eco_hold.tcl``), the sign-off
+levels ``dmap_stall`` and ``dmap_1228_stall`` with their design files and views, and runs R022
+to R025. The synthesis script writes the choices of its operators (commit 6b455db); the
+released netlist is unchanged byte for byte. The configurations, constraints, layout scripts
+and views of both released grades are unchanged in effect: two view scripts gained a hook for
+an ECO's folder, which the released grades leave empty.
+
+7 Release 1.3
+=============
+
+Release 1.3 of the ``dmap`` block is commit fbaf043. It adds the ECO revision with the STALL
+register on both grades, made in the metal layers alone on each released layout, beside the
+released grades, which stay as released in 1.2. All four levels were signed off from one clean
+checkout of that commit in run R026.
+
+7.1 The change
+--------------
+
+The latency limit of 24 cycles holds only while the decoder keeps ``llr_ready`` high, and the
+HARQ timeline is planned on it. Register STALL at 0x038 (interface specification, section 6)
+holds a sticky flag, set one ``clk_core`` cycle after each cycle with ``llr_valid`` 1 and
+``llr_ready`` 0 and cleared by its read, so that firmware can tell a slot in which the decoder
+held the block back. The design review's items E1 to E3 (section 8) give the failing cases
+that shaped it: a set in the cycle of the applied read wins, polls of STATUS never clear it, and
+the stall register has no reset.
+
+The change is made on the spare cells of each released layout: 2 spare flip-flops and the
+logic of the flag, the read word and the AHB decode, with spare buffers as repeaters and hold
+cells. No cell is added, removed, resized or moved, and the sign-off's frozen check compares each
+level with its release's final DEF. Ports, pins, outline, supply grid, clocks, modes and
+constraints are those of the grade.
+
+7.2 Masks
+---------
+
+On both levels the GDS differs from its release's on twelve layers, M2 to M7 and V1 to V6 (a
+layer-by-layer comparison, ``make masks ECO=stall``); the base layers, M1 and the cells are
+unchanged. ``doc/dmap_stall_changes.png`` and ``doc/dmap_1228_stall_changes.png`` draw the
+changed wires over each release.
+
+7.3 Checksums
+-------------
+
+Table 7 gives the checksums of each ECO level's built hand-off files from the release run. The
+released grades' files equal those of tables 3 and 5.
+
+=============================================  ================================================================
+file                                           sha256
+=============================================  ================================================================
+``build/layout_stall/final.gds``               68f9f352ed8ef776ad01c50804033e23cc3377408d41a2ac42e360d90404e361
+``build/layout_stall/final.def``               626dc823464a2930efcca492238efc1b22475ada4c3ace38c5aa2fe15c2ce125
+``build/views_stall/dmap.v``                   e844a07726d773e76a596718888cdd0163445f0487a4a0674ec70ff3ca91133f
+``build/views_stall/dmap_slow.spef``           7c541a147b02c12bf140e243f210be370f64a88c2ebc11f281db5dd94696de31
+``build/views_stall/dmap_typical.spef``        1d8e4cc24e3939c20f289cec27984db8a86b2ed7fe7e5c16c9eecc3c509924b6
+``build/views_stall/dmap_fast.spef``           ee3d403cfde497803f0fa6025e31b4c2940a1d631972ee1f977d21d1ae887889
+``build/layout_1228_stall/final.gds``          408be6d1202d23bdf2861ff0543efb9888ac8de61190322579b14ea2ad1ff54e
+``build/layout_1228_stall/final.def``          ba8f1c4f45beaab643065b0a42f0afe6b9dfa2e5a282e2aabd407ef91aebf42a
+``build/views_1228_stall/dmap.v``              6867271eab40480974fc7ddb7fda1f8497a0d50e34266999b6c40c22e3a271f5
+``build/views_1228_stall/dmap_slow.spef``      cd3867a21fbde621cc544316f66668c071681001f18feb31ad1a79e1765efc3d
+``build/views_1228_stall/dmap_typical.spef``   4a25fce9ae2834666e0818df9568cab799332a3045b6864d9842e6b5fb702503
+``build/views_1228_stall/dmap_fast.spef``      d81ef7a25d3ed8e50aa3215deda957cf29fbb08daa80f4f60f87afdee448549d
+=============================================  ================================================================
+
+7.4 Sign-off
+------------
+
+A clean checkout of commit fbaf043 beside the locked limits ran (run R026):
+
+- ``make signoff RECORD=1`` and ``make signoff GRADE=1228 RECORD=1``: status 0, SIGNOFF PASS
+  with 29 checks passed on each, every own check passed, and the final DEF, GDS, netlist and
+  SPEF of release 1.2 on both grades,
+- ``signoff run signoff/dmap.toml --release`` and ``signoff/dmap_1228.toml --release``:
+  SIGNOFF PASS with 30 checks passed on each, the record compared,
+- ``make signoff ECO=stall RECORD=1`` and ``make signoff GRADE=1228 ECO=stall RECORD=1``:
+  status 0, SIGNOFF PASS with 30 checks passed on each (frozen and goals among them), every
+  own check passed, and the project's proof of each final netlist against the patched RTL,
+- ``signoff run signoff/dmap_stall.toml --release`` and
+  ``signoff/dmap_1228_stall.toml --release``: SIGNOFF PASS with 31 checks passed on each, the
+  frozen check, the goals and the record compared.
+
+The lock and the rebuilt views were compared in every run.
+
+Table 8 gives the ECO levels' figures from the release run beside their releases'. Figures that
+rest on the SRAM's typical-only timing view or its fixed 3 mW are estimates.
+
+=========================================  ===========================  ===========================
+figure                                     ``dmap_stall``               ``dmap_1228_stall``
+=========================================  ===========================  ===========================
+``clk_core`` period                        904.2 ps                     813.8 ps
+setup slack at SS, release / ECO           +31.0 / +31.0 ps             +24.0 / +24.0 ps
+hold slack at FF, release / ECO            +9.1 / +9.1 ps               +9.6 / +9.6 ps
+hold slack at SS, release / ECO            +19.1 / +19.3 ps             +18.8 / +19.2 ps
+new paths, setup at SS                     flag +389.3, stall +221.7,   flag +326.6, stall +157.3,
+                                           read word +347.9 ps          read word +264.4 ps
+cells added, removed, resized, moved       0, 0, 0, 0                   0, 0, 0, 0
+nets rerouted                              100                          105
+spare cells used / left                    46 / 1,130                   50 / 1,126
+changed layers                             M2 to M7, V1 to V6           M2 to M7, V1 to V6
+clock skew / insertion at SS (own)         63.4 / 305.4 ps              59.6 / 314.8 ps
+scan chains                                83 and 1,067 to 1,069        83 and 1,067 to 1,068
+power at TT, release / ECO                 77.6 / 77.5 mW (estimate)    82.4 / 82.4 mW (estimate)
+worst rail's drop, release / ECO           2.00 / 2.00% (estimate)      2.11 / 2.11% (estimate)
+throughput, worst load / collisions        1106.0 / 548.7 Meps          1228.8 / 609.6 Meps
+latency                                    20 cycles                    20 cycles
+mutants of the new logic (own set)         47 of 47                     the same patches
+=========================================  ===========================  ===========================
+
+7.5 Open items
+--------------
+
+No sign-off check fails on any level and the pending list is empty. The open items of sections
+3.4 and 5.4 stand for the released grades. For the ECO levels:
+
+- The ECO netlist is derived from the patch's plain synthesis, while the sign-off's
+  equivalence check reads the patch built in the released operator forms (R025); both equal
+  the final netlist. Derived from the latter, the AHB decode took 27 spare cells in place of 14
+  and the metal-only stage found no free buffer spare within reach at the southwest corner.
+- The stall register reads the output queue's existing ``llr_valid & ~llr_ready`` net and adds
+  one load to the ``llr_ready`` cone (R023).
+- The used spare cells sit mostly at the southwest corner, so a later ECO there finds fewer.
+- The metal-only stage maps only the functions that the spare clusters hold, adds no clock
+  gate, and a second ECO cannot stack on an ECO layout.
+- The patched testbench's README still describes its own mutants as run by hand, which
+  ``make eco-mutants`` runs.
+- The four levels share the platform, the netlist, the patched copy and their stamps in one
+  checkout: two makes that renew those stamps at the same time collide.
+
+7.6 Rebuilding releases 1.1 and 1.2
+-----------------------------------
+
+The released grades at commit fbaf043 are release 1.2 byte for byte, and its released grade
+release 1.1: ``make signoff`` and ``make signoff GRADE=1228`` in a clean clone of fbaf043
+rebuild the GDS, DEF, netlist and SPEF of tables 3 and 5, as run R026 did. The synthesis script
+now also writes the choices of its operators, and the netlist it writes is unchanged. Commits
+83e906f and 49e9e3f rebuild them as well; they were not run again for release 1.3.

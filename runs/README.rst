@@ -43,6 +43,7 @@ R022  4bf5119  ECO netlist      -           -         -          -         -    
 R023  31fc9b0  metal-only ECO   +31.0 (16)  0         +9.1 (16)  0         0    18,690 (16)  r023_stall_metal_layouts.rst
 R024  ca41c7b  whole sign-off   +31.0 (17)  0         +9.1 (17)  0         0    18,690 (17)  r024_stall_signoff.rst
 R025  fbaf043  equiv check      -           -         -          -         -    -            r025_stall_equiv_released_forms.rst
+R026  fbaf043  release run      +31.0 (19)  0         +9.1 (19)  0         0    18,690 (19)  r026_release_1_3.rst
 ====  =======  ===============  ==========  ========  =========  ========  ===  ===========  ===================================
 
 Notes to the table:
@@ -88,3 +89,7 @@ Notes to the table:
 18. R025: the sign-off's equivalence check alone on the ECO layouts of R023 and R024, against the
     patch synthesized in the released operator forms: passed on both levels. A derivation of
     the ECO netlist from that synthesis stopped in the metal-only stage (record).
+19. Release 1.3 from a clean checkout: the ECO level ``dmap_stall``'s figures, equal to
+    R024's; ``dmap_1228_stall`` +24.0 ps and +9.6 ps, and both released grades repeated R017's
+    and R020's figures on their released final DEF and GDS. All four levels passed the sign-off
+    and its release bars.

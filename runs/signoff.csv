@@ -50,7 +50,7 @@ dmap_1228_stall,max_delays_ns,13.3138
 dmap_1228_stall,period_ns,0.8138
 dmap_1228_stall,power_mw,82.3945
 dmap_1228_stall,setup_slack_ns,0.02403
-dmap_1228_stall,synth_cells,71947
+dmap_1228_stall,synth_cells,71525
 dmap_1228_stall,timed_endpoints,67848
 dmap_1228_stall,wire_length_um,448999
 dmap_stall,bench_collide_throughput_meps,548.7
@@ -68,6 +68,6 @@ dmap_stall,max_delays_ns,13.4042
 dmap_stall,period_ns,0.9042
 dmap_stall,power_mw,77.5474
 dmap_stall,setup_slack_ns,0.031002
-dmap_stall,synth_cells,71947
+dmap_stall,synth_cells,71525
 dmap_stall,timed_endpoints,67822
 dmap_stall,wire_length_um,457721

@@ -20,15 +20,17 @@ edge. The legally placed design is in `doc/dmap_layout.png`.
 
 ## Status
 
-**The ECO revision that holds STALL is not released yet.** The output-stall flag (register
-STALL at 0x038, interface specification section 6) is made on both released layouts in the
-metal layers alone, as the sign-off levels `dmap_stall` and `dmap_1228_stall` (`make ... ECO=stall`).
-Releases 1.1 and 1.2 do not hold STALL and answer 0x038 with ERROR. On both levels every
-sign-off check but the equivalence check passed in run R024, with no cell added, removed, resized
-or moved, and the project's own checks passed; the equivalence check left multiplier registers
-undecided against the patch's own synthesis (see the open items). The project's own proof of
-each final netlist against the patched RTL passed. Release 1.3, a release run of all four levels
-from a clean checkout, has not been made.
+**Release 1.3 is commit fbaf043.** It adds the ECO revision that holds the output-stall flag
+(register STALL at 0x038, interface specification section 6), made on both released layouts in
+the metal layers alone, as the sign-off levels `dmap_stall` and `dmap_1228_stall`
+(`make ... ECO=stall`). The released grades `dmap` and `dmap_1228` stay as released in 1.2;
+they do not hold STALL and answer 0x038 with ERROR. From one clean checkout of that commit
+(run R026), `make signoff RECORD=1`, `make signoff GRADE=1228 RECORD=1`,
+`make signoff ECO=stall RECORD=1` and `make signoff GRADE=1228 ECO=stall RECORD=1` each rebuilt
+its level and gave SIGNOFF PASS with the project's own checks passing, and
+`signoff run ... --release` gave SIGNOFF PASS on all four configurations. The released grades'
+final DEF, GDS, netlist and SPEF kept the checksums of release 1.2; on each ECO level no cell
+was added, removed, resized or moved.
 
 **Release 1.2 is commit 83e906f.** It holds two grades of the block. From one clean checkout
 of that commit (run R021), `make signoff RECORD=1` and `make signoff GRADE=1228 RECORD=1` each
@@ -128,7 +130,8 @@ does not measure.
 ### The output-stall ECO levels
 
 The ECO levels keep the figures of their grades above except where this table gives others. Their
-figures come from run R024 at commit ca41c7b (R023 for the layout, R022 for the netlist).
+figures come from the release run R026 at commit fbaf043, on the layouts of R023 (the netlist of
+R022); R024 at commit ca41c7b gave the same figures but for the equivalence check (R025).
 doc/dmap_stall_changes.png and doc/dmap_1228_stall_changes.png draw the changed wires over each
 release (`make masks ECO=stall`).
 
@@ -148,6 +151,7 @@ release (`make masks ECO=stall`).
 | static IR drop, power at TT | <= 3% | 2.00%, 77.5 mW (estimates) | 2.11%, 82.4 mW (estimates) |
 | mutants of the new logic | every one caught | 47 of 47 (own set); the sign-off's draw had none there | the same patches |
 | ECO netlist against the patched RTL | proven | equivalent, before layout and final (own proof) | equivalent, before layout and final |
+| final netlist against the patch's synthesis | equal (sign-off equiv) | passed, against the patch built in the released operator forms (R025, R026) | passed (R025, R026) |
 
 ## Layout of the repository
 
@@ -188,7 +192,7 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 | `make exceptions` | the table of timing exceptions of both modes with the endpoints that each covers (doc/exceptions.rst) |
 | `make views-commit` | copies the LEF, the three timing models and the two hand-off SDCs from build/views into views/, to be committed |
 | `make metal-eco ECO_NETLIST=... ECO_DIR=...` | a trial: a changed copy of the hand-off netlist made in metal alone on the spare cells of the released layout, in its own folder (integration notes, section 9) |
-| `make ... ECO=stall` | any of the layout, view, check and sign-off targets for the output-stall ECO level of the grade (`dmap_stall`, or `dmap_1228_stall` with `GRADE=1228`): the patched copy in build/stall, its synthesis, the ECO netlist and the metal-only layout on the released database in build/layout_stall or build/layout_1228_stall (integration notes, section 13) |
+| `make ... ECO=stall` | any of the layout, view, check and sign-off targets for the output-stall ECO level of the grade (`dmap_stall`, or `dmap_1228_stall` with `GRADE=1228`): the patched copy in build/stall, its synthesis (and a second one in the released operator forms, which the sign-off's equivalence check reads), the ECO netlist and the metal-only layout on the released database in build/layout_stall or build/layout_1228_stall (integration notes, section 13) |
 | `make eco-copy`, `make eco-files` | the RTL and testbench patches of eco/output_stalled applied to a copy in build/stall; the check that the ECO levels' design files are those that `scripts/eco_files.py write` makes |
 | `make equiv ECO=stall`, `make masks ECO=stall`, `make leaf-hold ECO=stall` | the ECO level's final netlist proven equal to the patched RTL; the GDS layers that differ from the release with a picture of the changed wires; the hold of the ends on every clock leaf that gained a clock pin, release against ECO |
 | `make own-checks` | the project's own checks on the final layout and its hand-off views |
@@ -199,9 +203,8 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 
 ## Open items
 
-On the released levels no sign-off check fails. signoff/pending holds one row for each ECO level, the
-sign-off's equivalence check (below), with the project's own proof standing in. These stay open
-in the project's own terms:
+No sign-off check fails on any of the four levels, and signoff/pending is empty. These stay
+open in the project's own terms:
 
 - The block holds 1,211 hold cells against about 1,000 in the plan; the hold repair's margin
   over 8 ps and the shift mode account for the difference (R016).
@@ -230,14 +233,15 @@ in the project's own terms:
   flop with reset), adds no clock gate, and a second ECO cannot stack on an ECO layout. Since
   R023 it places new cells jointly, joins new flip-flops to scan chains, chooses their clock
   leaves by hold, adds repeaters beyond 48 um and repairs hold with spare buffers.
-- The ECO levels' equivalence check against the patch's own synthesis leaves multiplier
-  registers undecided (355 on `dmap_stall` and 1 on `dmap_1228_stall` at the default
-  time-outs, 6 on `dmap_stall` at four and twelve times them, 1 on `dmap_1228_stall` at four times), because that synthesis mapped the
-  multipliers differently from the released one that the layouts keep (R024). The rtl check
-  and the project's own proof of each final netlist against the patched RTL pass.
+- The ECO netlist is derived from the patch's plain synthesis, while the sign-off's equivalence
+  check reads the patch built in the released operator forms; both equal the final netlist
+  (R025). Derived from the latter, the AHB decode took 27 spare cells in place of 14 and the
+  metal-only stage found no free buffer spare within reach at the southwest corner; a
+  spare-aware choice of patch nets and inverter pairs as repeaters were not tried.
 - The ECO's stall register reads the output queue's existing `llr_valid & ~llr_ready` net and
   adds one load to the `llr_ready` cone (at most 2.1 ps on the released grade; the grade's
   cones moved by -0.5 to +3.8 ps, R023).
-- Release 1.3 (a release run of the four levels from one clean checkout) is not made; the
-  patched testbench's README still describes its own mutants as run by hand, which
-  `make eco-mutants` now runs.
+- The patched testbench's README still describes its own mutants as run by hand, which
+  `make eco-mutants` runs. The spare cells' shared procedures name the first-round stage in
+  their error texts also when the hold round raises them. The used spares sit mostly at the
+  southwest corner, where a later ECO finds fewer.
