@@ -38,7 +38,7 @@ patch with the released choices              71,533     4,618    ced6fa78
 
 The released netlist with the choices written is the released netlist byte for byte, so
 releases 1.1 and 1.2 rebuild as before. Synthesis built 273 of the patch's 294 operators as
-the released run had (its FLOW-063 note); the other 21 did not match the file's keys, and
+the released run had (by its own note); the other 21 did not match the file's keys, and
 their lines in the two choices files list the times of their inputs in another order or
 number. The check decided every register all the same (section 3).
 
