@@ -26,7 +26,8 @@ Synthesis can write how it built each operator (its choices) and build a later t
 as such a file tells. Commit 6b455db makes every synthesis run write ``choices.txt``, and
 commit fbaf043 builds the patched copy a second time, in ``build/stall/synth_like``, with the
 released run's choices; that netlist is ``files.synth`` of both ECO levels. Table 1 gives the
-three netlists, all from the sign-off's slow-corner LVT views.
+three netlists, each synthesized from the slow-corner LVT views, with the cells as synthesis
+counts them (the sign-off counts 8 fewer in each patch: 71,947 and 71,525).
 
 ===========================================  =========  =======  =====================
 netlist                                      cells      FAx1     sha256 (first 8)

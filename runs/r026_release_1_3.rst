@@ -11,10 +11,11 @@ R026 Release 1.3, both grades and both ECO levels
 
 Commit fbaf043 was cloned into a clean checkout beside the locked limits, with an empty build
 folder. Table 1 gives the runs. They went in two lanes: the released grade, then its ECO
-level, in one; the 1228.8 MHz grade's layout, its sign-off, then its ECO level in the other,
-each make started only once the other lane's make had built the shared platform, netlist,
-patched copy and syntheses, so that no two makes renewed the shared stamps together. The
-``--release`` runs use four threads each.
+level, in one; the 1228.8 MHz grade's layout, its sign-off, then its ECO level in the other.
+The second lane's first make started seven minutes after the first lane's, once that had built
+the shared platform and netlist, and its ECO make two minutes after the first lane's ECO make
+had written the second patched synthesis, to keep the makes' renewals of the shared stamps
+apart; no collision was seen. The ``--release`` runs use four threads each.
 
 =====  ==================================================================  ======  ========
 step   command                                                             status  time (s)
