@@ -71,7 +71,8 @@
       "+test=ports +seed=8",
       "+test=word_share +seed=9",
       "+test=four_port,mbsfn +seed=10",
-      "+test=pair_ready,pair_last,pair_resets,pair_mix,pair_control +seed=12"
+      "+test=pair_ready,pair_last,pair_resets,pair_mix,pair_control +seed=12",
+      "+test=stall_set,stall_read,stall_resets +seed=16"
     ]
   },
   "spec": "doc/specification.rst",

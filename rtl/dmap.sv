@@ -116,6 +116,7 @@ module dmap #(
   logic               read_bank;
   logic               swap_busy;
   logic        [31:0] element_count;
+  logic               stall;
 
   dmap_ahb_bridge u_ahb_bridge (
     .scan_en      (scan_en),
@@ -154,6 +155,7 @@ module dmap #(
     .read_bank       (read_bank),
     .swap_busy       (swap_busy),
     .element_count   (element_count),
+    .stall           (stall),
     .neighbor_enable (neighbor_enable),
     .clear_estimates (clear_estimates),
     .cell_id0        (cell_id0),
@@ -692,7 +694,8 @@ module dmap #(
     .llr_ready (llr_ready),
     .llr_valid (llr_valid),
     .llr_data  (llr_data),
-    .taken     (taken)
+    .taken     (taken),
+    .stall     (stall)
   );
 
   // ==========================================================================

@@ -32,7 +32,7 @@ module dmap_ahb_bridge (
   input  logic [31:0] read_data
 );
 
-  localparam logic [9:0] LAST_WORD = 10'h00D;
+  localparam logic [9:0] LAST_WORD = 10'h00E;
 
   // ==========================================================================
   // Reset status crossing

@@ -13,7 +13,8 @@ module dmap_output (
   input  logic        llr_ready,
   output logic        llr_valid,
   output logic [47:0] llr_data,
-  output logic        taken
+  output logic        taken,
+  output logic        stall
 );
 
   // The output register holds the head, so the queue behind it has one
@@ -121,6 +122,14 @@ module dmap_output (
       if (pop)
         read_slot <= read_slot_next;
     end
+  end
+
+  // Clocked by clk rather than head_clk to sample the condition in every
+  // cycle. There is no reset because a core reset spans at least two edges,
+  // which clear llr_valid and then this register, and the flag that it feeds
+  // is reset as well, so a reset term could never be observed.
+  always_ff @(posedge clk) begin
+    stall <= llr_valid & ~llr_ready;
   end
 
 endmodule

@@ -19,6 +19,7 @@ module dmap_registers (
   input  logic               read_bank,
   input  logic               swap_busy,
   input  logic        [31:0] element_count,
+  input  logic               stall,
 
   // Fields
   output logic        [1:0]  neighbor_enable,
@@ -55,12 +56,15 @@ module dmap_registers (
   localparam logic [3:0] PRIOR         = 4'hB;
   localparam logic [3:0] LLR_SHIFT     = 4'hC;
   localparam logic [3:0] ELEMENT_COUNT = 4'hD;
+  localparam logic [3:0] STALL         = 4'hE;
 
   localparam logic [31:0] IDENTIFIER = 32'h444D_4150;
 
   logic        write_access;
   logic        register_clk;
   logic [15:0] write_select;
+  logic        stall_read;
+  logic        output_stalled;
 
   assign write_access = access & write;
 
@@ -171,6 +175,20 @@ module dmap_registers (
   end
 
   // ==========================================================================
+  // Output stall flag
+  // ==========================================================================
+
+  // A set in the cycle of the read wins over its clear, so no stall is lost
+  assign stall_read = access & ~write & (address == STALL);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      output_stalled <= 1'b0;
+    else
+      output_stalled <= stall | (output_stalled & ~stall_read);
+  end
+
+  // ==========================================================================
   // Read
   // ==========================================================================
 
@@ -190,6 +208,7 @@ module dmap_registers (
       PRIOR:         read_data = prior;
       LLR_SHIFT:     read_data[3:0] = llr_shift;
       ELEMENT_COUNT: read_data = element_count;
+      STALL:         read_data[0] = output_stalled;
       default:       read_data = 32'd0;
     endcase
   end
