@@ -19,22 +19,12 @@ endif
 export GRADE
 SUFFIX := $(if $(GRADE),_$(GRADE))
 
-# The output-stall ECO of either grade (ECO=stall) is a level of its own: the
-# grade's released layout changed in the metal layers alone, with its own
-# layout, views, stamps and configuration. The release is only read.
-ECO :=
-ifneq ($(filter-out stall,$(ECO)),)
-  $(error ECO is empty (the release) or stall, not $(ECO))
-endif
 GRADE_NAME := $(NAME)
-NAME       := $(NAME)$(if $(ECO),_$(ECO))
-LEVEL      := $(SUFFIX)$(if $(ECO),_$(ECO))
+LEVEL      := $(SUFFIX)
 
 PLATFORM   := build/platform
 SYNTH_DIR  := build/synth
 FOUR_DIR   := build/synth_four
-RELEASE_DIR   := build/layout$(SUFFIX)
-RELEASE_VIEWS := build/views$(SUFFIX)
 LAYOUT_DIR := build/layout$(LEVEL)
 VIEWS_DIR  := build/views$(LEVEL)
 CORNERS    := slow typical fast
@@ -43,7 +33,7 @@ EQUIV_DIR  := build/equiv$(LEVEL)
 STAMPS     := build/stamps
 STAGE_STAMPS := build/stamps$(LEVEL)
 CONFIG     := signoff/$(NAME).toml
-COMMITTED_VIEWS := views$(if $(GRADE)$(ECO),/$(NAME))
+COMMITTED_VIEWS := views$(if $(GRADE),/$(NAME))
 
 RTL       := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC  := constraints/$(GRADE_NAME)_func.sdc
@@ -56,7 +46,7 @@ include tools/tools.mk
 
 .PHONY: all stack synth synth-four floorplan place cts route eco closing metal-eco gds views views-commit layout ci-flow \
         equiv clean FORCE \
-        ci grade-ci eco-ci grade-files bench bench-two bench-four bench-draws mutants mutant-proofs model-check check-floorplan \
+        ci grade-ci stall-mutants grade-files bench bench-two bench-four bench-draws mutants mutant-proofs model-check check-floorplan \
         early signoff
 .DELETE_ON_ERROR:
 
@@ -123,46 +113,22 @@ $(FOUR_DIR)/dmap.v: $(STAMPS)/synth.sha $(PLATFORM)/stack.done
 	$(call synthesize,$(FOUR_DIR),4)
 
 # ----------------------------------------------------------------------------
-# Output-stall ECO: patched copy of the RTL and testbench
+# Output-stall flag: one-token mutants
 # ----------------------------------------------------------------------------
 
-# The ECO levels' RTL and testbench are the released files with the patches
-# of eco/output_stalled applied to a copy; rtl/ and tb/ stay as released
-STALL_DIR     := build/stall
-STALL_PATCHES := eco/output_stalled/rtl.patch eco/output_stalled/tb.patch
-TB_FILES      := $(sort $(wildcard tb/*.sv))
-
-$(STAMPS)/stall_copy.sha: STAMPED = $(RTL) $(TB_FILES) $(STALL_PATCHES)
-
-.PHONY: eco-copy eco-files eco-mutants
-
-eco-copy: $(STALL_DIR)/copied
-
-$(STALL_DIR)/copied: $(STAMPS)/stall_copy.sha
-	@rm -rf $(STALL_DIR)/rtl $(STALL_DIR)/tb && mkdir -p $(STALL_DIR)
-	@cp -r rtl tb $(STALL_DIR)/
-	@for patch in $(STALL_PATCHES); do \
-	  patch -s -d $(STALL_DIR) -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@touch $@
-
-# The ECO levels' design files are written from their grades'
-eco-files:
-	scripts/eco_files.py check
-
-# One-token mutants of the ECO's logic, each in its own copy of the patched
-# RTL and testbench, which the stall run or the workload must fail. The copy
-# without a mutant must pass both runs first.
+# One-token mutants of the flag's logic, each in its own copy of the RTL and
+# testbench, which the stall run or the workload must fail. The copy without
+# a mutant must pass both runs first.
 STALL_MUTANT_DIR     := build/stall_mutants
-STALL_MUTANT_PATCHES := eco/output_stalled/mutants
+STALL_MUTANT_PATCHES := tb/mutants/stall
 STALL_MUTANTS        := $(sort $(basename $(notdir $(wildcard $(STALL_MUTANT_PATCHES)/*.patch))))
 STALL_MUTANT_RUNS    := "+test=stall_set,stall_read,stall_resets +seed=16" "+test=workload"
 STALL_MUTANT_JOBS    := 8
 
-# The bench's sources in a copy; the reference model stays the released one
+# The bench's sources in a copy
 copy_sources = $(patsubst rtl/%,$(1)/rtl/%,$(patsubst tb/%,$(1)/tb/%,$(BENCH_SOURCES)))
 
-eco-mutants: $(STALL_DIR)/copied
+stall-mutants:
 	@rm -rf $(STALL_MUTANT_DIR)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory $(STALL_MUTANT_DIR)/unmutated/failed || exit 1; \
@@ -187,7 +153,7 @@ eco-mutants: $(STALL_DIR)/copied
 # bench's verdict, such as a mutant that does not compile, stops the target
 # rather than count as caught.
 $(STALL_MUTANT_DIR)/%/failed:
-	@rm -rf $(@D) && mkdir -p $(@D) && cp -r $(STALL_DIR)/rtl $(STALL_DIR)/tb $(@D)/
+	@rm -rf $(@D) && mkdir -p $(@D) && cp -r rtl tb $(@D)/
 	$(if $(filter-out unmutated,$*),@patch -s -d $(@D) -p1 --no-backup-if-mismatch < $(STALL_MUTANT_PATCHES)/$*.patch \
 	  || { echo "$*.patch does not apply"; exit 1; })
 	@for run in $(STALL_MUTANT_RUNS); do \
@@ -207,10 +173,7 @@ $(STALL_MUTANT_DIR)/%/failed:
 $(LAYOUT_DIR)/%.spef: $(LAYOUT_DIR)/%.def $(STAGE_STAMPS)/extract.sha $(PLATFORM)/stack.done
 	$(call extract,$<,$@)
 
-# A grade's layout from its synthesized netlist; an ECO level has rules of
-# its own below
-ifeq ($(ECO),)
-
+# A grade's layout from its synthesized netlist
 $(LAYOUT_DIR)/floorplan.odb:    $(SYNTH_DIR)/dmap.v            $(STAGE_STAMPS)/floorplan.sha
 $(LAYOUT_DIR)/macros.odb:       $(LAYOUT_DIR)/floorplan.odb    $(STAGE_STAMPS)/macros.sha
 $(LAYOUT_DIR)/pins.odb:         $(LAYOUT_DIR)/macros.odb       $(STAGE_STAMPS)/pins.sha
@@ -256,8 +219,6 @@ $(foreach layout,routed eco_1,$(foreach mode,$(MODES),$(eval $(call reference_ru
 # extracts them
 $(LAYOUT_DIR)/timing_final.txt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(STAGE_STAMPS)/final_timing.sha
 	$(call lay_out,final_timing,$(LAYOUT_DIR))
-
-endif
 
 # Flip-flop and clock-gate views whose clock-gate arcs hold no condition.
 # With the test enable held at 1 the timer drops the rising edge of the
@@ -314,12 +275,10 @@ doc/$(NAME)_routed.png: $(LAYOUT_DIR)/dmap_routed.png
 # the changed netlist onto spare cells, with scan and clock, and a second
 # round repairs hold on the first round's extracted wires. make must never
 # rebuild the release under it, so the release is a plain prerequisite.
-ifeq ($(ECO),)
 
 # A trial on the released layout:
 # make metal-eco ECO_NETLIST=<changed netlist> ECO_DIR=<folder>. The
-# release's own stages read no ECO folder, also when an ECO level's make
-# calls them.
+# release's own stages read no ECO folder.
 unexport ECO_DIR ECO_VIEWS_DIR ECO_NETLIST
 ECO_DIR     := build/metal_eco
 ECO_NETLIST :=
@@ -338,68 +297,6 @@ $(ECO_DIR)/%.spef: $(ECO_DIR)/%.def $(STAGE_STAMPS)/extract.sha $(PLATFORM)/stac
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(STAGE_STAMPS)/gds.sha
 	$(call merge_gds,$<,$@,fakeram_.*)
-
-else
-
-# The output-stall ECO level: the patched RTL's synthesis and the ECO
-# netlist derived from it against the released netlist
-ECO_DIR     := $(LAYOUT_DIR)
-ECO_NETLIST := $(LAYOUT_DIR)/eco_netlist.v
-ECO_RELEASE := $(RELEASE_DIR)
-STALL_SYNTH := $(STALL_DIR)/synth
-
-export ECO_DIR
-export ECO_NETLIST
-export ECO_VIEWS_DIR := $(VIEWS_DIR)
-
-$(STAMPS)/stall_synth.sha: STAMPED = tools/synth.tcl $(SYNTH_SDC)
-
-$(STALL_SYNTH)/dmap.v: $(STALL_DIR)/copied $(STAMPS)/stall_synth.sha $(PLATFORM)/stack.done
-	$(call synthesize,$(STALL_SYNTH),,$(STALL_DIR)/rtl/*.sv)
-
-# The patch once more, its operators built as the released run built them
-# (that run's choices file). Its multipliers then take the released form,
-# which the ECO's layout keeps, and the sign-off's equivalence check pairs
-# them register by register; against the plain synthesis above it left
-# multiplier registers undecided. The ECO netlist is still derived from the
-# plain synthesis, whose cone of the new address decode is half the size
-# (R025).
-STALL_LIKE := $(STALL_DIR)/synth_like
-
-$(SYNTH_DIR)/choices.txt: $(SYNTH_DIR)/dmap.v
-
-$(STALL_LIKE)/dmap.v: $(STALL_DIR)/copied $(SYNTH_DIR)/choices.txt $(STAMPS)/stall_synth.sha \
-    $(PLATFORM)/stack.done
-	$(call synthesize,$(STALL_LIKE),,$(STALL_DIR)/rtl/*.sv,$(SYNTH_DIR)/choices.txt)
-
-$(ECO_NETLIST): $(RELEASE_VIEWS)/dmap.v $(STALL_SYNTH)/dmap.v scripts/eco_netlist.py scripts/netlist_changes.py
-	$(call derive_eco,$(RELEASE_VIEWS)/dmap.v,$(STALL_SYNTH)/dmap.v,$@)
-
-# The GDS layers whose shapes differ from the release, and a picture of the
-# changed wires over the release's metal
-.PHONY: masks
-
-masks: $(LAYOUT_DIR)/masks.txt
-
-$(LAYOUT_DIR)/masks.txt $(LAYOUT_DIR)/dmap_changes.png &: $(RELEASE_DIR)/final.gds $(LAYOUT_DIR)/final.gds \
-    scripts/mask_changes.py
-	$(PYTHON_EXE) scripts/mask_changes.py $(RELEASE_DIR)/final.gds $(LAYOUT_DIR)/final.gds \
-	  $(PLATFORM)/KLayout/asap7.lyp $(LAYOUT_DIR)/masks.txt $(LAYOUT_DIR)/dmap_changes.png
-
-doc/$(NAME)_changes.png: $(LAYOUT_DIR)/dmap_changes.png
-	convert $< -resize 800x -colors 64 -strip $@
-
-# The ends on every clock leaf that gained a spare flop's clock pin, with
-# their hold in both modes at FF and SS on the release and on the ECO
-.PHONY: leaf-hold
-
-leaf-hold: $(LAYOUT_DIR)/leaf_hold.rst
-
-$(LAYOUT_DIR)/leaf_hold.rst: $(LAYOUT_DIR)/final.odb $(CLOSING_FILES) scripts/leaf_hold_table.py
-	scripts/leaf_hold_table.py $(LAYOUT_DIR)/leaf_ends_release.txt $(RELEASE_DIR)/closing $(LAYOUT_DIR)/closing \
-	  "Hold of the ends on the clock leaves that gained a clock pin, release / ECO" > $@
-
-endif
 
 $(STAGE_STAMPS)/metal_eco.sha: STAMPED = flow/metal_eco.tcl flow/spare_cells.tcl flow/eco_shared.tcl scripts/netlist_changes.py \
                                          $(LAYOUT_INPUTS)
@@ -455,22 +352,9 @@ views-commit: views
 # Equivalence of the stitched netlist with the RTL
 # ----------------------------------------------------------------------------
 
-ifeq ($(ECO),)
 $(EQUIV_DIR)/proved: $(LAYOUT_DIR)/scan_stitch.odb $(STAMPS)/equiv.sha
 	$(call prove_equal,$(LAYOUT_DIR)/dmap_stitched.v,$(SYNTH_DIR),$(EQUIV_DIR))
 	@touch $@
-else
-# An ECO level's final netlist against the patched RTL. The checker pairs
-# no register through a cloned clock gate or under a spare's name, so it
-# reads a copy with the clones merged and the used spare flops named as in
-# the patched synthesis.
-$(EQUIV_DIR)/proved: $(VIEWS_DIR)/dmap_typical.lib $(STALL_SYNTH)/dmap.v $(STAMPS)/equiv.sha \
-    scripts/proof_copy.py scripts/eco_netlist.py
-	scripts/proof_copy.py $(VIEWS_DIR)/dmap.v --liberty $(EQUIV_LIBS) --spares $(LAYOUT_DIR)/spares_used.txt \
-	  --output $(LAYOUT_DIR)/dmap_proof.v
-	$(call prove_equal,$(LAYOUT_DIR)/dmap_proof.v,$(STALL_SYNTH),$(EQUIV_DIR))
-	@touch $@
-endif
 
 # ----------------------------------------------------------------------------
 # Sign-off and project checks
@@ -487,15 +371,18 @@ bench:
 mutants:
 	$(SIGNOFF) --only coverage,mutants --out $(SIGNOFF_DIR)/$(NAME)-mutants
 
-# The simulator's runs with the estimator probe, which the sign-off bench may not
-# hold: every sign-off run at the design point, and short runs at four units
+# The simulator's runs with the probe, which the sign-off bench may not hold:
+# every sign-off run and the runs that need the probe at the design point, and
+# short runs at four units
 BENCH_DIR       := build/bench
 BENCH_SOURCES   := $(RTL) $(sort $(wildcard tb/cells/*.sv)) model/dmap_model_pkg.sv tb/dmap_tb_pkg.sv \
                    tb/dmap_tb.sv tb/dmap_tb_probe.sv
+PROBE_RUNS      := "+test=reset_race +seed=17"
 BENCH_RUNS      := $(shell python3 -c 'import json; \
-                     print(" ".join(chr(34) + run + chr(34) for run in json.load(open("design.json"))["bench"]["plusargs"]))')
-BENCH_FOUR_RUNS := "+test=traffic +seed=1" "+test=collide +seed=14 +symbols=2" "+test=resets +seed=3" \
-                   "+test=pair_last,pair_mix,pair_control +seed=12"
+                     print(" ".join(chr(34) + run + chr(34) for run in json.load(open("design.json"))["bench"]["plusargs"]))') \
+                   $(PROBE_RUNS)
+BENCH_FOUR_RUNS := "+test=traffic +seed=1" "+test=collide +seed=14 +symbols=2" "+test=resets,early_access +seed=3" \
+                   "+test=pair_last,pair_mix,pair_control +seed=12" $(PROBE_RUNS)
 
 bench-two:
 	$(call bench_units,2,$(BENCH_DIR)/two,$(BENCH_RUNS))
@@ -544,14 +431,7 @@ ci:
 	$(MAKE) check-floorplan early
 	$(MAKE) grade-files
 	$(MAKE) GRADE=1228 grade-ci
-	$(MAKE) ECO=stall eco-ci
-
-# The ECO levels' design files, the ECO's patches applied to a copy, the
-# patched bench at the released period and the ECO's own mutants
-eco-ci:
-	$(MAKE) eco-files eco-copy
-	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/$(NAME)-ci
-	$(MAKE) eco-mutants
+	$(MAKE) stall-mutants
 
 # The grade's bench at its own period, its flow to legal placement, the
 # floorplan check and early sign-off
@@ -571,7 +451,7 @@ NETLIST       := $(VIEWS_DIR)/dmap.v
 DB            := $(LAYOUT_DIR)/final.odb
 DEF           := $(LAYOUT_DIR)/final.def
 SPEF          := $(LAYOUT_DIR)/final.spef
-RTL_DIR       := $(if $(ECO),$(STALL_DIR)/rtl,rtl)
+RTL_DIR       := rtl
 CHECK_CORNERS := SS TT FF
 CHECK_MODES   := func shift
 OWN_CHECKS    := scan-shift xprop vt-mix grid-share clock-tree layers lef-gds liberty-ports handoff-sdc
@@ -722,9 +602,7 @@ SIGNOFF_FULL := signoff run $(CONFIG) -j 4 $(if $(RECORD),--record)
 # both always run, and either failing fails the target. The supply sources
 # that sign-off reads must be the strap ends of this layout.
 signoff:
-	$(if $(ECO),$(MAKE) layout ECO=)
 	$(MAKE) layout
-	$(if $(ECO),$(MAKE) equiv masks leaf-hold $(STALL_LIKE)/dmap.v)
 	scripts/supply_sources.py --check $(DEF) $(CONFIG)
 	@status=0; \
 	$(SIGNOFF_FULL) --out $(SIGNOFF_DIR)/$(NAME) || status=1; \
