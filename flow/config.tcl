@@ -25,12 +25,13 @@ set mode_sdcs          [list func $func_sdc shift $shift_sdc]
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The core was derived from the first synthesis at two units, at 48%
+# starting utilization and an aspect of 3:2, and is frozen, so that pins,
+# macros and grid fall where they did in every release
 set utilization        0.48
-set aspect             1.5
+set fixed_core         {233.712 156.060}
 set core_space_x       2.916
 set core_space_y       1.890
-set grid_x             0.432
-set grid_y             0.540
 set site               asap7sc7p5t
 
 # ----------------------------------------------------------------------------
@@ -163,15 +164,11 @@ set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # The 1228.8 MHz grade
 # ----------------------------------------------------------------------------
 
-# The released grade derives its core from the netlist's area. The grade
-# keeps the released core, so pins, macros and grid fall where they did. It
-# may use the kit's SLVT cells as well, and every stage reads the flip-flop
-# views whose clock-gate arcs hold no condition, so that the shift mode
-# times the registers behind the gates too.
-set fixed_core         {}
+# The grade may use the kit's SLVT cells as well, and every stage reads the
+# flip-flop views whose clock-gate arcs hold no condition, so that the shift
+# mode times the registers behind the gates too.
 set extra_vts          {}
 if {$grade eq "1228"} {
-  set fixed_core         {233.712 156.060}
   set extra_vts          {SLVT}
   lappend fill_cells     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
   set sequential_lib_dir $layout_dir/gate_views

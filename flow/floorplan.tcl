@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# floorplan.tcl: outline from the synthesized area or as given, rows and tracks
+# floorplan.tcl: frozen outline, rows and tracks
 # ----------------------------------------------------------------------------
 
 source flow/config.tcl
@@ -43,15 +43,7 @@ set macro_area [expr {$macro_area / $dbu / $dbu}]
 # Outline
 # ----------------------------------------------------------------------------
 
-# A grade that keeps the released outline takes its core as given, so that a
-# few um2 of netlist cannot move it by a column of sites
-if {[llength $fixed_core] == 2} {
-  lassign $fixed_core core_width core_height
-} else {
-  set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-  set core_width  [expr {$grid_x * round(sqrt($core_area * $aspect) / $grid_x)}]
-  set core_height [expr {$grid_y * round(sqrt($core_area / $aspect) / $grid_y)}]
-}
+lassign $fixed_core core_width core_height
 set die_width   [expr {$core_width + 2 * $core_space_x}]
 set die_height  [expr {$core_height + 2 * $core_space_y}]
 

@@ -278,8 +278,8 @@ verdict scan_chains [expr {![llength $chain_faults]}] \
 # Released outline
 # ----------------------------------------------------------------------------
 
-# A grade that keeps the released core must also keep its die, pins and
-# macros exactly; the released placed DEF gives them
+# The 1228.8 MHz grade must keep the released grade's die, pins and macros
+# exactly; that grade's placed DEF gives them
 proc def_facts {path} {
   set handle [open $path]
   set text [read $handle]
@@ -294,7 +294,7 @@ proc def_facts {path} {
   return [list $die $pins $macros]
 }
 
-if {[llength $fixed_core] == 2} {
+if {$grade ne ""} {
   set released_def [expr {[info exists ::env(RELEASED_DEF)] ? $::env(RELEASED_DEF) : "build/layout/dmap_placed.def"}]
   if {![file readable $released_def]} {
     error "check_floorplan: cannot read the released placed DEF $released_def"
