@@ -46,7 +46,7 @@ include tools/tools.mk
 
 .PHONY: all stack synth synth-four floorplan place cts route eco closing metal-eco gds views views-commit layout ci-flow \
         equiv clean FORCE \
-        ci grade-ci stall-mutants grade-files bench bench-two bench-four bench-draws mutants mutant-proofs model-check check-floorplan \
+        ci grade-ci stall-mutants grade-files pin-table bench bench-two bench-four bench-draws mutants mutant-proofs model-check check-floorplan \
         early signoff
 .DELETE_ON_ERROR:
 
@@ -86,6 +86,7 @@ $(STAGE_STAMPS)/final_timing.sha: STAMPED = flow/final_timing.tcl flow/eco_share
 $(STAGE_STAMPS)/views.sha: STAMPED = flow/views.tcl flow/view_files.tcl $(LAYOUT_INPUTS)
 $(STAGE_STAMPS)/handoff_sdc.sha: STAMPED = flow/handoff_sdc.tcl flow/view_files.tcl $(SHIFT_SDC) \
                                      $(LAYOUT_INPUTS)
+$(STAGE_STAMPS)/pins.sha:  STAMPED = flow/pins.tcl flow/pin_table.txt $(LAYOUT_INPUTS)
 $(STAGE_STAMPS)/%.sha:     STAMPED = flow/$*.tcl $(LAYOUT_INPUTS)
 
 # $(call stamp_rule,FOLDER)
@@ -421,6 +422,11 @@ early: $(LAYOUT_DIR)/legalize.odb
 grade-files:
 	scripts/grade_files.py check
 
+# The committed abstracts keep the pins of the frozen table
+pin-table:
+	scripts/pin_table.py check views/dmap.lef flow/pin_table.txt
+	scripts/pin_table.py check views/dmap_1228/dmap.lef flow/pin_table.txt
+
 # Everything that continuous integration runs; the grade's floorplan check
 # compares with the released grade's placement
 ci:
@@ -429,7 +435,7 @@ ci:
 	$(MAKE) model-check
 	$(MAKE) place equiv
 	$(MAKE) check-floorplan early
-	$(MAKE) grade-files
+	$(MAKE) grade-files pin-table
 	$(MAKE) GRADE=1228 grade-ci
 	$(MAKE) stall-mutants
 

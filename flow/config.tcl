@@ -51,9 +51,10 @@ set macro_grid_y       0.048
 # Pins
 # ----------------------------------------------------------------------------
 
+# The AHB, clock and reset ports stand within this distance of the
+# southwest corner, and the table gives every port's place
 set pin_corner         30.0
-set pin_layers_h       {M4 M6}
-set pin_layers_v       {M5}
+set pin_table          flow/pin_table.txt
 
 # ----------------------------------------------------------------------------
 # Taps

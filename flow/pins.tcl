@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# pins.tcl: ports by interface on their edges
+# pins.tcl: ports where every release placed them
 # ----------------------------------------------------------------------------
 
 source flow/config.tcl
@@ -7,46 +7,31 @@ source flow/setup.tcl
 set_thread_count $threads
 
 read_db $layout_dir/macros.odb
-
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-set die_width [expr {double([$die xMax]) / $dbu}]
 
-# The SRAM band starts at the lowest macro edge
-set band_bottom [expr {double([$die yMax]) / $dbu}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set band_bottom [expr {min($band_bottom, double([[$inst getBBox] yMin]) / $dbu)}]
+# ----------------------------------------------------------------------------
+# Frozen positions
+# ----------------------------------------------------------------------------
+
+# The table holds the pins of release 1.3, which the interfaces' regions gave
+# for that netlist. Another netlist would move them within their regions, so
+# they are placed as they stand.
+set placed {}
+set handle [open $pin_table]
+while {[gets $handle line] >= 0} {
+  if {$line eq "" || [string match "#*" $line]} {
+    continue
   }
+  lassign $line name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  lappend placed $name
 }
+close $handle
 
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  switch -glob -- $name {
-    eq_*    { lappend equalizer $name }
-    llr_*   { lappend llr $name }
-    ahb_*   { lappend ahb $name }
-    scan_*  { lappend scan $name }
-    clk_*   -
-    rst_*   { lappend clock_reset $name }
-    default { error "port $name belongs to no interface" }
+  if {[lsearch -exact $placed [$bterm getName]] < 0} {
+    error "pins: port [$bterm getName] is not in $pin_table"
   }
 }
-
-# ----------------------------------------------------------------------------
-# Regions
-# ----------------------------------------------------------------------------
-
-set stream_bottom [expr {$pin_corner + 2}]
-set stream_top    [expr {$band_bottom - 2}]
-
-set_io_pin_constraint -pin_names $clock_reset -region left:2-[expr {$pin_corner / 3}]
-set_io_pin_constraint -pin_names $ahb         -region bottom:2-[expr {$pin_corner - 2}]
-set_io_pin_constraint -pin_names $scan        -region bottom:[expr {$pin_corner + 2}]-[expr {$die_width / 2}]
-set_io_pin_constraint -pin_names $equalizer   -region left:$stream_bottom-$stream_top
-set_io_pin_constraint -pin_names $llr         -region right:$stream_bottom-$stream_top
-
-place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -corner_avoidance 1
 
 write_db $layout_dir/pins.odb
