@@ -121,8 +121,8 @@ reason = "the access request and its acknowledge are level toggles, each through
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset_sync.second_stage_n", "u_ahb_reset_sync.second_stage_n"]
-reason = "each domain's reset status reaches the other half of the bridge through a two-stage synchronizer"
+from   = ["u_core_reset_sync.second_stage_n", "u_ahb_reset_sync.second_stage_n", "u_ahb_bridge.u_core_status.second_stage"]
+reason = "each half's reset status reaches the other half of the bridge through a two-stage synchronizer; the AHB half's includes its wait for the core's status"
 
 [[crossing]]
 scheme = "qualified"
