@@ -58,6 +58,11 @@ set_propagated_clock [all_clocks]
 repair_hold {*}$hold_options
 load_constraints $func_sdc
 set_propagated_clock [all_clocks]
+
+# A hold cell before the SRAM pins of both banks can be too weak for their
+# slew limit. The repair sizes such a cell up, and hold is repaired behind it.
+repair_design
+repair_hold {*}$hold_options
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
