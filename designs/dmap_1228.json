@@ -65,13 +65,14 @@
       "+test=collide +seed=14",
       "+test=traffic +seed=1",
       "+test=registers +seed=2",
-      "+test=resets,reset_lengths +seed=3",
+      "+test=resets,reset_lengths,early_access +seed=3",
       "+test=carriers,allocation +seed=5",
       "+test=close_symbols +seed=7",
       "+test=ports +seed=8",
       "+test=word_share +seed=9",
-      "+test=four_port,mbsfn +seed=10",
-      "+test=pair_ready,pair_last,pair_resets,pair_mix,pair_control +seed=12"
+      "+test=four_port,mbsfn,mbsfn_return +seed=10",
+      "+test=pair_ready,pair_last,pair_resets,pair_mix,pair_control +seed=12",
+      "+test=stall_set,stall_read,stall_resets +seed=16"
     ]
   },
   "spec": "doc/specification.rst",
