@@ -114,11 +114,22 @@ module dmap_ahb_bridge (
     .data_out (acknowledge_sync)
   );
 
+  // While the synchronized reset is still high after rst_ahb_n rises, an
+  // address phase gets ERROR rather than being dropped with OKAY
   always_ff @(posedge clk_ahb) begin
     if (ahb_rst) begin
-      state        <= IDLE;
-      ahb_readyout <= 1'b1;
-      ahb_resp     <= 1'b0;
+      if (state == IDLE && transfer) begin
+        state        <= ERROR;
+        ahb_readyout <= 1'b0;
+        ahb_resp     <= 1'b1;
+      end else if (state == ERROR) begin
+        state        <= IDLE;
+        ahb_readyout <= 1'b1;
+      end else begin
+        state        <= IDLE;
+        ahb_readyout <= 1'b1;
+        ahb_resp     <= 1'b0;
+      end
     end else begin
       case (state)
         IDLE: begin
