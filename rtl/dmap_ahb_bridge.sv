@@ -51,10 +51,12 @@ module dmap_ahb_bridge (
     .data_out (core_running)
   );
 
+  // The core half follows the AHB half's own reset, so it stays in reset
+  // until the request toggle has been cleared after an AHB reset
   dmap_sync u_ahb_status (
     .clk      (clk_core),
     .rst      (core_rst),
-    .data_in  (~ahb_rst),
+    .data_in  (~ahb_half_rst),
     .data_out (ahb_running)
   );
 
@@ -169,12 +171,16 @@ module dmap_ahb_bridge (
     end
   end
 
-  // The request toggles once the write data has been held
+  // The request toggles once the write data has been held. An AHB reset
+  // holds it and it is cleared after the release, because the core half
+  // must see the reset status before it sees the toggle change.
   always_ff @(posedge clk_ahb) begin
-    if (ahb_half_rst)
-      request_toggle <= 1'b0;
-    else if (state == DATA)
+    if (ahb_half_rst) begin
+      if (!ahb_rst)
+        request_toggle <= 1'b0;
+    end else if (state == DATA) begin
       request_toggle <= ~request_toggle;
+    end
   end
 
   // Held address and data. Reset stays out of these enables, because the
@@ -238,11 +244,16 @@ module dmap_ahb_bridge (
   // One access per toggle, applied in a single core cycle
   assign access = (request_sync != acknowledge_toggle) & ~core_half_rst;
 
+  // A core reset holds the acknowledge toggle and it is cleared after the
+  // release, because the AHB half must end a pending access on the reset
+  // status before it could take a cleared toggle for its completion
   always_ff @(posedge clk_core) begin
-    if (core_half_rst)
-      acknowledge_toggle <= 1'b0;
-    else if (access)
+    if (core_half_rst) begin
+      if (!core_rst)
+        acknowledge_toggle <= 1'b0;
+    end else if (access) begin
       acknowledge_toggle <= ~acknowledge_toggle;
+    end
   end
 
   // The AHB half may still take this word after the core reset has begun
