@@ -570,7 +570,7 @@ module dmap_estimator #(
     );
 
     // Every update keeps its unsmoothed observation for the stream's next tone,
-    // copies included
+    // kept entries included
     for (genvar s = 0; s < 8; s++) begin : g_stream_obs
       dmap_gated_register #(.WIDTH(36)) u_stream_obs (
         .clk      (clk),
@@ -599,8 +599,9 @@ module dmap_estimator #(
 
     assign delta_next[n].delta_re     = delta_re;
     assign delta_next[n].delta_im     = delta_im;
-    assign delta_next[n].step_re      = delta_re >>> update_carry[2][n].filter_shift;
-    assign delta_next[n].step_im      = delta_im >>> update_carry[2][n].filter_shift;
+    // A kept entry takes no step, so its gain is d, advanced by P
+    assign delta_next[n].step_re      = update_carry[2][n].assumed ? delta_re >>> update_carry[2][n].filter_shift : 19'sd0;
+    assign delta_next[n].step_im      = update_carry[2][n].assumed ? delta_im >>> update_carry[2][n].filter_shift : 19'sd0;
     assign delta_next[n].restart_re   = restart_gain(sum_re);
     assign delta_next[n].restart_im   = restart_gain(sum_im);
     assign delta_next[n].predicted_re = observed[n].predicted_re;
@@ -686,6 +687,7 @@ module dmap_estimator #(
     logic [4:0]  position;
     logic [4:0]  shift;
     logic [3:0]  update_code;
+    logic [3:0]  aged_code;
     logic [15:0] new_entry;
     logic [7:0]  found;
     logic [7:0]  first_new_word;
@@ -714,10 +716,12 @@ module dmap_estimator #(
       end
     end
 
-    // Copy, update or restart
+    // Keep, update or restart. A kept entry ages by one variance code.
+    assign aged_code = (carry.entry[3:0] == 4'd15) ? 4'd15 : carry.entry[3:0] + 4'd1;
+
     always_comb begin
       if (carry.entry[3:0] != 4'd0 && !carry.assumed) begin
-        new_entry = carry.entry;
+        new_entry = {variance[n].update_re, variance[n].update_im, aged_code};
       end else if (carry.entry[3:0] != 4'd0) begin
         new_entry = {variance[n].update_re, variance[n].update_im, update_code};
       end else begin
