@@ -7,10 +7,7 @@
 #   scripts/pin_table.py check LEF TABLE   fails if the LEF's pins differ
 #
 # Each row gives a signal pin's name, layer and rectangle in um, which the
-# pin stage places as it stands. The check compares the side on the die's
-# edge and the span along it: the pin stage may lengthen a pin into the
-# block by a grid step to meet the layer's least area. Supply pins come
-# from the grid.
+# pin stage draws as it stands. Supply pins come from the grid.
 
 import re
 import sys
@@ -42,35 +39,17 @@ def read_pins(path):
     return sorted(rows)
 
 
-def edge_facts(row):
-    name, layer, *corners = row.split()
-    x0, y0, x1, y1 = (float(value) for value in corners)
-    if x0 == 0.0:
-        return name, layer, "west", y0, y1
-    if y0 == 0.0:
-        return name, layer, "south", x0, x1
-    if y1 == die_top:
-        return name, layer, "north", x0, x1
-    return name, layer, "east", x1, y0, y1
-
-
 if len(sys.argv) != 4 or sys.argv[1] not in ("write", "check"):
     fail("usage: pin_table.py write|check LEF TABLE")
 mode, lef, table = sys.argv[1:]
 rows = read_pins(lef)
-size = re.search(r"^  SIZE (\S+) BY (\S+) ;", open(lef).read(), re.M)
-if not size:
-    fail("%s: no SIZE" % lef)
-die_top = float(size.group(2))
 if mode == "write":
     with open(table, "w") as handle:
         handle.write(HEADER + "\n".join(rows) + "\n")
     print("pin_table: wrote %d pins to %s" % (len(rows), table))
 else:
     frozen = [line for line in open(table).read().splitlines() if line and not line.startswith("#")]
-    built = sorted(edge_facts(row) for row in rows)
-    wanted = sorted(edge_facts(row) for row in frozen)
-    if built != wanted:
-        moved = sorted(set(built) ^ set(wanted))
-        fail("%s differs from %s in %d pins, such as %s" % (lef, table, len(moved), " ".join(map(str, moved[0]))))
+    if rows != frozen:
+        moved = sorted(set(rows) ^ set(frozen))
+        fail("%s differs from %s in %d rows, such as %s" % (lef, table, len(moved), moved[0]))
     print("pin_table: %d pins of %s as in %s" % (len(rows), lef, table))
