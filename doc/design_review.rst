@@ -90,9 +90,15 @@ run that covers it.
        data that was never read.
      - serious
      - A reset of either domain clears both halves, and the AHB side answers ERROR until the
-       core's release has crossed back (specification 7.2).
-     - ``test=resets`` (each reset alone in mid-traffic, then an access in the first cycle) and
-       ``test=reset_lengths`` (minimum lengths in each cycle of a transfer).
+       core's release has crossed back. Each half's toggle is held while its own reset is
+       asserted and cleared after the release, so the other half sees the reset status first
+       (specification 7.2).
+     - ``test=resets`` (each reset alone in mid-traffic, then an access in the first cycle),
+       ``test=reset_lengths`` (minimum lengths in each cycle of a transfer),
+       ``test=early_access`` (an access at each of the first eight ``clk_ahb`` edges after an
+       AHB release, and across 14 ns after a core release) and, in the simulator's probe runs,
+       ``test=reset_race`` (resets against a pending read and a completed access, with 300 ps
+       on each status synchronizer's input).
    * - R7
      - ``eq_crs_port`` was read as a port number from 0 to 3, while the word address holds one
        port bit. Ports 2 and 3 of a four-port neighbor aliased onto ports 0 and 1, and the
@@ -250,7 +256,7 @@ through it cycle by cycle (U1 to U4). Table 2 lists the findings.
        both in the pipeline, so the element behind it overwrote the held stage 9 and was lost.
      - serious
      - The collisions are decoded once, ahead of the input register, and carried with the
-       element (specification 2.2, interface 2.1 and table 3).
+       element (specification 2.2, interface 2.1 and table 4).
      - ``test=pair_control``: a CONTROL write sweeps across accepting edges and pauses, and
        each element must use the enables of its accepting edge. The probe confirms the edge at
        which the write lands.
@@ -551,15 +557,18 @@ grade's plan, and are not the findings S1 to S6 of table 1.
      - The 20 worst hold ends at FF and SS in both modes, and the hold cells by class, in run
        R020.
 
-8 Review of the output-stall ECO
-================================
+8 Review of the output-stall flag
+=================================
 
-The plan of the ECO revision (specification, section 12) was reviewed with the released
-interface, RTL, constraints, the metal-only ECO stage and the records of its trials, and
-concrete cases were worked through it. Chain balance with two more flip-flops (a spread of
-0.3%), the spare supply for about 20 cells, the absence of a new clock-domain crossing, the
-port-register skew and the registered stall path of about 450 ps over about 245 um against
-786.8 ps were found sound. Table 7 lists the faults that were shown, each fixed in the plan.
+The plan of the output-stall flag (specification, section 12) was reviewed when the flag was
+planned as a metal-only change of the released layouts, with the released interface, RTL,
+constraints, the metal-only ECO stage and the records of its trials, and concrete cases were
+worked through it. Chain balance with two more flip-flops (a spread of 0.3%), the spare supply
+for about 20 cells, the absence of a new clock-domain crossing, the port-register skew and the
+registered stall path of about 450 ps over about 245 um against 786.8 ps were found sound.
+Table 7 lists the faults that were shown, each fixed in the plan. The flag is now part of the
+RTL and is laid out with each grade, so E2 and the spare-cell parts of E3 bear only on a
+metal-only change.
 
 .. list-table::
    :header-rows: 1
@@ -581,9 +590,9 @@ port-register skew and the registered stall path of about 450 ps over about 245 
      - The flag has its own register, STALL at 0x038, cleared by its own read in the core
        cycle that applies the read, and a set in that cycle wins. COMMAND and STATUS are
        unchanged (specification 12.1, interface section 6).
-     - The patched testbench's ``stall_read`` test: a stall in the cycles before, in and after
-       the cycle that applies a STALL read, a STATUS poll that leaves the flag set, and a write
-       to STALL that changes nothing.
+     - ``test=stall_read``: a stall in each cycle from four before to three after the cycle
+       that applies a STALL read. ``test=stall_set``: polls of STATUS that leave the flag set,
+       and writes to STALL that change nothing.
    * - E2
      - Up to 48 um of new clock wire and an SDFHx1 clock pin add about 7 to 9 fF to a leaf. A
        BUFx4 leaf driver at FF slows by about 0.59 ps/fF, so the leaf's sinks are clocked
@@ -593,9 +602,10 @@ port-register skew and the registered stall path of about 450 ps over about 245 
      - serious
      - The leaf is chosen by the hold slack of the ends that its sinks capture, with the
        clock wire kept short, and the hold scope covers every end captured by a sink of a
-       rerouted leaf, in both modes at FF and SS (specification 12.4).
-     - The ECO levels' table of the 20 worst hold ends at FF and SS in both modes, with the
-       ends on each rerouted leaf before and after the change.
+       rerouted leaf, in both modes at FF and SS (integration notes, section 9).
+     - The table of the 20 worst hold ends at FF and SS in both modes of release 1.3's
+       metal-only levels, with the ends on each rerouted leaf before and after the change
+       (run R024).
    * - E3
      - The stall condition is one NOR2 of the ``llr_valid`` register's inverted output and
        ``llr_ready``. A synchronous reset on the stall register adds a third input, which the
@@ -607,5 +617,6 @@ port-register skew and the registered stall path of about 450 ps over about 245 
      - minor
      - The stall register has no reset, with the reason written in the RTL, and it takes
        ``llr_ready`` after the port's input buffer (specification 12.2).
-     - The equivalence of the ECO's final netlist with the patched RTL, and the mutant run on
-       the patched copy.
+     - The equivalence check of each grade's netlist with the RTL, and the one-token mutants
+       of the flag's logic (``make stall-mutants``), each of which the stall run or the workload
+       must fail.

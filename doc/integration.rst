@@ -276,12 +276,12 @@ an AO22x1 for a multiplexer, an SDFHx1, and a TIEHI and a TIELO that tie every i
 instances are named ``spare_<row>_<column>_<kind><n>``, so an ECO finds the nearest ones by
 name and location. The spare flip-flops are in no scan chain until an ECO uses one.
 
-A logic fix is made in the metal layers alone on a released layout. The ECO revision of
-section 13 is built by ``make ECO=stall`` (with ``GRADE=1228`` for that grade), and a trial by
-``make metal-eco ECO_NETLIST=<changed netlist> ECO_DIR=<folder>``, where the changed netlist is a
-copy of ``build/views/dmap.v`` with the fix in it. The stage reads the released database, writes
-only its own folder, and stops with an error on any change that it cannot make. Table 8a gives
-its steps.
+A logic fix can be made in the metal layers alone on a grade's layout.
+``make metal-eco ECO_NETLIST=<changed netlist> ECO_DIR=<folder>`` (with ``GRADE=1228`` for that
+grade) makes it as a trial, where the changed netlist is a copy of the grade's hand-off netlist
+(``build/views/dmap.v`` or ``build/views_1228/dmap.v``) with the fix in it. The stage reads the
+grade's database, writes only its own folder, and stops with an error on any change that it
+cannot make. Table 8a gives its steps.
 
 =================  ==========================================================================
 step               what is done
@@ -315,13 +315,13 @@ hold               A second round repairs every end under 9.5 ps of hold at FF o
                    report, GDS and views are written.
 =================  ==========================================================================
 
-The result is judged against the release by the sign-off's frozen check, and like any layout
-by its routing, LVS and DRC checks. The frozen check counts the moved clock pin of a spare
-flip-flop as a change of the clock tree, so the ECO levels' configurations except the spare
-flip-flops from it. In the trial of run R013, one inverter on a register's output took a spare
-10.8 um away, and in run R018 a status bit took a spare flip-flop on the layout of release 1.1,
-before the stage learnt to join chains, add repeaters and repair hold. Both passed the frozen,
-routing, LVS and DRC checks.
+The result is judged against the layout that it started from by the sign-off's frozen check,
+and like any layout by its routing, LVS and DRC checks. The frozen check counts the moved clock
+pin of a spare flip-flop as a change of the clock tree, so a trial that uses a spare flip-flop
+is judged with the spare flip-flops excepted from it. In the trial of run R013, one inverter on
+a register's output took a spare 10.8 um away, and in run R018 a status bit took a spare
+flip-flop on the layout of release 1.1, before the stage learnt to join chains, add repeaters
+and repair hold. Both passed the frozen, routing, LVS and DRC checks.
 
 10 Known limits
 ===============
@@ -528,80 +528,19 @@ specification's cap of 25%. The leakage at TT is 1.26 mW, against 1.14 mW for th
 (run R020, an estimate). The hold repair placed 1,151 hold cells, all LVT, against the released
 grade's 1,211. The 98 clusters of spare cells are as released (section 9).
 
-13 The output-stall ECO revision
-================================
+13 Output-stall flag
+====================
 
-The ECO revision adds the STALL register (interface specification, section 6) to both grades,
-made in the metal layers alone on each released layout (specification, section 12). Its sign-off
-levels are ``dmap_stall`` and ``dmap_1228_stall``. Ports, outline, pins, supply grid, clocks,
-modes and constraints are those of the level's grade, and all that this section does not name
-is as in sections 1 to 12. The figures come from run R024, the sign-off of both levels, and
-release run R026 repeated them on the same layouts.
+Both grades hold the STALL register (interface specification, section 6) in their RTL, and each
+grade's layout is built with it. The flag takes two flip-flops of the ``clk_core`` domain, the
+stall register at the east edge and the flag register at the southwest corner (specification,
+section 12.2), and both are scan flip-flops in chains 0 to 14. The flag adds no port, no clock
+and no clock-domain crossing, so it leaves the port budgets of sections 6 and 12.3 as they are.
+The stall register adds one load to the ``llr_ready`` cone inside the block.
 
-13.1 Build and views
---------------------
-
-``make ECO=stall`` (with ``GRADE=1228`` for that grade) applies the patches of
-``eco/output_stalled`` to a copy of the RTL and testbench in ``build/stall``, synthesizes the
-copy, derives the ECO netlist against the grade's routed netlist, and lays it out on the
-released database into ``build/layout_stall`` (``build/layout_1228_stall``). For the sign-off's
-equivalence check it synthesizes the copy once more with the released synthesis's operator
-forms, into ``build/stall/synth_like`` (run R025). The release is
-only read, and ``make layout`` of the grade must have built it. ``make views-commit ECO=stall``
-copies the level's timing models and mode SDCs into ``views/dmap_stall/``
-(``views/dmap_1228_stall/``). The LEF is the grade's, unchanged, and the sign-off's rebuilt check
-compares the level's built LEF with it. The netlist, SPEF and GDS are written by make.
-
-13.2 Scan chains
-----------------
-
-Both new flip-flops are in chains of ``clk_core``. Table 16 gives the chains that changed;
-every other chain is as in Table 8 or section 12.
-
-===============  ===============  ====================  ==============================================
-level            chain            flip-flops            new flip-flop, ahead of
-===============  ===============  ====================  ==============================================
-dmap_stall       13               1,067 to 1,068        stall register, ``u_output.g_slot[23].held[7]``
-dmap_stall       2                1,068 to 1,069        flag register, ``front4[52]``
-dmap_1228_stall  13               1,067 to 1,068        stall register, ``u_output.g_slot[24].held[12]``
-dmap_1228_stall  1                1,067 to 1,068        flag register, ``u_registers.init_variance[9]``
-===============  ===============  ====================  ==============================================
-
-``make scan-shift ECO=stall`` shifts a pattern through every chain of the level's routed
-netlist, the two new flip-flops included.
-
-13.3 Clocks, timing and supply
-------------------------------
-
-Each spare flip-flop's clock pin adds one sink to a free-running ``clk_core`` leaf, chosen so
-that the ends that the leaf's sinks capture keep their hold. Table 17 gives what the ECO levels
-change against their releases (run R024; skew and insertion from the project's own clock check
-at SS, power and drop from the sign-off, estimates).
-
-=====================================  =====================  =====================
-figure                                 dmap_stall             dmap_1228_stall
-=====================================  =====================  =====================
-``clk_core`` sinks                     16,025 (16,023 + 2)    16,025 (16,023 + 2)
-skew / insertion at SS                 63.4 / 305.4 ps        59.6 / 314.8 ps
-worst hold of the rerouted leaves'     16.4 ps before and     16.6 ps before,
-ends                                   after                  16.5 ps after
-setup / hold slack (SS / FF)           +31.0 / +9.1 ps        +24.0 / +9.6 ps
-power at TT                            77.5 mW                82.4 mW
-worst rail's drop                      2.00%                  2.11%
-=====================================  =====================  =====================
-
-The ports, their budgets and the reference pins of the hand-off SDCs are those of the grade,
-since no port path changed. The stall register adds one load to the ``llr_ready`` cone inside
-the block, which moved its slack by at most 3.8 ps (run R023).
-
-13.4 Spare cells and masks
---------------------------
-
-Each level uses 35 spare cells for the logic and its two flip-flops (16 NOR2xp33, 8 NAND2xp5,
-8 INVx2, an AO22x1 and two SDFHx1) and BUFx2 as repeaters and hold buffers: 46 cells in all on
-``dmap_stall`` and 50 on ``dmap_1228_stall``, which leaves 1,130 and 1,126 of the 1,176. A
-further ECO on these layouts finds fewer spares near the southwest corner, where the change
-used most of the clusters within 48 um.
-
-The GDS layers whose shapes differ from the release are M2 to M7 and V1 to V6 on both levels,
-twelve masks. M1, V0 and every base layer are as released (``make masks ECO=stall``).
+Release 1.3 (commit fbaf043) delivered the flag as a metal-only change of each grade's released
+layout, the sign-off levels ``dmap_stall`` and ``dmap_1228_stall``. These levels are no longer
+built, and their hand-off views are those of that release. Their configurations, design files,
+patches and scripts stay in the repository outside the build and continuous integration, and
+they are run from a checkout of commit 81522f4. Their layout figures stay in run records R022
+to R026.

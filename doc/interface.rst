@@ -130,10 +130,13 @@ offset   name                type  reset        fields
 0x02C    PRIOR               RW    0x00000000   [8h+7:8h] -ln P_h of hypothesis h, 1/16 nat
 0x030    LLR_SHIFT           RW    0x00000004   [3:0] S
 0x034    ELEMENT_COUNT       RO    0x00000000   elements accepted since the core reset, wraps
+0x038    STALL               RC    0x00000000   [0] OUTPUT_STALLED, set one ``clk_core`` cycle after
+                                                each cycle with ``llr_valid`` 1 and ``llr_ready`` 0
 =======  ==================  ====  ===========  ===================================================
 
 Bits that a field does not cover read 0 and ignore writes. Writes to read-only registers are
-ignored and answered OKAY. Byte and halfword writes change only their byte lanes.
+ignored and answered OKAY. Byte and halfword writes change only their byte lanes. Type RC is
+read-only and cleared by a read (section 6).
 
 4 AHB-Lite slave
 ================
@@ -146,10 +149,28 @@ completes a read with an OKAY response, and ``ahb_resp`` is 0 except during an E
 A write takes effect in the core cycle in which
 the bridge applies it, and a read returns the value of that cycle.
 
+Every address phase that the slave takes while the logic behind it is in reset, or before a
+reset's release has crossed, gets an ERROR response. Table 3 gives the clock edges from which
+an access is served again. An edge is counted from the release of the reset pin, and the first
+edge is the first one at which the reset synchronizer samples the release. If the release falls
+within a flip-flop's setup window at an edge, the next edge is the first one, and every figure
+moves by one edge.
+
+=================================  =============================================================
+reset released                     address phases that are served
+=================================  =============================================================
+``rst_ahb_n`` alone                from the fifth ``clk_ahb`` edge on. Those at the first to the
+                                   fourth edge get ERROR.
+``rst_core_n`` alone               those sampled more than 3 ``clk_core`` periods plus 3
+                                   ``clk_ahb`` periods after the release (10.2 ns, or 9.9 ns in
+                                   the 1228.8 MHz grade). Earlier ones get ERROR or are served.
+both                               the later of the two bounds above
+=================================  =============================================================
+
 5 Requests that meet
 ====================
 
-Table 3 gives the outcome wherever two requests meet on one address or resource.
+Table 4 gives the outcome wherever two requests meet on one address or resource.
 
 ====================================================  ====================================================
 case                                                  outcome
@@ -189,8 +210,8 @@ element                                               every stage.
 core reset between the two cycles of an element       The element is dropped with every other element in
 that collides with both neighbors                     flight; nothing of its first cycle survives.
 release of rst_core_n and rst_ahb_n                   The order is free, and so is releasing both in one
-                                                      cycle. The AHB side answers ERROR until the core's
-                                                      release has crossed to it.
+                                                      cycle. The AHB side answers ERROR until the
+                                                      release has crossed (table 3).
 element with eq_crs_last that collides with both      The bank swap waits for the element's second cycle,
 neighbors                                             and eq_ready stays low for at most 33 cycles.
 core reset in mid-stream                              Every element in flight and in the queue is dropped.
@@ -206,28 +227,18 @@ AHB accesses back to back                             One access at a time. The 
                                                       so accesses are applied in the bus order.
 ====================================================  ====================================================
 
-6 ECO revision: output-stall flag
-=================================
+6 Output-stall flag
+===================
 
-The ECO revision of the block (levels ``dmap_stall`` and ``dmap_1228_stall``) adds one register
-to table 2 and changes nothing else at the ports. In that revision 0x038 is a valid address,
-and every address above it still gives an ERROR response. The released levels ``dmap`` and
-``dmap_1228`` do not have the register and answer 0x038 with ERROR. Table 4 gives the register.
-Its type RC is read-only, cleared by a read.
-
-=======  ==================  ====  ===========  ===================================================
-offset   name                type  reset        fields
-=======  ==================  ====  ===========  ===================================================
-0x038    STALL               RC    0x00000000   [0] OUTPUT_STALLED, set one ``clk_core`` cycle after
-                                                each cycle with ``llr_valid`` 1 and ``llr_ready`` 0
-=======  ==================  ====  ===========  ===================================================
+Register STALL (table 2) lets firmware tell a slot in which the decoder held ``llr_ready`` low
+while an element waited at the output.
 
 A read of any size returns OUTPUT_STALLED as it stands in the core cycle in which the bridge
 applies the read (section 4), and clears it at the end of that cycle, also when its byte lanes
-do not hold bit 0. A write is answered OKAY and changes nothing.
-Bits 31 to 1 read 0. The flag is set only through the output handshake. A read of STATUS, or any
-other access, leaves it unchanged. A core reset clears the flag, and an AHB reset alone leaves
-it. Every read clears the flag, so only one agent may read STALL.
+do not hold bit 0. A write is answered OKAY and changes nothing. Bits 31 to 1 read 0. The flag
+is set only through the output handshake. A read of STATUS, or any other access, leaves it
+unchanged. A core reset clears the flag, and an AHB reset alone leaves it. Every read clears
+the flag, so only one agent may read STALL.
 
 Table 5 gives the outcome wherever a request meets the flag.
 

@@ -230,13 +230,14 @@ assumes removed::
 Smoothing across tones: if an element of the same neighbor, layer and port at index m - 1
 collided in the current CRS symbol, obs_s = (obs + obs_prev) >>> 1 per component, else
 obs_s = obs. obs_prev is that element's obs before smoothing, whether its entry was updated,
-copied or restarted.
+kept or restarted.
 
 An entry is valid when its word's valid bit is set and its code is not 0. Filter across CRS
 symbols, with the neighbor's filter shift K (FILTER register, 0 to 7)::
 
-    if the element's entry is valid and h* does not assume neighbor n:
-        new entry = old entry                       (copy: the neighbor sent no CRS here)
+    if the element's entry is valid and h* does not assume neighbor n (kept):
+        u'    = sat_6((sat_18(d) + 512) >>> 10)
+        code' = min(15, code + 1)
     else if the entry is valid:
         delta = obs_s - sat_18(d)                   (per component, 19-bit signed)
         dn    = sat_18(d) + (delta >>> K)
@@ -249,6 +250,12 @@ symbols, with the neighbor's filter shift K (FILTER register, 0 to 7)::
         code' = enc(INIT_VARIANCE)
 
     enc(v) = 1 for v < 4, else min(15, msb(v) - 1)
+
+A kept entry is advanced by P, as the prediction d already is, so that it stays in step with
+a neighbor that sends no CRS (MBSFN). Its variance code grows by one for each CRS symbol in
+which it is kept. A stale entry therefore cannot hold a present neighbor out for good. Once
+the variance covers the entry's error, the hypothesis that assumes the neighbor wins again and
+the filter re-acquires the gain.
 
 When neither neighbor collides, or the element is not on the DSS carrier, the estimator does
 nothing.
@@ -443,6 +450,17 @@ An AHB reset clears the AHB half of the bridge, and the core half drops any acce
 completed. A reset of either domain therefore clears both halves, and no access started before a
 reset completes after it.
 
+The halves learn of each other's resets through two status synchronizers, and of accesses
+through a request toggle and an acknowledge toggle. A reset holds its own half's toggle while it
+is asserted, and the toggle is cleared only after the release, while the other half still holds
+its own part in reset. The other half therefore always sees the reset status before any toggle
+changes. The asserting reset reaches the other domain's status synchronizer through the clear
+pins of its own synchronizer, and the constraints bound that path to one core period. The
+status crosses within that period plus three cycles of the other clock, well inside the
+shortest reset. The core half follows the AHB half's whole reset state, which includes the
+wait for the core's status after an AHB reset, so it sees the request toggle only after the
+toggle has been cleared.
+
 7.3 Modes and scan
 ------------------
 
@@ -480,7 +498,10 @@ The outline is sized from the first synthesis of the full design at two hypothes
 area. Each flop is counted at the area of the SDFHx1 that replaces it. The core is a 3:2
 rectangle on the placement grid (0.432 um across, two rows of 0.270 um up), and the die adds
 2.916 um on the west and east sides and 1.890 um on the south and north sides. The outline is
-frozen with the RTL.
+frozen. Both grades take the core as given, so a netlist whose area moves keeps the die, the
+pins, the macros and the grid. The netlist with the output-stall flag and the estimator's kept
+entries (section 4.4) has 11,568 um2 of standard cells at SDFHx1 size, a starting utilization
+of 47.12% in this core, within the one point that the floorplan check allows.
 
 Table 3 derives the outline.
 
@@ -559,6 +580,12 @@ clocks and resets            4     west   2 to 10 um                            
 
 The densest group, AHB-Lite, has 0.30 um of edge for each pin, against a least pitch of
 0.096 um (two M5 tracks).
+
+Within its span each pin went where the pin placer found it shortest for the released
+netlist. Those positions are frozen, so that the block's footprint does not change with its
+netlist. ``flow/pin_table.txt`` holds every signal pin's layer, centre and size as the abstract
+of release 1.3 gives them, the pin stage places each pin as the table says, and ``make
+pin-table`` fails if a committed abstract differs from it.
 
 8.5 Spare cells
 ---------------
@@ -820,10 +847,9 @@ inputs and 25 elsewhere. The margin over 8 ps and the shift mode account for the
 ============================
 
 The block has a second speed grade for modems that run the core at 40 times the 30.72 MHz
-sample base, 1228.8 MHz. It is the same design: the frozen RTL at two hypothesis units, the
-same model, testbench, SRAMs, outline, pins, grid and scan plan. Only the implementation
-differs, and the released grade at 1105.92 MHz stays as released and is built from the same
-checkout.
+sample base, 1228.8 MHz. It is the same design: the RTL at two hypothesis units, the same
+model, testbench, SRAMs, outline, pins, grid and scan plan. Only the implementation differs,
+and both grades are built from the same checkout.
 
 The grade is its own sign-off level, ``dmap_1228``, configured by ``signoff/dmap_1228.toml``,
 which includes the grade's limits. The testbench takes the grade's clock from
@@ -895,17 +921,17 @@ cycles (section 5.3), which gives at least 608.1 Meps against the goal of 600.
 11.3 Netlist and outline
 ------------------------
 
-The grade starts from the released grade's synthesized netlist. The released floorplan derives
-the core from the netlist's area (section 8.1), where (11,889 + 5,618) / 0.48 gives 541.4 site
-columns, rounded to 541. A netlist a few um2 larger rounds to 542 columns and a die of
-239.976 x 159.840 um (38,358 um2), over the die limit of 38,289 um2, and moves the pins, straps
-and macros. The grade's floorplan therefore takes the released core of 233.712 x 156.060 um
-(die 239.544 x 159.840 um) as given, and the pins, macros and grid fall where they did.
+The grade starts from the same synthesized netlist as the grade at 1105.92 MHz and takes the
+frozen core of 233.712 x 156.060 um (die 239.544 x 159.840 um) as given (section 8.1), so the
+pins, macros and grid fall where they do in that grade. A core derived from the netlist's area
+would move by a column of sites for a few um2: (11,889 + 5,618) / 0.48 gives 541.4 columns,
+and a netlist a few um2 larger rounds to 542 columns and a die of 239.976 x 159.840 um
+(38,358 um2), over the die limit of 38,289 um2.
 
-The grade has had no synthesis of its own. A synthesis at 813.8 ps is accepted only if its
-starting utilization in this core stays within 48% plus or minus one point, which is 11,524 to
+The grade has no synthesis of its own. A synthesis at 813.8 ps would be accepted only if its
+starting utilization in this core stayed within 48% plus or minus one point, which is 11,524 to
 12,254 um2 of standard cells with the flops at SDFHx1 size, and if the equivalence checker
-proves it equal to the RTL.
+proved it equal to the RTL.
 
 11.4 Threshold voltage
 ----------------------
@@ -949,32 +975,19 @@ worst drop, per rail, about 0.8% (5.6 mV at 0.7 V). The integration notes give t
 figure. The power and IR-drop figures of this section are estimates, since each SRAM is taken
 at a fixed 3 mW.
 
-12 ECO revision: output-stall flag
-==================================
+12 Output-stall flag
+====================
 
 The latency limit of 24 cycles (section 1) holds only while the decoder keeps ``llr_ready``
-high, and the HARQ timeline is planned on it. The ECO revision adds a sticky flag with which
-firmware can tell a slot in which the decoder held ``llr_ready`` low. It is made as a functional
-ECO on both released layouts, in the metal layers alone. The RTL, testbench, constraints and
-layout scripts of the releases stay as they are and still build the released databases byte
-for byte. The change is kept as two patches in ``eco/output_stalled/``, one for the RTL and one
-for the testbench, which ``make`` applies to a copy of ``rtl/`` and ``tb/``.
-
-Table 13 names the two ECO levels.
-
-=========================  ============================  ================================
-item                       1105.92 MHz                   1228.8 MHz
-=========================  ============================  ================================
-sign-off level             ``dmap_stall``                ``dmap_1228_stall``
-configuration              ``signoff/dmap_stall.toml``   ``signoff/dmap_1228_stall.toml``
-limits                     those of ``dmap``             those of ``dmap_1228``
-frozen start               release 1.1 final layout      release 1.2 grade's final layout
-=========================  ============================  ================================
+high, and the HARQ timeline is planned on it. A sticky flag lets firmware tell a slot in which
+the decoder held ``llr_ready`` low. The flag is part of the RTL, and both grades are laid out
+with it. Release 1.3 added it as a metal-only change of each grade's released layout, and those
+changed layouts are no longer built.
 
 12.1 Function
 -------------
 
-A new read-only register STALL at byte address 0x038 holds one bit, OUTPUT_STALLED (bit 0).
+The read-only register STALL at byte address 0x038 holds one bit, OUTPUT_STALLED (bit 0).
 Every ``clk_core`` cycle in which ``llr_valid`` is 1 and ``llr_ready`` is 0 sets the flag one
 cycle later. A read of STALL returns the flag and clears it in the core cycle in which the
 bridge applies the read, so that the read and the clear are one step and no stall can fall
@@ -982,88 +995,50 @@ between them. If a set and that clear fall in one cycle, the set wins, and the n
 returns 1. Writes to STALL are answered OKAY and change nothing.
 
 The flag has its own word because firmware polls STATUS for READ_BANK and SWAP_BUSY, and such
-polls must not clear it. STATUS and COMMAND are unchanged. The flag is read through the bridge
-like every register, so the change adds no clock-domain crossing. A core reset clears the
-flag, and an AHB reset alone leaves it. Only one agent may read STALL, the one that judges the
-slots, since every read clears it.
+polls must not clear it. The flag is read through the bridge like every register, so it adds no
+clock-domain crossing. A core reset clears the flag, and an AHB reset alone leaves it. Only one
+agent may read STALL, the one that judges the slots, since every read clears it.
 
 12.2 Structure
 --------------
 
-The change adds two registers. The stall register ``u_output.stall`` stands beside the
-``llr_valid`` register at the east edge. Its condition is ``llr_valid`` and not ``llr_ready``,
-taken after the port's input buffer, because a port may meet only buffers and inverters. The
-released netlist already holds that function as the output queue's inverted head-free net, so
-the stall register reads that net and needs no gate of its own (a NOR2 of the ``llr_valid``
-register's inverted output and the buffered ``llr_ready`` where no such net exists). The flag register ``u_registers.output_stalled`` stands with
-the read decode and the read multiplexer at the southwest corner, and is synchronously reset
-from the core's synchronized reset like every register of the map. The bridge's last valid
-word moves from 0x034 to 0x038, so that the address decode in the ``clk_ahb`` half accepts the
-new word.
+The flag takes two registers of the ``clk_core`` domain. The stall register ``u_output.stall``
+stands with the output queue at the east edge and samples ``llr_valid`` and not ``llr_ready``.
+It takes ``llr_ready`` after the port's input buffer, because a port may meet only buffers and
+inverters. It is clocked by the free-running ``clk_core`` rather than the output queue's gated
+clock, so that it samples the condition in every cycle. The flag register
+``u_registers.output_stalled`` stands with the read decode and the read multiplexer at the
+southwest corner (table 4), and is reset synchronously from the core's synchronized reset like
+every register of the map. The bridge's last valid word is 0x038, so that the address decode
+in the ``clk_ahb`` half accepts STALL and answers every address above it with ERROR. Both
+registers are scan flip-flops in the chains of ``clk_core`` (section 7.3).
 
 The stall register has no reset. A core reset holds the synchronized reset for at least 16
 core cycles (section 7.2). Its first edge clears ``llr_valid``, the second clears the stall
-register, and the flag's own reset covers both edges, so a reset term on the stall register would be logic that no test can
-observe. It would also need a third NOR input, which the spare clusters lack.
+register, and the flag's own reset covers both edges, so a reset term on the stall register
+would be logic that no test can observe.
 
 No combinational path from ``llr_ready`` crosses the block. The ``taken`` path to the credit
-counter at the west edge is already the 1228.8 MHz grade's tightest port cone (section 11.2),
-and the stall register adds only one gate input to the buffered ``llr_ready`` net. The
-registered stall crosses about 245 um to the flag in a full cycle.
+counter at the west edge is the 1228.8 MHz grade's tightest port cone (section 11.2), and the
+stall register adds one load to the buffered ``llr_ready`` net. The registered stall crosses
+the core from the east edge to the flag at the southwest corner in a full cycle.
 
 12.3 Budgets
 ------------
 
-Table 14 gives the budgets of the new paths at SS. The crossing of about 245 um is built from
-spare buffers, each hop within the 48 um reach of a spare (section 8.5), about six BUFx2 and
-about 450 ps.
+Table 13 gives the budgets of the flag's paths at SS. ``llr_ready`` keeps the 450 ps outside
+the block of every ``llr_*`` port.
 
 ======================================================================  ===========  ===========
 path                                                                    1105.92 MHz  1228.8 MHz
 ======================================================================  ===========  ===========
 core path, period less 27 ps of uncertainty (ps)                        877.2        786.8
-``llr_ready`` input to the stall register, period less 360 and 27 (ps)  517.2        426.8
-stall register to flag register, about 245 um (ps)                      877.2        786.8
+``llr_ready`` input to the stall register, period less 450 and 27 (ps)  427.2        336.8
+stall register to flag register, east edge to southwest corner (ps)     877.2        786.8
 flag register to the bridge's read word (ps)                            877.2        786.8
 ======================================================================  ===========  ===========
 
-The new paths must meet setup at SS with at least 0 ps of slack, and the slack of the
-``llr_ready`` cones (output queue, credit counter and ``eq_ready``) is listed before and after
-the change on both grades.
-
-12.4 Spare cells, scan and hold
--------------------------------
-
-The new logic is derived from the patched RTL by ``scripts/eco_netlist.py`` and mapped onto the
-spare functions of table 5a. Each cone is cut where a net of the released layout already
-carries the same function. A changed register keeps its released input and takes that input
-OR, AND or XOR one net of the new cone where such a net is proven: the read word's bit 0
-becomes the released bit OR (select 0x038 AND flag), and the AHB decode the released decode AND
-not word 0xE. The equivalence checker proves the ECO's final netlist equal to the patched RTL.
-The sign-off's equivalence check compares it register by register with a second synthesis of
-the patched RTL whose operators are built as in the released synthesis, so that the
-multipliers, which the layout keeps from the release, have the same form in both (run R025).
-Each level uses 35 spare cells for the logic and its two flip-flops, and up to 15 spare BUFx2
-as repeaters and hold buffers (run R023), out of 1,176.
-
-Both new flip-flops join the nearest ``clk_core`` chain, so the block stays full scan. Chains 0
-to 14 go from 1,067 or 1,068 flip-flops to at most 1,070, within 5% of each other. Each spare
-flip-flop's clock pin moves from its cluster's tie onto a free-running ``clk_core`` leaf of the
-tree. About 48 um of new clock wire and one clock pin add about 8 fF to a leaf and clock its
-existing sinks about 4 to 5 ps later at FF, while hundreds of ends sit at 9.5 to 9.7 ps of hold
-after the release's repair. The leaf is therefore chosen by the hold slack of the ends that its
-sinks capture, and the new clock wire is kept short. The tree keeps the limits of table 6 with
-the new sinks.
-
-Hold keeps the practice of section 10.5: at least 8 ps beyond the 8 ps hold uncertainty at FF
-and SS, in both modes, on every new or changed net, on the scan links, on the ``llr_ready``
-branch, and on every end captured by a sink of a leaf that gained a clock pin. A miss is
-repaired with spare buffers and the router's wire.
-
-12.5 Masks
-----------
-
-Cells, their places, fill, pins and the outline stay as released, so the base layers do not
-change. Only wires and vias on M1 to M7 and V0 to V6 may change. On both levels the layers M2
-to M7 and V1 to V6 differ from the release, twelve masks, and M1, V0 and every base layer are
-unchanged (``make masks ECO=stall``, run R024).
+The flag's paths keep the rules of every path of the grade: setup at SS with at least 0 ps of
+slack, and the hold practice of section 10.5 (section 11.5 for the 1228.8 MHz grade). At
+1228.8 MHz the stall register is one more end of the ``llr_ready`` cones that the grade's
+worst-path tables must list (section 11.2).
