@@ -6,13 +6,17 @@
 # clock arrival at the registers, so each clock's reference pin is the
 # register nearest that mean at SS, TT and FF together, and one pin serves
 # every corner:
-#   clk_core: front2[19]$_DFF_P_/CLK
-#     SS 278.1, TT 213.3, FF 176.3 ps, within 0.1 ps of the mean
-#   clk_ahb: u_ahb_bridge.ahb_rdata[0]$_SDFF_PP0_/CLK
-#     SS 106.6, TT 76.1, FF 58.7 ps, within 0.2 ps of the mean
+#   clk_core: u_estimate_memory.g_read_word[6].u_read_word.data_out[57]$_DFF_P_/CLK
+#     SS 277.0, TT 212.4, FF 175.4 ps, within 0.1 ps of the mean
+#   clk_ahb: u_ahb_bridge.write_data[24]$_DFF_P_/CLK
+#     SS 107.0, TT 76.3, FF 59.2 ps, within 0.1 ps of the mean
 # ----------------------------------------------------------------------------
 
 set_units -time ps -capacitance fF
+
+# The reset status crossings start at the asserting edge of a reset, through
+# the clear pins of its synchronizer, and the timer skips those arcs by default
+set sta_preset_clear_arcs_enabled 1
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -60,8 +64,8 @@ set_load 5 [all_outputs]
 # Ports
 # ----------------------------------------------------------------------------
 
-set core_outside [list -clock clk_core -reference_pin [get_pins {front2[19]$_DFF_P_/CLK}]]
-set ahb_outside  [list -clock clk_ahb -reference_pin [get_pins {u_ahb_bridge.ahb_rdata[0]$_SDFF_PP0_/CLK}]]
+set core_outside [list -clock clk_core -reference_pin [get_pins {u_estimate_memory.g_read_word[6].u_read_word.data_out[57]$_DFF_P_/CLK}]]
+set ahb_outside  [list -clock clk_ahb -reference_pin [get_pins {u_ahb_bridge.write_data[24]$_DFF_P_/CLK}]]
 
 # Equalizer stream
 set equalizer_inputs  [get_ports eq_* -filter "direction == input"]
@@ -110,11 +114,16 @@ set_output_delay {*}$ahb_outside  -min 0                         [get_ports {sca
 set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
 set_input_delay {*}$ahb_outside  0 [get_ports rst_ahb_n]
 
-# The core reset is asserted asynchronously and released through its own synchronizer, so only its wire is bounded
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+# The asserting core reset reaches every register through its synchronizer's clear pins and the
+# reset tree. It lasts at least 16 core cycles, so four core periods bound that spread.
+set_max_delay [expr {4 * $core_period}] -ignore_clock_latency -from [get_ports rst_core_n]
+# The release passes through the synchronizer, so only the wire to it is bounded, to one core period
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] \
+  -to [get_pins {u_core_reset_sync.first_stage_n*/RESETN u_core_reset_sync.second_stage_n*/RESETN}]
 # The synchronizer makes the release safe, so the reset has no hold check
 set_false_path -hold -from [get_ports rst_core_n]
-# The AHB reset is asserted asynchronously and released through its own synchronizer, so only its wire is bounded
+# The asserting AHB reset reaches every register through its synchronizer's clear pins and the
+# reset tree, and its release reaches the synchronizer alone. One AHB period bounds both.
 set_max_delay $ahb_period -ignore_clock_latency -from [get_ports rst_ahb_n]
 # The synchronizer makes the release safe, so the reset has no hold check
 set_false_path -hold -from [get_ports rst_ahb_n]
@@ -135,6 +144,8 @@ set_false_path -hold -from [get_clocks clk_ahb] -to $request_sync
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ahb] -to $ahb_status
 # A synchronizer input has no hold relation to its clock
 set_false_path -hold -from [get_clocks clk_ahb] -to $ahb_status
+# The asserting AHB reset must reach the core half's status synchronizer within one core period
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_ahb_n] -to $ahb_status
 # Address, strobes and write data stand still while the request crosses, so they must arrive within one core period
 set_max_delay $core_period -ignore_clock_latency -from $held_request -to [get_clocks clk_core]
 # The held words change only while the core half ignores them
@@ -156,6 +167,8 @@ set_false_path -hold -from [get_clocks clk_core] -to $acknowledge_sync
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $core_status
 # A synchronizer input has no hold relation to its clock
 set_false_path -hold -from [get_clocks clk_core] -to $core_status
+# The asserting core reset must reach the AHB half's status synchronizer within one core period
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to $core_status
 # Read data stands still while the acknowledge crosses, so it must arrive within one core period
 set_max_delay $core_period -ignore_clock_latency -from $held_read -to [get_clocks clk_ahb]
 # The read word changes only while the AHB half ignores it

@@ -6,10 +6,10 @@
 # clock arrival at the registers, so each clock's reference pin is the
 # register nearest that mean at SS, TT and FF together, and one pin serves
 # every corner:
-#   clk_core: front2[19]$_DFF_P_/CLK
-#     SS 278.1, TT 213.3, FF 176.3 ps, within 0.1 ps of the mean
-#   clk_ahb: u_ahb_bridge.ahb_rdata[0]$_SDFF_PP0_/CLK
-#     SS 106.6, TT 76.1, FF 58.7 ps, within 0.2 ps of the mean
+#   clk_core: u_estimate_memory.g_read_word[6].u_read_word.data_out[57]$_DFF_P_/CLK
+#     SS 277.0, TT 212.4, FF 175.4 ps, within 0.1 ps of the mean
+#   clk_ahb: u_ahb_bridge.write_data[24]$_DFF_P_/CLK
+#     SS 107.0, TT 76.3, FF 59.2 ps, within 0.1 ps of the mean
 # ----------------------------------------------------------------------------
 
 set_units -time ps -capacitance fF
@@ -61,8 +61,8 @@ set_load 5 [all_outputs]
 # Ports
 # ----------------------------------------------------------------------------
 
-set core_outside [list -clock clk_core -reference_pin [get_pins {front2[19]$_DFF_P_/CLK}]]
-set ahb_outside  [list -clock clk_ahb -reference_pin [get_pins {u_ahb_bridge.ahb_rdata[0]$_SDFF_PP0_/CLK}]]
+set core_outside [list -clock clk_core -reference_pin [get_pins {u_estimate_memory.g_read_word[6].u_read_word.data_out[57]$_DFF_P_/CLK}]]
+set ahb_outside  [list -clock clk_ahb -reference_pin [get_pins {u_ahb_bridge.write_data[24]$_DFF_P_/CLK}]]
 
 # Equalizer stream
 set equalizer_inputs  [get_ports eq_* -filter "direction == input"]

@@ -6,10 +6,10 @@
 # clock arrival at the registers, so each clock's reference pin is the
 # register nearest that mean at SS, TT and FF together, and one pin serves
 # every corner:
-#   clk_core: u_estimator.g_neighbor[0].g_stream_obs[6].u_stream_obs.data_out[7]$_DFF_P_/CLK
-#     SS 288.9, TT 221.1, FF 182.3 ps, within 0.1 ps of the mean
-#   clk_ahb: u_ahb_bridge.ahb_rdata[7]$_SDFF_PP0_/CLK
-#     SS 99.0, TT 70.8, FF 54.9 ps, within 0.3 ps of the mean
+#   clk_core: u_estimator.g_collect[0].g_buffer[0].g_entry[1].u_entry.data_out[3]$_DFF_P_/CLK
+#     SS 280.9, TT 215.8, FF 178.2 ps, within 0.1 ps of the mean
+#   clk_ahb: u_ahb_bridge.read_data_shown$_SDFF_PP0_/CLK
+#     SS 118.2, TT 83.6, FF 64.4 ps, within 0.0 ps of the mean
 # ----------------------------------------------------------------------------
 
 set_units -time ps -capacitance fF
@@ -61,8 +61,8 @@ set_load 5 [all_outputs]
 # Ports
 # ----------------------------------------------------------------------------
 
-set core_outside [list -clock clk_core -reference_pin [get_pins {u_estimator.g_neighbor[0].g_stream_obs[6].u_stream_obs.data_out[7]$_DFF_P_/CLK}]]
-set ahb_outside  [list -clock clk_ahb -reference_pin [get_pins {u_ahb_bridge.ahb_rdata[7]$_SDFF_PP0_/CLK}]]
+set core_outside [list -clock clk_core -reference_pin [get_pins {u_estimator.g_collect[0].g_buffer[0].g_entry[1].u_entry.data_out[3]$_DFF_P_/CLK}]]
+set ahb_outside  [list -clock clk_ahb -reference_pin [get_pins {u_ahb_bridge.read_data_shown$_SDFF_PP0_/CLK}]]
 
 # Equalizer stream
 set equalizer_inputs  [get_ports eq_* -filter "direction == input"]
