@@ -11,10 +11,10 @@ Goldenseal-DMAP integration notes
 
 These notes tell the chip integration what the hardened ``dmap`` block gives and expects at its
 boundary. The ports and registers are specified in the Goldenseal-DMAP interface specification,
-and the design, floorplan, clocks and grid in the Goldenseal-DMAP specification. Figures come
-from the release run R017 of release 1.1 (commit 49e9e3f), unless another run is named. Paths
-that touch
-the SRAMs, the power and the IR drop rest on the SRAM's typical-only views and on its fixed
+and the design, floorplan, clocks and grid in the Goldenseal-DMAP specification. Figures come from
+run R027, which laid out both grades anew (layouts and views of commit b57cb82) and gave SIGNOFF
+PASS on both, with the project's own checks passing, unless another run is named. Paths that
+touch the SRAMs, the power and the IR drop rest on the SRAM's typical-only views and on its fixed
 3 mW, and are estimates.
 
 2 Hand-off views
@@ -63,15 +63,19 @@ resolved. The port budgets count from the mean clock arrival at the block's regi
 the sign-off finds with ``at_mean_arrival``. For the hand-off, that call is replaced by
 ``-clock CLOCK -reference_pin PIN``, where PIN is the register nearest the mean arrival with SS,
 TT and FF loaded in one session, so that one pin serves every corner. ``set_driving_cell`` and
-``set_load`` stay in, because they are part of the budgets. Table 2 gives the pins chosen on the
-release layout, which the banner of each SDC repeats.
+``set_load`` stay in, because they are part of the budgets. The functional SDC also keeps the
+line that sets ``sta_preset_clear_arcs_enabled``, so that the timer follows the clear arcs of
+the reset synchronizers (section 7). A top timed by another timer must enable timing through
+asynchronous clear and preset arcs in its own way, or the bounds from the asserting resets go
+unchecked. Table 2 gives the pins chosen on the layout of run R027, which the banner of each
+SDC repeats.
 
-=========  ==============================================  =======  =======  =======  =============
-clock      reference pin                                   SS (ps)  TT (ps)  FF (ps)  off the mean
-=========  ==============================================  =======  =======  =======  =============
-clk_core   ``front2[19]$_DFF_P_/CLK``                      278.1    213.3    176.3    0.1 ps
-clk_ahb    ``u_ahb_bridge.ahb_rdata[0]$_SDFF_PP0_/CLK``    106.6    76.1     58.7     0.2 ps
-=========  ==============================================  =======  =======  =======  =============
+========  =========================================================================  =======  =======  =======  ============
+clock     reference pin                                                              SS (ps)  TT (ps)  FF (ps)  off the mean
+========  =========================================================================  =======  =======  =======  ============
+clk_core  ``u_estimate_memory.g_read_word[6].u_read_word.data_out[57]$_DFF_P_/CLK``  277.0    212.4    175.4    0.1 ps
+clk_ahb   ``u_ahb_bridge.write_data[24]$_DFF_P_/CLK``                                107.0    76.3     59.2     0.1 ps
+========  =========================================================================  =======  =======  =======  ============
 
 The arrivals are midway between the early and the late arrival, as the layout tool times the
 final layout with the derates of the constraints.
@@ -102,23 +106,23 @@ check              what it compares
                    reading, and a setup and a hold slack
 =================  ===========================================================================
 
-Table 4 gives the model's slack and the sign-off's for the release layout (model / sign-off, in
-ps). The setup of ``eq_crs_index1[5]`` is not compared, because its worst path ends at a
+Table 4 gives the model's slack and the sign-off's for the layout of run R027 (model / sign-off,
+in ps). The setup of ``eq_crs_index1[5]`` is not compared, because its worst path ends at a
 register whose worst path starts at another port, and the sign-off lists one path for each
 endpoint.
 
 =================================  =================  =================  =================
 port and check                     SS                 TT                 FF
 =================================  =================  =================  =================
-``eq_crs_index1[5]`` hold          70.9 / 70.3        42.5 / 42.1        28.1 / 27.8
-``llr_ready`` setup                70.7 / 70.4        176.1 / 175.8      227.5 / 227.1
-``llr_ready`` hold                 49.2 / 48.7        31.8 / 32.5        22.5 / 22.3
-``ahb_wdata[0]`` setup             1106.5 / 1105.8    1145.7 / 1145.2    1163.1 / 1162.7
-``ahb_wdata[0]`` hold              37.7 / 37.1        23.5 / 23.2        14.2 / 14.0
-``llr_valid`` setup                251.9 / 251.6      309.7 / 309.8      344.1 / 344.0
-``llr_valid`` hold                 136.5 / 136.4      90.2 / 89.8        63.1 / 63.0
-``ahb_readyout`` setup             1050.0 / 1049.8    1104.7 / 1104.6    1137.1 / 1137.1
-``ahb_readyout`` hold              148.2 / 147.7      97.9 / 97.3        69.0 / 68.6
+``eq_crs_index1[5]`` hold          57.2 / 56.5        35.3 / 35.0        21.4 / 21.3
+``llr_ready`` setup                68.0 / 67.5        165.6 / 165.4      221.4 / 221.1
+``llr_ready`` hold                 42.2 / 46.6        22.4 / 25.6        15.5 / 17.7
+``ahb_wdata[0]`` setup             1109.5 / 1108.7    1147.7 / 1147.1    1164.5 / 1164.0
+``ahb_wdata[0]`` hold              36.4 / 35.7        21.8 / 21.5        12.8 / 12.7
+``llr_valid`` setup                252.5 / 252.2      309.7 / 309.6      341.4 / 341.4
+``llr_valid`` hold                 138.1 / 138.0      94.4 / 94.0        66.2 / 66.1
+``ahb_readyout`` setup             1097.7 / 1097.3    1136.1 / 1136.1    1158.6 / 1158.6
+``ahb_readyout`` hold              99.3 / 98.5        67.5 / 66.8        48.5 / 48.0
 =================================  =================  =================  =================
 
 The sign-off counts a budget from the reference register's late arrival for setup and its
@@ -127,11 +131,13 @@ between early and late at that register from the layout tool's timer on the fina
 the same parasitics (``build/checks/liberty_ports/CORNER-spread.txt``), centred on the
 sign-off's midway value. The models' delay arcs, from the clock to an output, are nominal, and
 their check arcs at the inputs already hold the block's derates. The check therefore puts the
-design's cell derates (0.95 and 1.05) on the model, as the top does for every cell. Without
-them the output checks read up to 25 ps optimistic at SS. With them every compared check lies
-within 0.7 ps of the sign-off (4.3 ps in release 1.0, whose SPEF came from a seven-level copy of
-the extraction rules). The typical model put in place of the
-fast one reads 11.7 to 73.6 ps off at FF and fails.
+design's cell derates (0.95 and 1.05) on the model, as the top does for every cell. With them
+every compared check lies within 0.8 ps of the sign-off, except the hold of ``llr_ready``, which
+the model reads 2.3 to 4.4 ps below the sign-off, on the safe side (within 0.7 ps in
+release 1.1, 4.3 ps in release 1.0, whose SPEF came from a seven-level copy of the extraction
+rules). When the check was written, before release 1.0, the output checks read up to 25 ps
+optimistic at SS without the derates, and the typical model put in place of the fast one read
+11.7 to 73.6 ps off at FF and failed.
 
 3 Outline and pins
 ==================
@@ -139,8 +145,10 @@ fast one reads 11.7 to 73.6 ps off at FF and fails.
 The block is 239.544 x 159.840 um (``CLASS BLOCK``), with its origin at the southwest corner.
 It uses M1 to M7 only; the die has no M8 and M9 (specification, section 9.3). Each signal pin is
 a minimum-width shape at the die edge, and each supply pin has the width of its strap. Table 5
-gives the pins by group, with spans along the edge measured from the southwest corner, as the
-LEF abstract of run R017 places them (the same as in release 1.0).
+gives the pins by group, with spans along the edge measured from the southwest corner. Every
+signal pin is drawn from a frozen table, ``flow/pin_table.txt``, which holds the pins as the
+abstract of release 1.3 had them, so a new netlist does not move them. The abstracts of run R027
+equal the committed ones, and the pins are the same as in release 1.0.
 
 =================================  ====  =====  ======  ==========================================
 ports                              pins  edge   layers  span along the edge
@@ -172,10 +180,10 @@ reach every strap end on M7, at both the north and the south edge, with M7 wires
 height of the block, and under an even load its worst drop is then four times that of a strap
 fed at both ends.
 
-The block's own static drop, from the strap ends to every cell and SRAM pin, is 2.00% on VDD and
-2.00% on VSS (14.0 mV at 0.7 V) at the workload's power of 77.6 mW at TT, against the block's
-limit of 3% (run R017, an estimate, since each SRAM is taken at a fixed 3 mW). The drops of the
-block and of the chip's grid add. If the rail's whole static budget is the 3% of the
+The block's own static drop, from the strap ends to every cell and SRAM pin, is 1.99% (13.9 mV)
+on VDD and 1.93% (13.5 mV) on VSS at 0.7 V, at the workload's power of 75.8 mW at TT, against the
+block's limit of 3%. Both figures are estimates, since each SRAM is taken at a fixed 3 mW. The
+drops of the block and of the chip's grid add. If the rail's whole static budget is the 3% of the
 specification, the chip's grid may drop at most 1.0% (7 mV) down to the strap ends.
 Section 12.4 gives the split for the 1228.8 MHz grade, whose own drop is larger.
 
@@ -185,21 +193,22 @@ Section 12.4 gives the split for the 1228.8 MHz grade, whose own drop is larger.
 ``clk_core`` (904.2 ps, 1105.92 MHz) and ``clk_ahb`` (2.5 ns, 400 MHz) are asynchronous to each
 other; only the register bridge crosses between them (specification, section 7.1). Each has its
 own tree from its pin. Table 6 gives the insertion delay from the pin and the skew over every
-register and SRAM clock pin (16,023 on clk_core, 85 on clk_ahb), as the views' timer reads them.
+register and SRAM clock pin (15,593 on clk_core, 85 on clk_ahb), as the views' timer reads them.
 The top balances the block's clock against its neighbours with these figures.
 
 ======  ================  ============  ===============  ===========
 corner  clk_core          clk_core      clk_ahb          clk_ahb
         insertion (ps)    skew (ps)     insertion (ps)   skew (ps)
 ======  ================  ============  ===============  ===========
-SS      302.2             66.5          95.9             3.1
-TT      234.7             46.8          70.3             2.8
-FF      195.9             35.0          56.0             3.0
+SS      299.4             80.8          92.7             4.2
+TT      228.9             53.8          68.3             3.0
+FF      189.1             38.2          54.9             3.2
 ======  ================  ============  ===============  ===========
 
-The project's own clock check, on the same parasitics and without derates, reads 305.1 ps and
-63.4 ps at SS, 234.8 ps and 44.6 ps at TT, and 194.4 ps and 33.3 ps at FF. The layout stages' own
-extraction gives the 0.16 um trunk wires a third of this resistance (run record R009).
+The project's own clock check, on the same parasitics and without derates, reads a ``clk_core``
+insertion of 302.4 ps and a skew of 76.9 ps at SS, 229.3 ps and 51.2 ps at TT, and 187.9 ps and
+36.4 ps at FF, against its limits of 350 ps and 80 ps. The layout stages' own extraction gives the
+0.16 um trunk wires a third of this resistance (run record R009).
 
 6 Port timing
 =============
@@ -208,25 +217,30 @@ The constraints give each port a share of the cycle, counted from the mean arriv
 block's own clock at its registers, so that the budget of the top does not depend on the block's
 tree. Table 7 gives the delay outside the block in each mode.
 
-=================================  =================  =====================  ====================
-ports                              clock              functional (max/min)   shift (max/min)
-=================================  =================  =====================  ====================
-``eq_*`` inputs and ``eq_ready``   ``clk_core``       360 / 0 ps             3,000 / 0 ps
-``llr_*``                          ``clk_core``       450 / 0 ps             3,000 / 0 ps
-``ahb_*``                          ``clk_ahb``        1,250 / 0 ps           3,000 / 0 ps
-``scan_*`` of chains 0 to 14       ``clk_core``       452.1 / 0 ps           3,000 / 0 ps
-``scan_in[15]``, ``scan_out[15]``  ``clk_ahb``        1,250 / 0 ps           3,000 / 0 ps
-``rst_core_n``, ``rst_ahb_n``      own clock          one period, no hold    one period, no hold
-=================================  =================  =====================  ====================
+=================================  ============  =====================  ===================
+ports                              clock         functional (max/min)   shift (max/min)
+=================================  ============  =====================  ===================
+``eq_*`` inputs and ``eq_ready``   ``clk_core``  360 / 0 ps             3,000 / 0 ps
+``llr_*``                          ``clk_core``  450 / 0 ps             3,000 / 0 ps
+``ahb_*``                          ``clk_ahb``   1,250 / 0 ps           3,000 / 0 ps
+``scan_*`` of chains 0 to 14       ``clk_core``  452.1 / 0 ps           3,000 / 0 ps
+``scan_in[15]``, ``scan_out[15]``  ``clk_ahb``   1,250 / 0 ps           3,000 / 0 ps
+``rst_core_n``                     ``clk_core``  four periods, no hold  one period, no hold
+``rst_ahb_n``                      ``clk_ahb``   one period, no hold    one period, no hold
+=================================  ============  =====================  ===================
 
 In the functional mode ``clk_core`` has 904.2 ps and ``clk_ahb`` 2.5 ns. In the shift mode both
 clocks have 10 ns. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF in both
-modes. Hold is met with at least 9.1 ps to spare at FF and 19.1 ps at SS in both modes, on
-every path, ports included (run R017). The worst hold paths run into an SRAM's write data and
-into scan-in pins. The block keeps 8 ps of that for flat timing at the top, which adds the
-neighbours' wires and their clock and can read a block's hold a few ps worse than the block
-alone. The hold repair pads to 9.5 ps on the sign-off's parasitics and with the reference
-pins that the sign-off chooses at FF (specification, section 10.5).
+modes. The four periods of ``rst_core_n`` bound the asserting reset's spread through its
+synchronizer and the reset tree, which the shortest reset of 16 cycles covers, and its wire to
+the synchronizer keeps one period (section 11).
+
+Hold is met with at least 9.6 ps to spare at FF and 17.9 ps at SS in both modes, on every path,
+ports included. The worst hold paths run between registers of the estimator at FF, and at SS from
+the scan-in ports into the first flip-flop of a chain. The block keeps 8 ps of that for flat
+timing at the top, which adds the neighbours' wires and their clock and can read a block's hold a
+few ps worse than the block alone. The hold repair pads to 9.5 ps on the sign-off's parasitics and
+with the reference pins that the sign-off chooses at FF (specification, section 10.5).
 
 7 Resets and modes
 ==================
@@ -236,9 +250,16 @@ synchronizer in their own domain. Each must be held low for at least 16 ``clk_co
 ``clk_ahb`` cycles with both clocks running, and either reset clears both halves of the bridge
 (specification, section 7.2). The resets may be asserted and released in any order, alone or
 together. At power-up both are asserted. After the core reset's release, ``eq_ready`` stays low
-for 4 more ``clk_core`` cycles, and the AHB port answers ERROR until the release has crossed to
-the AHB side. ``eq_ready`` falls as soon as the core reset is asserted, so no element is taken
-at an edge at which the core is in reset.
+for 4 more ``clk_core`` cycles. ``eq_ready`` falls as soon as the core reset is asserted, so no
+element is taken at an edge at which the core is in reset.
+
+The AHB port answers ERROR until a release has crossed the bridge. An access is served from the
+fifth ``clk_ahb`` edge after a release of ``rst_ahb_n``, and when it is sampled more than 3
+``clk_core`` periods plus 3 ``clk_ahb`` periods after a release of ``rst_core_n`` (interface
+specification, section 4). The asserting reset of either domain reaches the other domain's
+status synchronizer through the clear arcs of its own synchronizer, and the reset constraints
+bound that path to one core period. At SS the bound is met with 281.2 ps to spare from
+``rst_core_n`` and 556.1 ps from ``rst_ahb_n``.
 
 In the functional mode ``scan_mode`` and ``scan_en`` must be tied to 0. In the shift mode both
 are 1, and the tester drives both resets directly, because ``scan_mode`` bypasses the
@@ -249,12 +270,13 @@ synchronizers.
 
 The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``. In the shift mode
 ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns. ``scan_en`` enables every clock
-gate. Table 8 gives the chains of run R017, the same as in release 1.0.
+gate. Table 8 gives the chains of run R027. Each of chains 0 to 14 holds 29 flip-flops fewer
+than in release 1.3, and chain 15 is as in every release.
 
 =======  ============  ==============  ==========================================================
 chain    clock         flip-flops      ends
 =======  ============  ==============  ==========================================================
-0 to 14  ``clk_core``  1,067 or 1,068  first and last flip-flop within the chain's strip of the
+0 to 14  ``clk_core``  1,038 or 1,039  first and last flip-flop within the chain's strip of the
                                        core, both near the south edge
 15       ``clk_ahb``   83              AHB half of the register bridge, southwest corner
 =======  ============  ==============  ==========================================================
@@ -271,10 +293,11 @@ chain of the routed netlist.
 =============
 
 98 clusters of spare cells stand on a grid of 16 um over the standard-cell rows (specification,
-section 8.5), 1,176 cells in all. Each holds two INVx2, two BUFx2, two NAND2xp5, two NOR2xp33,
-an AO22x1 for a multiplexer, an SDFHx1, and a TIEHI and a TIELO that tie every input. The
-instances are named ``spare_<row>_<column>_<kind><n>``, so an ECO finds the nearest ones by
-name and location. The spare flip-flops are in no scan chain until an ECO uses one.
+section 8.5), 1,176 cells in all, as in release 1.3 (run R027 read the same counts). Each holds
+two INVx2, two BUFx2, two NAND2xp5, two NOR2xp33, an AO22x1 for a multiplexer, an SDFHx1, and a
+TIEHI and a TIELO that tie every input. The instances are named
+``spare_<row>_<column>_<kind><n>``, so an ECO finds the nearest ones by name and location. The
+spare flip-flops are in no scan chain until an ECO uses one.
 
 A logic fix can be made in the metal layers alone on a grade's layout.
 ``make metal-eco ECO_NETLIST=<changed netlist> ECO_DIR=<folder>`` (with ``GRADE=1228`` for that
@@ -339,22 +362,30 @@ and repair hold. Both passed the frozen, routing, LVS and DRC checks.
   timing with ``views/dmap.v`` only. A top that reads the block by its timing model counts the
   budgets from the clock edge plus the arrivals of Table 2.
 - The timing models' clock-to-output arcs carry no derate. The top must put its cell derates
-  on the block's model as on any cell, or output setup and hold read up to 25 ps optimistic.
-- The block holds 1,211 hold cells among 81,825 standard cells, against about 1,000 in the plan.
+  on the block's model as on any cell, or output setup and hold read optimistic (by up to 25 ps
+  at SS when the check of section 2.2 was written).
+- The block holds 1,070 hold cells among 79,921 standard cells, against about 1,000 in the plan
+  (226 ending at scan inputs, 588 at register data pins, 207 at SRAM inputs and 49 elsewhere).
 - The sign-off chooses each reference pin with one corner loaded, and the hand-off SDCs one pin
   for all three corners. At FF the two choices differ in early arrival by up to 9 ps in the
   shift mode (``eq_crs_last`` to ``u_input.eq_ready``, run R016), so port hold at the top
   depends on which reading the top takes.
-- The grid takes 34.2% of the M7 tracks, by the project's own count, against 35%.
+- The grid takes 34.2% of the M7 tracks, by the project's own count, against 35% (run R027
+  read the same as release 1.1).
 
 11 Timing exceptions
 ====================
 
-Both mode SDCs hold the same 16 path exceptions, each below a comment that gives its reason, and
-two constants that set the mode. Each reset port has a bound of one period on its wire and no
-hold check. Each crossing of the register bridge has a bound of one ``clk_core`` period, into
-the first stage of a synchronizer or from a held word into the other clock, and no hold check.
-Neither SDC holds a multicycle path, a clock group or a disabled arc.
+The func mode SDC holds 19 path exceptions and the shift mode SDC 16, each below a comment that
+gives its reason, and each SDC holds two constants that set the mode. No reset port has a hold
+check. In the shift mode each reset port has a bound of one period on its wire. In the func mode
+the timer follows the reset synchronizers' clear arcs, and the asserting core reset has a bound
+of four core periods over its spread through the synchronizer and the reset tree, and one period
+on its wire to its own synchronizer. The AHB reset has a bound of one AHB period, and each
+asserting reset a bound of one ``clk_core`` period to the other domain's status synchronizer.
+Each crossing of the register bridge has a bound of one ``clk_core`` period, into the first
+stage of a synchronizer or from a held word into the other clock, and no hold check. Neither SDC
+holds a multicycle path, a clock group or a disabled arc.
 
 11.1 Exception tables
 ---------------------
@@ -362,15 +393,16 @@ Neither SDC holds a multicycle path, a clock group or a disabled arc.
 ``make exceptions`` loads the final DEF with the kit's LEFs, the SS libraries and the SS
 parasitics into the OpenROAD timer. It then reads each mode's SDC with every exception command
 recorded and tied to its line, and writes Tables 9 to 11 into ``doc/exceptions.rst``. The
-tables below come from the release 1.1 layout of run R017 with the sign-off's parasitics at SS.
+tables below come from the released grade's layout of run R027 with the sign-off's parasitics
+at SS.
 
-An endpoint counts in the worst-path column of an exception when its worst path of the check
-that the exception changes (setup for a bound, hold for a false hold path) is one of the
-exception's paths. False paths are judged on the timing without them, and constants on the
-timing without any constant. The reached column counts every endpoint at which a path of the
-exception ends, and the clocks column names the launching and capturing clocks of these paths.
-For the one-clock column the generator searches, for each clock, the exception's paths that
-start at a register output of that clock and end at a register of the same clock.
+An endpoint counts in the worst-path column of an exception when its worst path of the check that
+the exception changes (setup for a bound, hold for a false hold path) is one of the exception's
+paths. False paths are judged on the timing without them, and constants on the timing without any
+constant. The reached column counts every endpoint at which a path of the exception ends, and the
+clocks column names the launching and capturing clocks of these paths. For the one-clock column
+the generator searches, for each clock, the exception's paths that pass through the output of a
+register of that clock and end at a register of the same clock.
 
 The generator stops with an error when an exception matches no path, when an exception command
 stands inside another command or runs from a line that holds none, when a command carries an
@@ -380,22 +412,27 @@ The clock gates' arcs to GCLK carry a condition on ENA and SE, under which the t
 rising clock edge when the test pin is held at 1, so that the registers behind the gates would
 go untimed in the shift mode. The generator therefore reads the flip-flop and clock-gate views
 without that condition, as the closing timing report does. The func and shift modes then time
-33,908 and 33,906 endpoints, as the sign-off of run R017 does.
+32,949 and 32,947 endpoints, as the sign-off of run R027 does.
 
 .. include:: exceptions.rst
 
 11.2 Paths under the exceptions
 -------------------------------
 
-No exception covers a path between two registers of one clock, as the one-clock column of
-Tables 9 and 10 shows, so none rests on a proof or a testbench assertion of its own. The kinds
+No exception covers a path that a register launches and a register of the same clock
+captures, so none rests on a proof or a testbench assertion of its own. The one-clock column of
+Table 9 counts 3,556 register endpoints under the core reset's exceptions and 45 under the AHB
+reset's. Their paths start at the reset port and pass through a register output only by an
+asynchronous clear arc, of a synchronizer stage or of the ``eq_ready`` register. The kinds
 differ as follows.
 
-- The reset bounds and false hold paths start at a reset port. In the func mode each port
-  reaches only the two stages of its synchronizer and the bypass gate, and the synchronized
-  reset that clears the rest of the design is timed as an ordinary path of its clock. In the
-  shift mode the ports reach the registers through the bypass, and the tester holds both resets
-  still while the chains shift.
+- The reset bounds and false hold paths start at a reset port. In the func mode the asserting
+  core reset reaches 3,560 endpoints through the clear arcs of its synchronizer and the reset
+  tree, and the AHB reset 49. The release reaches only the two stages of its synchronizer and
+  the bypass gate, and the synchronized reset that clears the rest of the design is timed as an
+  ordinary path of its clock. Each asserting reset also has a bound into the other domain's
+  status synchronizer. In the shift mode the ports reach the registers through the bypass, and
+  the tester holds both resets still while the chains shift.
 - The synchronizer bounds and false hold paths start in one clock and end at the first stage of
   a synchronizer clocked by the other. The reset term at the first stage's input comes from the
   stage's own clock, and the synchronizer exceptions leave it out.
@@ -410,9 +447,9 @@ differ as follows.
 11.3 Sign-off figures
 ---------------------
 
-The sign-off of run R017 counts 36 exceptions, which are the 16 path exceptions and the 2
-constants of each mode in Tables 9 and 10, and 67,814 timed endpoints, as Table 11 does. Its
-8,268 excepted endpoints lie 2 above the 8,266 reached endpoints of Table 11, most likely
+The sign-off of run R027 counts 39 exceptions, which are the 19 and 16 path exceptions and the
+2 constants of each mode in Tables 9 and 10, and 65,896 timed endpoints, as Table 11 does. Its
+15,286 excepted endpoints lie 2 above the 15,284 reached endpoints of Table 11, most likely
 because the sign-off also counts the bypass gate input ``u_bypass/A2`` of each reset
 synchronizer under the false hold path from its port in the func mode, while the table counts
 it under the port's bound only, since the pin has no hold check.
@@ -421,12 +458,10 @@ it under the port's bound only, since the pin has no hold check.
 =======================
 
 The 1228.8 MHz grade is the same ``dmap`` block with ``clk_core`` at 813.8 ps (specification,
-section 11). It has the ports, outline, pins, supply grid and scan chains of the released grade,
-``clk_ahb`` keeps 2.5 ns, and both clocks keep 10 ns in the shift mode. Its sign-off level is
-``dmap_1228``. This section gives what differs for the grade, and all that it does not name is
-as in sections 1 to 11. The grade's figures come from run R020, the sign-off of the grade's
-layout (commit c991116), and the released figures from run R017. Run R020 passed every check of
-the level but the record check, whose row is written by a release run.
+section 11). It has the ports, outline, pins, supply grid and scan chain lengths of the released
+grade, ``clk_ahb`` keeps 2.5 ns, and both clocks keep 10 ns in the shift mode. Its sign-off level
+is ``dmap_1228``. This section gives what differs for the grade, and all that it does not name is
+as in sections 1 to 11. The figures of both grades come from run R027.
 
 12.1 Hand-off views
 -------------------
@@ -436,7 +471,7 @@ the level but the record check, whose row is written by a release run.
 the LEF ``dmap.lef``, the timing models ``dmap_slow.lib``, ``dmap_typical.lib`` and
 ``dmap_fast.lib``, and the mode SDCs ``dmap_func.sdc`` and ``dmap_shift.sdc``. The sign-off's
 rebuilt check compares them with the built ones as in section 2.2 (entries ``[[rebuilt]]`` in
-``signoff/dmap_1228.toml``), and it passed in run R020. The banner of each hand-off SDC names
+``signoff/dmap_1228.toml``), and it passed in run R027. The banner of each hand-off SDC names
 the reference pins chosen on the grade's layout, which take the place of those in Table 2.
 
 The grade's LEF differs from the released one only by two obstruction layers over the whole
@@ -448,20 +483,20 @@ the same. Both grades keep the cell name ``dmap``, so a chip uses one grade or t
 
 Table 12 gives the insertion delay and skew of each tree from the project's own clock check, on
 the sign-off's parasitics and without derates, and the sign-off's mean arrival at the registers,
-from which the port budgets count (run R020). A top that reads the block by its timing model
-counts the budgets from the clock edge plus these arrivals.
+from which the port budgets count. A top that reads the block by its timing model counts the
+budgets from the clock edge plus these arrivals.
 
 ======  ==============  ==========  =============  ==============  ==========  =============
 corner  clk_core        clk_core    clk_core mean  clk_ahb         clk_ahb     clk_ahb mean
         insertion (ps)  skew (ps)   arrival (ps)   insertion (ps)  skew (ps)   arrival (ps)
 ======  ==============  ==========  =============  ==============  ==========  =============
-SS      314.9           59.5        288.9          105.2           5.0         99.3
-TT      243.7           44.6        221.0          75.3            4.7         70.9
-FF      203.3           35.9        182.3          58.3            4.4         54.9
+SS      306.1           62.7        281.1          123.2           3.9         118.1
+TT      234.1           41.9        215.7          87.5            4.1         83.6
+FF      194.3           31.7        178.1          67.8            4.3         64.5
 ======  ==============  ==========  =============  ==============  ==========  =============
 
-Against the released grade's own check in section 5, the ``clk_core`` insertion is 8.9 to
-9.8 ps longer, and its skew is 3.9 ps smaller at SS, the same at TT and 2.6 ps larger at FF.
+Against the released grade's own check in section 5, the ``clk_core`` insertion is 3.7 to 6.4 ps
+longer, and its skew is 14.2 ps smaller at SS, 9.3 ps smaller at TT and 4.7 ps smaller at FF.
 
 12.3 Port timing
 ----------------
@@ -477,7 +512,8 @@ ports                              clock         functional (max/min)
 ``ahb_*``                          ``clk_ahb``   1,250 / 0 ps
 ``scan_*`` of chains 0 to 14       ``clk_core``  406.9 / 0 ps
 ``scan_in[15]``, ``scan_out[15]``  ``clk_ahb``   1,250 / 0 ps
-``rst_core_n``, ``rst_ahb_n``      own clock     one period, no hold
+``rst_core_n``                     ``clk_core``  four periods, no hold
+``rst_ahb_n``                      ``clk_ahb``   one period, no hold
 =================================  ============  =====================
 
 Table 14 gives the worst port slack of each interface in the functional mode, setup at SS and
@@ -485,56 +521,63 @@ hold at FF, in ps. A port in parentheses is the one of the worst path. The sign-
 the worst path at each endpoint, so a path from an input is not shown where another start beats
 it at the same endpoint.
 
-====================  ========================  ========================  ====================
-interface             setup at SS, run R020     hold at FF, run R020      run R017 setup / hold
-====================  ========================  ========================  ====================
-equalizer inputs      103.0 (``eq_dss``)        11.0 (``eq_collide[0]``)  175.4 / 19.1
-``eq_ready``          258.2                     66.1                      348.0 / 62.9
-``llr_ready``         37.1                      15.6                      70.4 / 22.3
-LLR outputs           147.6 (``llr_data[40]``)  53.0 (``llr_data[36]``)   251.6 / 47.8
-AHB inputs            954.3                     10.7 (``ahb_addr[3]``)    948.6 / 10.8
-AHB outputs           1085.7                    45.0                      1049.8 / 45.5
-scan inputs           182.8 (``scan_in[8]``)    13.2 (``scan_in[15]``)    197.2 / 13.3
-scan outputs          142.2                     36.9                      210.1 / 44.1
-====================  ========================  ========================  ====================
+================  ==========================  ========================  ============================
+interface         setup at SS                 hold at FF                released grade, setup / hold
+================  ==========================  ========================  ============================
+equalizer inputs  53.4 (``eq_first``)         11.7 (``eq_gain[14]``)    53.4 / 13.0
+``eq_ready``      138.2                       50.0                      137.6 / 67.8
+``llr_ready``     46.9                        12.6                      67.5 / 17.7
+LLR outputs       139.7 (``llr_data[12]``)    48.7 (``llr_data[24]``)   252.2 / 49.1
+AHB inputs        927.6 (``ahb_addr[0]``)     11.3 (``ahb_wdata[20]``)  928.4 / 12.0
+AHB outputs       1027.7 (``ahb_rdata[22]``)  45.0 (``ahb_rdata[25]``)  1007.1 / 46.1
+scan inputs       165.6 (``scan_in[14]``)     12.3 (``scan_in[8]``)     221.2 / 13.2
+scan outputs      152.5 (``scan_out[11]``)    52.8 (``scan_out[7]``)    199.5 / 55.0
+================  ==========================  ========================  ============================
 
-Hold is met with at least 9.6 ps to spare at FF and 18.8 ps at SS in both modes, on every path,
-ports included (run R020). As for the released grade, the block keeps 8 ps of that for flat
-timing at the top.
+In both grades the worst setup path of the equalizer inputs ends at the ``eq_ready`` register, and
+the worst setup path to the ``eq_ready`` output starts at the core reset synchronizer and runs
+through that register's asynchronous clear, which the timer now follows. The bound from each
+asserting reset to the other domain's status synchronizer is met at SS with 196.1 ps to spare
+from ``rst_core_n`` and 413.2 ps from ``rst_ahb_n``.
+
+Hold is met with at least 9.6 ps to spare at FF and 21.4 ps at SS in both modes, on every path,
+ports included. As for the released grade, the block keeps 8 ps of that for flat timing at the
+top.
 
 12.4 Power and supply
 ---------------------
 
-The grade draws 82.4 mW at TT on the mixed workload, against 77.6 mW for the released grade
-(run R020, an estimate). The supply straps and pins are those of section 4, and the chip feeds
-them in the same way. The block's own static drop is 2.11% (14.8 mV) on VDD and 2.08%
-(14.5 mV) on VSS at 0.7 V (run R020, an estimate). The drops of the block and of the chip's grid
-add, so with this grade the chip's grid may drop at most 3% less the grade's drop on each rail,
-as Table 15 gives. A chip grid that kept the 1.0% (7 mV) of section 4 would take the grade's
-rails above 3%.
+The grade draws 81.5 mW at TT on the mixed workload, against 75.8 mW for the released grade (an
+estimate). The supply straps and pins are those of section 4, and the chip feeds them in the same
+way. The block's own static drop is 2.11% (14.7 mV) on VDD and 2.05% (14.3 mV) on VSS at 0.7 V (an
+estimate). The drops of the block and of the chip's grid add, so with this grade the chip's grid
+may drop at most 3% less the grade's drop on each rail, as Table 15 gives. A chip grid that kept
+the 1.0% (7 mV) of section 4 would take the grade's rails above 3%.
 
 ====  ===============  ======================  =====================
 rail  block's drop     chip's grid, at most    released grade, chip
 ====  ===============  ======================  =====================
-VDD   2.11% (14.8 mV)  0.89% (6.2 mV)          1.0% (7 mV)
-VSS   2.08% (14.5 mV)  0.92% (6.5 mV)          1.0% (7 mV)
+VDD   2.11% (14.7 mV)  0.89% (6.3 mV)          1.0% (7 mV)
+VSS   2.05% (14.3 mV)  0.95% (6.7 mV)          1.0% (7 mV)
 ====  ===============  ======================  =====================
 
 12.5 Cells
 ----------
 
-SLVT cells make up 20.8% of the grade's standard cells (16,191 of 77,799), against the
-specification's cap of 25%. The leakage at TT is 1.26 mW, against 1.14 mW for the released grade
-(run R020, an estimate). The hold repair placed 1,151 hold cells, all LVT, against the released
-grade's 1,211. The 98 clusters of spare cells are as released (section 9).
+SLVT cells make up 17.8% of the grade's standard cells (13,751 of 77,391), against the
+specification's cap of 25%. The leakage at TT is 1.24 mW, against 1.13 mW for the released grade
+(an estimate). The hold repair placed 1,303 hold cells, 41 of them SLVT buffers, against the
+released grade's 1,070, all LVT. The 98 clusters of spare cells are as released (section 9).
 
 13 Output-stall flag
 ====================
 
 Both grades hold the STALL register (interface specification, section 6) in their RTL, and each
 grade's layout is built with it. The flag takes two flip-flops of the ``clk_core`` domain, the
-stall register at the east edge and the flag register at the southwest corner (specification,
-section 12.2), and both are scan flip-flops in chains 0 to 14. The flag adds no port, no clock
+stall register and the flag register (specification, section 12.2), and both are scan flip-flops
+in chains 0 to 14. In the layouts of run R027 both stand near the southwest corner, the stall
+register 26 um (released grade) and 36 um (1228.8 MHz grade) from the west edge, whereas the
+specification places it with the output queue at the east edge. The flag adds no port, no clock
 and no clock-domain crossing, so it leaves the port budgets of sections 6 and 12.3 as they are.
 The stall register adds one load to the ``llr_ready`` cone inside the block.
 

@@ -488,3 +488,30 @@ release 1.1: ``make signoff`` and ``make signoff GRADE=1228`` in a clean clone o
 rebuild the GDS, DEF, netlist and SPEF of tables 3 and 5, as run R026 did. The synthesis script
 now also writes the choices of its operators, and the netlist it writes is unchanged. Commits
 83e906f and 49e9e3f rebuild them as well; they were not run again for release 1.3.
+
+8 Changes after 1.3
+===================
+
+Commits 792b0ec to the present make one change of the layout on both grades. The output-stall
+flag of release 1.3 moves into the RTL and the testbench, so that both grades hold it without
+a metal-only change, and three faults are mended in the RTL, the model and the constraints:
+
+- An address phase taken at the first or second ``clk_ahb`` edge after ``rst_ahb_n`` rose
+  completed with OKAY while the bridge was still in reset. It now gets ERROR (interface
+  specification, section 4, table 3 gives the edges from which an access is served).
+- A reset of one side cleared its own toggle before the other side had seen the reset status,
+  over a path that no constraint timed, so a core reset could end a pending read OKAY with the
+  previous read's data and an AHB reset could apply the last access again. Each toggle is now
+  held during its own reset and cleared after the release, and the asserting reset's path to
+  the other domain's status synchronizer is timed through the synchronizer's clear arcs
+  (specification, section 7.2).
+- A kept estimate entry was copied unchanged, so a neighbor that returned from MBSFN, or whose
+  gain turned, was never re-acquired. A kept entry now advances by P and ages by one variance
+  code (specification, section 4.4).
+
+Both grades are laid out anew from one synthesis of the changed RTL, in the frozen core and
+with every signal pin where release 1.3 had it (``flow/pin_table.txt``). The ECO stage now
+also repairs the slew of hold cells before the SRAM pins. The ECO levels ``dmap_stall`` and
+``dmap_1228_stall`` are no longer built: their configurations, design files, patches and the
+scripts of the metal-only change stay in the tree, outside the build and continuous
+integration, and run at commit 81522f4. The layouts and their sign-off are run R027.

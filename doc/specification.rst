@@ -1003,7 +1003,7 @@ agent may read STALL, the one that judges the slots, since every read clears it.
 --------------
 
 The flag takes two registers of the ``clk_core`` domain. The stall register ``u_output.stall``
-stands with the output queue at the east edge and samples ``llr_valid`` and not ``llr_ready``.
+belongs to the output queue and samples ``llr_valid`` and not ``llr_ready``.
 It takes ``llr_ready`` after the port's input buffer, because a port may meet only buffers and
 inverters. It is clocked by the free-running ``clk_core`` rather than the output queue's gated
 clock, so that it samples the condition in every cycle. The flag register
@@ -1020,8 +1020,8 @@ would be logic that no test can observe.
 
 No combinational path from ``llr_ready`` crosses the block. The ``taken`` path to the credit
 counter at the west edge is the 1228.8 MHz grade's tightest port cone (section 11.2), and the
-stall register adds one load to the buffered ``llr_ready`` net. The registered stall crosses
-the core from the east edge to the flag at the southwest corner in a full cycle.
+stall register adds one load to the buffered ``llr_ready`` net. The stall register's output
+reaches the flag in a full cycle.
 
 12.3 Budgets
 ------------
@@ -1034,7 +1034,7 @@ path                                                                    1105.92 
 ======================================================================  ===========  ===========
 core path, period less 27 ps of uncertainty (ps)                        877.2        786.8
 ``llr_ready`` input to the stall register, period less 450 and 27 (ps)  427.2        336.8
-stall register to flag register, east edge to southwest corner (ps)     877.2        786.8
+stall register to flag register (ps)                                    877.2        786.8
 flag register to the bridge's read word (ps)                            877.2        786.8
 ======================================================================  ===========  ===========
 

@@ -44,6 +44,7 @@ R023  31fc9b0  metal-only ECO   +31.0 (16)  0         +9.1 (16)  0         0    
 R024  ca41c7b  whole sign-off   +31.0 (17)  0         +9.1 (17)  0         0    18,690 (17)  r024_stall_signoff.rst
 R025  fbaf043  equiv check      -           -         -          -         -    -            r025_stall_equiv_released_forms.rst
 R026  fbaf043  release run      +31.0 (19)  0         +9.1 (19)  0         0    18,690 (19)  r026_release_1_3.rst
+R027  b57cb82  whole sign-off   +26.1 (20)  0         +9.6 (20)  0         0    18,341 (20)  r027_repairs_and_layouts.rst
 ====  =======  ===============  ==========  ========  =========  ========  ===  ===========  ===================================
 
 Notes to the table:
@@ -93,3 +94,8 @@ Notes to the table:
     R024's; ``dmap_1228_stall`` +24.0 ps and +9.6 ps, and both released grades repeated R017's
     and R020's figures on their released final DEF and GDS. All four levels passed the sign-off
     and its release bars.
+20. Both grades laid out anew with the repairs of the reset exit, the bridge's reset crossing
+    and the estimator's kept entries, and the output-stall flag in the RTL: the 1105.92 MHz
+    grade's sign-off figures (the 1228.8 MHz grade +19.9 ps and +9.6 ps). Placed standard-cell
+    area as sign-off counts it (12,723 um2) plus macro area. R027 ran ``make signoff RECORD=1``
+    for each grade in the working checkout.

@@ -6,119 +6,103 @@ LLRs to the LDPC decoder. On the dynamic-spectrum-sharing carrier it regenerates
 to two LTE neighbours, keeps a per-tone estimate of each neighbour's gain in eight 256 x 64
 SRAMs, and scores every element under up to four hypotheses (no CRS, either neighbour, both) in
 two hypothesis units, so that an element that collides with both neighbours takes two cycles.
-The block is one flat level on ASAP7 with a seven-metal stack (M8 and M9 removed), clocked at
+A sticky flag (register STALL) tells firmware that the decoder held `llr_ready` low. The block
+is one flat level on ASAP7 with a seven-metal stack (M8 and M9 removed), clocked at
 1105.92 MHz, with an AHB-Lite register port on an asynchronous 400 MHz clock. A second speed
-grade, `dmap_1228`, runs the same frozen design at 1228.8 MHz; it has its own layout and views
-and is built from the same checkout with `GRADE=1228`.
+grade, `dmap_1228`, runs the same design at 1228.8 MHz; it has its own layout and views and is
+built from the same checkout with `GRADE=1228`.
 
 ![Routed layout](doc/dmap_routed.png)
 
-The picture shows the routed layout of release 1.1 (R017, drawn by `make layout` from its final
-DEF with the supply straps hidden): the SRAM pairs along the north edge with their pin edges
-facing the shared channels, the equalizer pins on the west edge and the LLR pins on the east
-edge. The legally placed design is in `doc/dmap_layout.png`.
+The picture shows the routed layout of run R027 (drawn by `make layout` from its final DEF with
+the supply straps hidden): the SRAM pairs along the north edge with their pin edges facing the
+shared channels, the equalizer pins on the west edge and the LLR pins on the east edge. The
+legally placed design is in `doc/dmap_layout.png`.
 
 ## Status
 
-**Release 1.3 is commit fbaf043.** It adds the ECO revision that holds the output-stall flag
-(register STALL at 0x038, interface specification section 6), made on both released layouts in
-the metal layers alone, as the sign-off levels `dmap_stall` and `dmap_1228_stall`
-(`make ... ECO=stall`). The released grades `dmap` and `dmap_1228` stay as released in 1.2;
-they do not hold STALL and answer 0x038 with ERROR. From one clean checkout of that commit
-(run R026), `make signoff RECORD=1`, `make signoff GRADE=1228 RECORD=1`,
-`make signoff ECO=stall RECORD=1` and `make signoff GRADE=1228 ECO=stall RECORD=1` each rebuilt
-its level and gave SIGNOFF PASS with the project's own checks passing, and
-`signoff run ... --release` gave SIGNOFF PASS on all four configurations. The released grades'
-final DEF, GDS, netlist and SPEF kept the checksums of release 1.2; on each ECO level no cell
-was added, removed, resized or moved.
+**Commit b57cb82 is signed off on both grades, and is not a release.** It repairs three
+faults of release 1.3 and lays both grades out anew (run R027): an address phase at the first
+or second `clk_ahb` edge after `rst_ahb_n` rose completed OKAY while the bridge was still in
+reset; a reset of one side could replay the last register access or end a pending read OKAY
+with the previous read's data, because the order of the reset status and the cleared toggle
+rested on an untimed path; and the estimator never re-acquired a neighbour whose entry had gone
+stale. The output-stall flag of release 1.3 is now part of the RTL, so both grades hold it
+without a metal-only change. Both grades keep the frozen die and every signal pin of release
+1.3. `make signoff RECORD=1` and `make signoff GRADE=1228 RECORD=1` each gave SIGNOFF PASS with
+the project's own checks passing (R027). Each figure below names its run and the commit that
+made it. The release notes (doc/releases.rst, section 8) list the change.
 
-**Release 1.2 is commit 83e906f.** It holds two grades of the block. From one clean checkout
-of that commit (run R021), `make signoff RECORD=1` and `make signoff GRADE=1228 RECORD=1` each
-rebuilt every result to the GDS and the hand-off views and gave SIGNOFF PASS (29 checks passed)
-with the project's own checks passing too, and `signoff run ... --release` gave SIGNOFF PASS
-with 30 checks passed, the record compared, on both `signoff/dmap.toml` and
-`signoff/dmap_1228.toml`. The released grade at 1105.92 MHz is release 1.1 byte for byte: its
-final DEF, GDS, netlist and SPEF have the checksums of release 1.1.
-
-**Release 1.1 is commit 49e9e3f.** `make signoff RECORD=1`, run in one call from a clean
-checkout of that commit, rebuilt every result to the GDS and the hand-off views, and the
-sign-off command gave SIGNOFF PASS (29 checks passed) in both modes, with the project's own
-checks passing too. `signoff run signoff/dmap.toml --release` on the same build gave SIGNOFF
-PASS with 30 checks passed, the record compared too (run R017). Against release 1.0 (commit 4aeeb90, R014) it
-repairs hold once, on the sign-off's parasitics and reference pins, so that at least 8 ps of
-hold stay inside the block on every path, and its closing timing report equals the sign-off's.
-The release notes (doc/releases.rst) list the releases, the checksums of the GDS, netlist and
-SPEF, and what is open.
+**Release 1.3 is commit fbaf043.** It added the output-stall flag to both released layouts in
+the metal layers alone, as the levels `dmap_stall` and `dmap_1228_stall`, and signed off all
+four levels from one clean checkout (run R026). Those levels are no longer built: their
+configurations (signoff/dmap_stall.toml, signoff/dmap_1228_stall.toml), design files, the
+patches in eco/output_stalled and the scripts of the metal-only change stay in the tree, outside
+the build and continuous integration, and run at commit 81522f4. Release 1.2 is commit 83e906f
+and release 1.1 commit 49e9e3f.
 
 The design point is two hypothesis units (`HYP_UNITS` = 2, the RTL's default); four units
 remain a legal value that is built and simulated in CI but never laid out. The frozen outline
-is a die of 239.544 x 159.840 um (38,289 um2; core 233.712 x 156.060 um), a 3:2 rectangle at a
-starting utilization of 48.00%, derived from the first synthesis at two units (R010). The RTL
-is frozen at commit 0cc2e53, the last change to rtl/. The layout is routed on M2 to M7 with 0
-router markers and streamed to GDS. The hand-off views (LEF, timing models at SS, TT and FF,
-and the SDC of each mode) are committed in views/ and equal the rebuilt ones. Each figure below
-names its run (runs/) and the commit that made it.
+is a die of 239.544 x 159.840 um (38,289 um2; core 233.712 x 156.060 um), a 3:2 rectangle
+sized at 48.00% starting utilization from the first synthesis at two units (R010); the current
+netlist starts at 47.12%. The layout is routed on M2 to M7 with 0 router markers and streamed
+to GDS. The hand-off views (LEF, timing models at SS, TT and FF, and the SDC of each mode) are
+committed in views/ and equal the rebuilt ones.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup slack at SS | >= 0 at 904.2 ps | +31.0 ps, sign-off, func | R017, 49e9e3f |
-| hold slack at FF | >= 0, 8 ps kept for the top | +9.1 ps, func and shift | R017, 49e9e3f |
-| hold slack at SS | >= 0, 8 ps kept for the top | +19.1 ps, func and shift | R017, 49e9e3f |
-| closing report against the sign-off | within 2 ps | equal in every path group at SS and FF, both modes | R017, b162314 |
-| throughput, worst load (two 100 MHz carriers, four layers, no collision) | >= 1100 Meps | 1106.0 Meps | R017 bench, 49e9e3f |
-| throughput, both neighbours colliding, 100 RBs x 4 layers, 3+ swaps | >= 540 Meps | 548.7 Meps | R017 bench, 49e9e3f |
-| latency, input to LLR, every run without backpressure | <= 24 cycles | 20 cycles (19 without a double collision) | R017 bench, 49e9e3f |
-| die area | <= 38,289 um2 | 38,289 um2 (239.544 x 159.840 um) | R017, 49e9e3f |
-| clock skew at SS | <= 80 ps | 63.4 ps (own check, sign-off's extraction) | R017, 49e9e3f |
-| clock insertion at SS | <= 350 ps | 305.1 ps (own check, sign-off's extraction) | R017, 49e9e3f |
-| clock-pin slew at TT | <= 60 ps | 56.0 ps (sign-off clocks) | R017, 49e9e3f |
-| SLVT share | <= 25% of cells | 0% of 81,825 cells | R017, 49e9e3f |
-| grid share of M6 / M7 tracks | <= 35% | 29.7% / 34.2% (own check) | R017, 49e9e3f |
-| starting utilization, aspect | 48%, 3:2 | 48.00%, 1.4986 | R017, 49e9e3f |
-| static IR drop per rail | <= 3% | VDD 2.00%, VSS 2.00% (estimate: SRAMs at a fixed 3 mW) | R017, 49e9e3f |
-| power, mixed workload at TT | - | 77.6 mW (estimate) | R017, 49e9e3f |
-| signals on M2 to M7 | M2 to M7 | passed (own check and sign-off routing) | R017, 49e9e3f |
-| scan chains | 16, chain 15 clk_ahb, balanced within 5% | 16 chains of 83 and 1,067 to 1,068 flops shift (own check) | R017, 49e9e3f |
-| control outputs after reset | never unknown | passed (own four-state check) | R017, 49e9e3f |
-| hold cells | about 1,000 (plan) | 1,211: 250 on scan-in, 776 on data, 160 on SRAM inputs, 25 other | R017, 49e9e3f |
-| spare cells | (plan) | 98 clusters of 12 cells on a 16 um grid | R017, 49e9e3f |
-| mutants caught | 85% of all, 70% of control | 29 of 30, 16 of 20 | R017, 49e9e3f |
-| line and branch coverage | 90% | 99.5% of lines, 99.3% of branches | R017, 49e9e3f |
-| planned size (specification) | the two-unit count; requirements about 50,000 | 71,619 synthesized (sign-off's count), 81,825 placed | R017, 49e9e3f |
-| hand-off views against the rebuilt ones | equal, Liberty within 1% | 6 of 6 equal (sign-off rebuilt check) | R017, 49e9e3f |
-| timing models against the sign-off | within 5 ps (own check) | 27 port checks at SS, TT, FF within 0.7 ps | R017, 49e9e3f |
-| metal-only ECO on the spare cells | base layers unchanged | a removed gate and an added spare flop on the clock tree: frozen, routing, LVS and DRC passed, the bench fails on each planted change | R018, 768775e |
+| core clock, setup slack at SS | >= 0 at 904.2 ps | +26.1 ps, sign-off, func | R027, b57cb82 |
+| hold slack at FF | >= 0, 8 ps kept for the top | +9.6 ps, func and shift | R027, b57cb82 |
+| hold slack at SS | >= 0, 8 ps kept for the top | +17.9 ps, func and shift | R027, b57cb82 |
+| throughput, worst load (two 100 MHz carriers, four layers, no collision) | >= 1100 Meps | 1106.0 Meps | R027 bench, b57cb82 |
+| throughput, both neighbours colliding, 100 RBs x 4 layers, 3+ swaps | >= 540 Meps | 548.7 Meps | R027 bench, b57cb82 |
+| latency, input to LLR, every run without backpressure | <= 24 cycles | 20 cycles (19 without a double collision) | R027 bench, b57cb82 |
+| access after a reset's release | served, never OKAY for an ignored transfer | ERROR at `clk_ahb` edges 1 to 4 after `rst_ahb_n`, served from edge 5; served after 3 `clk_core` + 3 `clk_ahb` cycles from `rst_core_n` (`early_access`) | R027 bench, b57cb82 |
+| reset crossing with 300 ps on the status path | no replay, no stale OKAY | 600 core and 400 AHB resets: none (`reset_race`, probe runs) | R027, b57cb82 |
+| estimator after MBSFN or a 2.2 rad turn | neighbour re-acquired | after MBSFN 100% near and assumed from the 1st CRS symbol; after the turn assumed in 99 to 100% from the 6th (`mbsfn_return`) | R027 bench, b57cb82 |
+| asserting reset to the other domain's status synchronizer | <= 904.2 ps (one core period) | met with 281.2 ps (`rst_core_n`) and 556.1 ps (`rst_ahb_n`) to spare at SS (sign-off timing, clear arcs on) | R027, b57cb82 |
+| die area | <= 38,289 um2 | 38,289 um2 (239.544 x 159.840 um), pins as in release 1.3 | R027, b57cb82 |
+| clock skew at SS | <= 80 ps | 76.9 ps (own check, sign-off's extraction) | R027, b57cb82 |
+| clock insertion at SS | <= 350 ps | 302.4 ps (own check, sign-off's extraction) | R027, b57cb82 |
+| SLVT share | <= 25% of cells | 0% of 79,921 cells | R027, b57cb82 |
+| grid share of M6 / M7 tracks | <= 35% | 29.7% / 34.2% (own check) | R027, b57cb82 |
+| static IR drop per rail | <= 3% | VDD 1.99%, VSS 1.93% (estimate: SRAMs at a fixed 3 mW) | R027, b57cb82 |
+| power, mixed workload at TT | - | 75.8 mW (estimate) | R027, b57cb82 |
+| signals on M2 to M7 | M2 to M7 | passed (own check and sign-off routing) | R027, b57cb82 |
+| scan chains | 16, chain 15 clk_ahb, balanced within 5% | 16 chains of 83 to 1,039 flops shift (own check) | R027, b57cb82 |
+| control outputs after reset | never unknown | passed (own four-state check) | R027, b57cb82 |
+| hold cells | about 1,000 (plan) | 1,070: 226 on scan-in, 588 on data, 207 on SRAM inputs, 49 other | R027, b57cb82 |
+| spare cells | (plan) | 98 clusters of 12 cells on a 16 um grid | R027, b57cb82 |
+| mutants caught | 85% of all, 70% of control | 29 of 30, 16 of 20 | R027, b57cb82 |
+| line and branch coverage | 90% | 99.5% of lines, 99.3% of branches | R027, b57cb82 |
+| planned size (specification) | the two-unit count; requirements about 50,000 | 71,128 synthesized (sign-off's count), 79,921 placed | R027, b57cb82 |
+| hand-off views against the rebuilt ones | equal, Liberty within 1% | 6 of 6 equal (sign-off rebuilt check) | R027, b57cb82 |
+| timing models against the sign-off | within 5 ps (own check) | 27 port checks at SS, TT, FF within 4.4 ps (`llr_ready` hold at SS; the others within 0.8 ps) | R027, b57cb82 |
 
 ### The 1228.8 MHz grade
 
-The grade `dmap_1228` (specification, section 11) is the released design laid out again for a
-core clock of 813.8 ps, with SLVT cells on the repair's paths, in the released outline with the
-released pins, macros, grid and scan chains. It is signed off in release 1.2 (run R021: SIGNOFF
-PASS, and `--release` PASS with its record compared), with the project's own checks passing.
-The first whole sign-off of the same layout (R020) gave every figure below; R021 repeated them
-on the same final DEF. Its hand-off views are committed in views/dmap_1228/. The routed layout
-is in `doc/dmap_1228_routed.png`.
+The grade `dmap_1228` (specification, section 11) is the same design laid out for a core clock
+of 813.8 ps, with SLVT cells on the repair's paths, in the same outline with the same pins,
+macros and grid. Its hand-off views are committed in views/dmap_1228/. The routed layout is in
+`doc/dmap_1228_routed.png`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup slack at SS | >= 0 at 813.8 ps | +24.0 ps, sign-off, func | R020, c991116 |
-| hold slack at FF | >= 0, 8 ps kept for the top | +9.6 ps, func and shift | R020, c991116 |
-| hold slack at SS | >= 0, 8 ps kept for the top | +18.8 ps, func and shift | R020, c991116 |
-| closing report against the sign-off | within 2 ps | equal in every path group at SS and FF, both modes | R020, c991116 |
-| `llr_ready` setup slack at SS | >= 0 | +37.1 ps (credit counter), +44.5 ps (output queue) | R020, c991116 |
-| throughput, worst load | >= 1220 Meps | 1228.8 Meps | R020 bench, c991116 |
-| throughput, both neighbours colliding | >= 600 Meps | 609.6 Meps | R020 bench, c991116 |
-| latency, input to LLR | <= 24 cycles | 20 cycles (16.3 ns) | R020 bench, c991116 |
-| die area | <= 38,289 um2 | 38,289 um2, die, pins and macros equal to the released placement | R020, c991116 |
-| clock skew / insertion at SS | <= 80 ps / <= 350 ps | 59.5 ps / 314.9 ps (own check) | R020, c991116 |
-| clock-pin slew at TT | <= 60 ps | 50.5 ps (sign-off clocks) | R020, c991116 |
-| SLVT share | <= 25% of cells | 20.8%, 16,191 of 77,799 cells | R020, c991116 |
-| grid share of M6 / M7 tracks | <= 35% | 29.7% / 34.2% (own check) | R020, c991116 |
-| static IR drop per rail | <= 3% | VDD 2.11%, VSS 2.08% (estimate) | R020, c991116 |
-| power, mixed workload at TT | - | 82.4 mW (estimate) | R020, c991116 |
-| hold cells | released 1,211 | 1,151: 212 on scan-in, 685 on data, 174 on SRAM inputs, 80 on short branches | R020, c991116 |
-| scan chains, signals on M2 to M7, control outputs after reset | as released | passed (own checks) | R020, c991116 |
-| hand-off views against the rebuilt ones | equal | 6 of 6 equal (sign-off rebuilt check) | R020, c991116 |
+| core clock, setup slack at SS | >= 0 at 813.8 ps | +19.9 ps, sign-off, func | R027, b57cb82 |
+| hold slack at FF | >= 0, 8 ps kept for the top | +9.6 ps, func and shift | R027, b57cb82 |
+| hold slack at SS | >= 0, 8 ps kept for the top | +21.4 ps, func and shift | R027, b57cb82 |
+| throughput, worst load | >= 1220 Meps | 1228.8 Meps | R027 bench, b57cb82 |
+| throughput, both neighbours colliding | >= 600 Meps | 609.6 Meps | R027 bench, b57cb82 |
+| latency, input to LLR | <= 24 cycles | 20 cycles (16.3 ns) | R027 bench, b57cb82 |
+| die area | <= 38,289 um2 | 38,289 um2, die, pins and macros equal to the 1105.92 MHz grade's placement | R027, b57cb82 |
+| clock skew / insertion at SS | <= 80 ps / <= 350 ps | 62.7 ps / 306.1 ps (own check) | R027, b57cb82 |
+| SLVT share | <= 25% of cells | 17.8%, 13,751 of 77,391 cells | R027, b57cb82 |
+| grid share of M6 / M7 tracks | <= 35% | 29.7% / 34.2% (own check) | R027, b57cb82 |
+| static IR drop per rail | <= 3% | VDD 2.11%, VSS 2.05% (estimate) | R027, b57cb82 |
+| power, mixed workload at TT | - | 81.5 mW (estimate) | R027, b57cb82 |
+| hold cells | about 1,000 (plan) | 1,303: 239 on scan-in, 784 on data, 194 on SRAM inputs, 86 other | R027, b57cb82 |
+| scan chains, signals on M2 to M7, control outputs after reset | as the other grade | passed (own checks) | R027, b57cb82 |
+| hand-off views against the rebuilt ones | equal | 6 of 6 equal (sign-off rebuilt check) | R027, b57cb82 |
 
 Paths that touch the SRAMs, the power and the IR drop are estimates, since the SRAM's timing
 view is typical only and its power a fixed 3 mW.
@@ -127,44 +111,18 @@ The skew, insertion, grid share, Vt mix, scan shift and four-state figures come 
 project's own checks (`make own-checks`), which stand in for targets that the sign-off command
 does not measure.
 
-### The output-stall ECO levels
-
-The ECO levels keep the figures of their grades above except where this table gives others. Their
-figures come from the release run R026 at commit fbaf043, on the layouts of R023 (the netlist of
-R022); R024 at commit ca41c7b gave the same figures but for the equivalence check (R025).
-doc/dmap_stall_changes.png and doc/dmap_1228_stall_changes.png draw the changed wires over each
-release (`make masks ECO=stall`).
-
-| target | limit | dmap_stall | dmap_1228_stall |
-|---|---|---|---|
-| core clock, setup slack at SS | >= 0 | +31.0 ps (release +31.0) | +24.0 ps (release +24.0) |
-| hold slack at FF / SS | >= 0, 8 ps kept for the top | +9.1 / +19.3 ps | +9.6 / +19.2 ps |
-| new paths, setup at SS | >= 0 | flag +389.3 ps, stall +221.7 ps, read word +347.9 ps (closing report) | flag +326.6 ps, stall +157.3 ps, read word +264.4 ps |
-| `llr_ready` cones, setup at SS | >= 0 | queue +68.3, credit counter +81.7, `eq_ready` +90.2 ps | queue +44.8, credit counter +40.9, `eq_ready` +49.4 ps |
-| cells added, removed, resized, moved | 0 (frozen against the release's final DEF) | 0, 0, 0, 0; 100 nets rerouted | 0, 0, 0, 0; 105 nets rerouted |
-| masks that change | wires and vias only | M2 to M7, V1 to V6 | M2 to M7, V1 to V6 |
-| spare cells used / left | 1,176 | 46 / 1,130 | 50 / 1,126 |
-| clock skew / insertion at SS | <= 80 / <= 350 ps | 63.4 / 305.4 ps (own check) | 59.6 / 314.8 ps (own check) |
-| scan chains | every chain shifts, within 5% | 16 chains of 83 and 1,067 to 1,069 (own check) | 16 chains of 83 and 1,067 to 1,068 |
-| ends on the leaves that gained a clock pin | hold kept | worst 16.4 ps before and after | worst 16.6 ps before, 16.5 ps after |
-| throughput / latency | as the grade | 1106.0 Meps, 20 cycles | 1228.8 Meps, 20 cycles |
-| static IR drop, power at TT | <= 3% | 2.00%, 77.5 mW (estimates) | 2.11%, 82.4 mW (estimates) |
-| mutants of the new logic | every one caught | 47 of 47 (own set); the sign-off's draw had none there | the same patches |
-| ECO netlist against the patched RTL | proven | equivalent, before layout and final (own proof) | equivalent, before layout and final |
-| final netlist against the patch's synthesis | equal (sign-off equiv) | passed, against the patch built in the released operator forms (R025, R026) | passed (R025, R026) |
-
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes, release notes |
-| `views/` | hand-off views: LEF abstract, timing models at SS, TT and FF, SDC of each mode; those of the 1228.8 MHz grade in views/dmap_1228/, and of the ECO levels in views/dmap_stall/ and views/dmap_1228_stall/ |
+| `views/` | hand-off views: LEF abstract, timing models at SS, TT and FF, SDC of each mode; those of the 1228.8 MHz grade in views/dmap_1228/; views/dmap_stall/ and views/dmap_1228_stall/ hold release 1.3's views of its ECO levels |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact reference model and its self-check |
-| `tb/` | self-checking top-level testbench, simulation cell models |
+| `tb/` | self-checking top-level testbench, simulation cell models, mutant patches |
 | `constraints/` | SDC for the functional and scan-shift modes, and the 1228.8 MHz grade's functional SDC |
-| `designs/` | the design files of the 1228.8 MHz grade and of the two ECO levels for the sign-off |
-| `eco/` | the output-stall ECO's patches of the RTL and the testbench, which make applies to a copy |
+| `designs/` | the design file of the 1228.8 MHz grade; those of release 1.3's ECO levels run at commit 81522f4 |
+| `eco/` | release 1.3's output-stall patches of the RTL and the testbench, outside the build; they apply at commit 81522f4 |
 | `flow/` | stack derivation and layout stages (OpenROAD Tcl) |
 | `tools/` | tool commands, synthesis script and tool notes (see tools/README.rst) |
 | `scripts/` | table generators and the project's own checks |
@@ -179,8 +137,8 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants on the RTL, the bench with the estimator probe at two units and short runs at four, the mutant proof, the model check, the flow to legal placement, equivalence of the stitched netlist, the floorplan check and early sign-off; then for the 1228.8 MHz grade the check of its generated files, its bench, its flow to legal placement, its floorplan check against the released placement and its early sign-off; then the ECO levels' design files, the ECO patches applied to a copy, the patched bench at 1105.92 MHz and the ECO's own mutants (about 14 minutes on a clean clone) |
-| `make bench` | the testbench's eleven runs under the sign-off command (tb/README.rst) |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants on the RTL, the bench with the estimator probe at two units and short runs at four (the reset races among them), the mutant proof, the model check, the flow to legal placement, equivalence of the stitched netlist, the floorplan check and early sign-off, the checks of the grade's generated files and of the committed pins; then for the 1228.8 MHz grade its bench, its flow to legal placement, its floorplan check against the other grade's placement and its early sign-off; then the output-stall flag's own mutants (about 15 minutes on a clean clone) |
+| `make bench` | the testbench's twelve runs under the sign-off command (tb/README.rst) |
 | `make bench-two`, `make bench-four` | the bench in the simulator with the estimator probe, every run at two units, short runs at four |
 | `make bench-draws` | every bench run over 40 stimulus draws, failing near any score limit (not in CI) |
 | `make synth-four` | synthesis at four hypothesis units, for the cell count only |
@@ -191,57 +149,62 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 | `make worst-paths WORST_FROM=... WORST_RUN=...` | the ten worst setup and hold paths of each mode of a sign-off output, with path group and pipeline stage (runs/worst_paths.rst) |
 | `make exceptions` | the table of timing exceptions of both modes with the endpoints that each covers (doc/exceptions.rst) |
 | `make views-commit` | copies the LEF, the three timing models and the two hand-off SDCs from build/views into views/, to be committed |
-| `make metal-eco ECO_NETLIST=... ECO_DIR=...` | a trial: a changed copy of the hand-off netlist made in metal alone on the spare cells of the released layout, in its own folder (integration notes, section 9) |
-| `make ... ECO=stall` | any of the layout, view, check and sign-off targets for the output-stall ECO level of the grade (`dmap_stall`, or `dmap_1228_stall` with `GRADE=1228`): the patched copy in build/stall, its synthesis (and a second one in the released operator forms, which the sign-off's equivalence check reads), the ECO netlist and the metal-only layout on the released database in build/layout_stall or build/layout_1228_stall (integration notes, section 13) |
-| `make eco-copy`, `make eco-files` | the RTL and testbench patches of eco/output_stalled applied to a copy in build/stall; the check that the ECO levels' design files are those that `scripts/eco_files.py write` makes |
-| `make equiv ECO=stall`, `make masks ECO=stall`, `make leaf-hold ECO=stall` | the ECO level's final netlist proven equal to the patched RTL; the GDS layers that differ from the release with a picture of the changed wires; the hold of the ends on every clock leaf that gained a clock pin, release against ECO |
+| `make metal-eco ECO_NETLIST=... ECO_DIR=...` | a trial: a changed copy of the hand-off netlist made in metal alone on the spare cells of the grade's layout, in its own folder (integration notes, section 9) |
+| `make stall-mutants` | the 47 one-token mutants of the output-stall flag in tb/mutants/stall, each in a copy of the RTL and testbench, which the stall run or the workload must fail |
+| `make pin-table` | checks that the committed abstracts of both grades hold every signal pin of flow/pin_table.txt |
 | `make own-checks` | the project's own checks on the final layout and its hand-off views |
 | `make signoff` | the layout, the check of the supply sources, the whole sign-off run and the own checks (about 45 minutes, up to 36 GB); `RECORD=1` writes the figures into runs/signoff.csv |
 | `make ... GRADE=1228` | any of the targets above for the 1228.8 MHz grade, in build/layout_1228, build/views_1228 and views/dmap_1228 |
-| `make grade-files` | checks that the grade's design file and functional constraints are those that `scripts/grade_files.py write` makes from the released ones |
+| `make grade-files` | checks that the grade's design file and functional constraints are those that `scripts/grade_files.py write` makes from the 1105.92 MHz grade's |
 | `make cone-slack GRADE=1228` | the setup slack of every end in the `llr_ready` cones (build/checks_1228/cone_slack) |
 
 ## Open items
 
-No sign-off check fails on any of the four levels, and signoff/pending is empty. These stay
-open in the project's own terms:
+No sign-off check fails on either grade, and signoff/pending is empty. These stay open in the
+project's own terms:
 
-- The block holds 1,211 hold cells against about 1,000 in the plan; the hold repair's margin
-  over 8 ps and the shift mode account for the difference (R016).
-- The released grade's hold repair chooses its shift-mode reference pins among the registers
-  that no clock gate drives, because the timer drops the gated clocks with the test enable held
-  at 1 (R017). The sign-off reads the same worst hold in both modes. The 1228.8 MHz grade reads
-  the condition-free flip-flop views in every stage, so its repair and its reference pins see
-  the gated registers too (R019).
+- The clock skew at SS is 76.9 ps against the limit of 80 ps on the 1105.92 MHz grade (own
+  check, R027), the closest of the layout figures to its limit; the release layouts had
+  63.4 ps.
+- The block holds 1,070 hold cells (1,303 on the 1228.8 MHz grade) against about 1,000 in the
+  plan; the hold repair's margin over 8 ps and the shift mode account for the difference.
+- The 1105.92 MHz grade's hold repair chooses its shift-mode reference pins among the
+  registers that no clock gate drives, because the timer drops the gated clocks with the test
+  enable held at 1 (R017). The sign-off reads the same worst hold in both modes. The 1228.8 MHz
+  grade reads the condition-free flip-flop views in every stage, so its repair and its
+  reference pins see the gated registers too (R019).
 - The grid takes 34.2% of the M7 tracks by the own check, 0.8 points under the limit.
-- Size: 71,619 synthesized cells at two units against the requirements' estimate of about
-  50,000; the planned size is now that count (specification, section 10.4).
-- Four mutants of control logic (91, 92, 94 and 107) survive as listed test gaps: they change
+- Size: 71,128 synthesized cells at two units against the requirements' estimate of about
+  50,000; the planned size is that count (specification, section 10.4).
+- Mutants 8 of all and 91, 92, 94 and 108 of control logic survive the sign-off's draw as
+  listed test gaps: mutant 8 is proved equivalent (`make mutant-proofs`), and the others change
   only registers that are reloaded before anything reads them (tb/README.rst, section 5).
-  Mutant 23 is caught only by a stream that steps back within a word, outside the ascending
-  order that the specification asks for.
+- After a 2.2 rad turn of a neighbour's gain the estimate needs about 10 CRS symbols to come
+  within 2.5 u for 95% of the tones at a filter shift of 2, since each update removes a quarter
+  of the error; the neighbour is assumed again from the 6th symbol (tb/README.rst, section 9).
+- The bench now allows the second cycle of an ERROR response (`ahb_readyout` 1, `ahb_resp` 1)
+  in the cycle after an AHB reset's first edge, where it required the slave to be idle from
+  the first edge on. The state machine completes an ERROR that a reset meets, so at power-up a
+  start state of ERROR gives that cycle; the sign-off's gate-level runs from a random start and
+  from all ones showed it (R027). A slave that is idle from the first edge and still answers
+  the phases of the reset exit would need a start-up qualifier of its own, which was not tried.
+- The bridge's reset crossing rests on order with margin (specification, section 7.2), with
+  the status path timed in the constraints and exercised by the probe runs with 300 ps on each
+  status input; no formal proof of the bridge was made.
 - The estimator's swap guard cannot be reached from the ports and stays unexercised.
 - Both grades share the platform, the synthesized netlist and their stamps in one checkout, so
-  two makes that renew those stamps at the same time collide: build one grade at a time (R021).
+  two makes that renew those stamps at the same time collide: start the second grade's make
+  after the first has passed its synthesis.
+- 41 of the 1,303 hold cells of the 1228.8 MHz grade are SLVT BUFx2, against the rule of
+  specification section 11.5 that delay cells are LVT or RVT. The design repair that now
+  follows the hold repair in the ECO stage sized them up for slew and may use the grade's SLVT
+  cells; keeping SLVT out of that repair too was not done (R027). The 1105.92 MHz grade has
+  none.
 - The 1228.8 MHz grade's repair changed cells to SLVT on paths that already met as well, so its
-  20.8% of SLVT cells is more than the failing cones need (R019); a repair confined to failing
-  paths was not tried. The late launch clock of release 1.1's worst path (53 ps, through a copy
-  of a clock gate with 17 loads) was not mended, since the grade met its period without it.
+  17.8% of SLVT cells is more than its failing cones need; a repair confined to failing paths
+  was not tried.
 - The timing models' clock-to-output arcs carry no derate, so the top must derate the model as
   any cell (integration notes, section 10).
 - The metal-only ECO stage maps only functions that the spare clusters hold (no XOR, AND or
-  flop with reset), adds no clock gate, and a second ECO cannot stack on an ECO layout. Since
-  R023 it places new cells jointly, joins new flip-flops to scan chains, chooses their clock
-  leaves by hold, adds repeaters beyond 48 um and repairs hold with spare buffers.
-- The ECO netlist is derived from the patch's plain synthesis, while the sign-off's equivalence
-  check reads the patch built in the released operator forms; both equal the final netlist
-  (R025). Derived from the latter, the AHB decode took 27 spare cells in place of 14 and the
-  metal-only stage found no free buffer spare within reach at the southwest corner; a
-  spare-aware choice of patch nets and inverter pairs as repeaters were not tried.
-- The ECO's stall register reads the output queue's existing `llr_valid & ~llr_ready` net and
-  adds one load to the `llr_ready` cone (at most 2.1 ps on the released grade; the grade's
-  cones moved by -0.5 to +3.8 ps, R023).
-- The patched testbench's README still describes its own mutants as run by hand, which
-  `make eco-mutants` runs. The spare cells' shared procedures name the first-round stage in
-  their error texts also when the hold round raises them. The used spares sit mostly at the
-  southwest corner, where a later ECO finds fewer.
+  flop with reset), adds no clock gate, and a second ECO cannot stack on an ECO layout. It was
+  last run on release 1.3's layouts (R023), not on these.
