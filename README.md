@@ -137,7 +137,7 @@ command, which is the project's sign-off. `build/` may be a link to a scratch fo
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants on the RTL, the bench with the estimator probe at two units and short runs at four (the reset races among them), the mutant proof, the model check, the flow to legal placement, equivalence of the stitched netlist, the floorplan check and early sign-off, the checks of the grade's generated files and of the committed pins; then for the 1228.8 MHz grade its bench, its flow to legal placement, its floorplan check against the other grade's placement and its early sign-off; then the output-stall flag's own mutants (about 15 minutes on a clean clone) |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants on the RTL, the bench with the estimator probe at two units and short runs at four (the reset races among them), the mutant proof, the model check, the flow to legal placement, equivalence of the stitched netlist, the floorplan check and early sign-off, the checks of the grade's generated files and of the committed pins; then for the 1228.8 MHz grade its bench, its flow to legal placement, its floorplan check against the other grade's placement and its early sign-off; then the output-stall flag's own mutants (about 19 minutes on a clean clone) |
 | `make bench` | the testbench's twelve runs under the sign-off command (tb/README.rst) |
 | `make bench-two`, `make bench-four` | the bench in the simulator with the estimator probe, every run at two units, short runs at four |
 | `make bench-draws` | every bench run over 40 stimulus draws, failing near any score limit (not in CI) |
