@@ -249,9 +249,10 @@ Both resets are active low, asserted asynchronously and released through a two-s
 synchronizer in their own domain. Each must be held low for at least 16 ``clk_core`` and 4
 ``clk_ahb`` cycles with both clocks running, and either reset clears both halves of the bridge
 (specification, section 7.2). The resets may be asserted and released in any order, alone or
-together. At power-up both are asserted. After the core reset's release, ``eq_ready`` stays low
-for 4 more ``clk_core`` cycles. ``eq_ready`` falls as soon as the core reset is asserted, so no
-element is taken at an edge at which the core is in reset.
+together. At power-up both are asserted. ``eq_ready`` rises at the 7th ``clk_core`` edge after
+``rst_core_n`` rises, so the first element can be accepted at the 8th (interface specification,
+section 2.1). ``eq_ready`` falls as soon as the core reset is asserted, so no element is taken at
+an edge at which the core is in reset.
 
 The AHB port answers ERROR until a release has crossed the bridge. An access is served from the
 fifth ``clk_ahb`` edge after a release of ``rst_ahb_n``, and when it is sampled more than 3

@@ -70,7 +70,9 @@ An element is transferred at a ``clk_core`` edge where ``eq_valid`` and ``eq_rea
 high. ``eq_ready`` is driven by a register. It is high whenever the output queue has room for
 every element in flight and the next one, except in the following cases, where it is low:
 
-- while ``rst_core_n`` is low and for 4 cycles after its release is synchronized,
+- while ``rst_core_n`` is low, and after it rises until ``eq_ready`` rises at the 7th
+  ``clk_core`` edge, so that the first element can be accepted at the 8th (edges counted as in
+  section 4),
 - from the edge that accepts an element with ``eq_crs_last`` (in a CRS symbol) until the bank
   swap is done, at most 33 cycles (32 with four hypothesis units),
 - for exactly one cycle after the edge that accepts an element that collides with both
@@ -119,7 +121,11 @@ offset   name                type  reset        fields
 0x000    ID                  RO    0x444D4150   block identifier
 0x004    CONTROL             RW    0x00000000   [0] NEIGHBOR0_ENABLE, [1] NEIGHBOR1_ENABLE
 0x008    COMMAND             WO    0x00000000   [0] CLEAR_ESTIMATES (write 1), reads 0
-0x00C    STATUS              RO    0x00000000   [0] READ_BANK, [1] SWAP_BUSY
+0x00C    STATUS              RO    0x00000000   [0] READ_BANK: bank that elements read, 0 after a
+                                                core reset, inverted at each bank swap; [1]
+                                                SWAP_BUSY: 1 from the edge that accepts a DSS
+                                                element with ``eq_crs_last`` in a CRS symbol until
+                                                the edge of that bank swap
 0x010    CELL0               RW    0x00010000   [8:0] N_ID, [16] N_CP of neighbor 0
 0x014    CELL1               RW    0x00010000   [8:0] N_ID, [16] N_CP of neighbor 1
 0x018    PHASE0              RW    0x00000400   [11:0] P_re, [27:16] P_im of neighbor 0
@@ -129,7 +135,9 @@ offset   name                type  reset        fields
 0x028    INIT_VARIANCE       RW    0x00000100   [15:0] variance of an absent estimate, LSB^2
 0x02C    PRIOR               RW    0x00000000   [8h+7:8h] -ln P_h of hypothesis h, 1/16 nat
 0x030    LLR_SHIFT           RW    0x00000004   [3:0] S
-0x034    ELEMENT_COUNT       RO    0x00000000   elements accepted since the core reset, wraps
+0x034    ELEMENT_COUNT       RO    0x00000000   elements accepted since the core reset, each
+                                                counted from the edge after the one that accepts
+                                                it; wraps
 0x038    STALL               RC    0x00000000   [0] OUTPUT_STALLED, set one ``clk_core`` cycle after
                                                 each cycle with ``llr_valid`` 1 and ``llr_ready`` 0
 =======  ==================  ====  ===========  ===================================================
@@ -178,8 +186,14 @@ case                                                  outcome
 register write while elements are in flight           An element may use the old or the new value of a
                                                       field that it reads in more than one stage. Software
                                                       changes CELL, PHASE, FILTER, INIT_VARIANCE, PRIOR,
-                                                      LLR_SHIFT and CONTROL only while no element is in
-                                                      flight.
+                                                      LLR_SHIFT and CONTROL only while no element reads
+                                                      them. An element reads them up to the 16th core
+                                                      edge after the edge that accepts it (the 17th if it
+                                                      collides with both neighbors, with two units); a
+                                                      write applied in the cycle that ends at that edge,
+                                                      or later, leaves the element unchanged. An element
+                                                      that then still waits in the output queue keeps
+                                                      its LLRs.
 AHB access while the core is in reset                 ERROR response. A write changes nothing.
 AHB access when the core reset is asserted during it  The access ends with ERROR, or with OKAY if the core
                                                       applied it before the reset. A write is applied
