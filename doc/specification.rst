@@ -68,7 +68,8 @@ belong to the DSS carrier. The first DSS element of each OFDM symbol has ``eq_fi
 carries the LTE slot number n_s (0 to 19), the symbol number l within the slot (0 to 6) and
 ``eq_crs_symbol``, which is high when the symbol carries CRS port 0 or port 1 of a neighbor. A
 symbol that carries only CRS ports 2 and 3 of a four-port neighbor has ``eq_crs_symbol`` low.
-The block holds these values until the next DSS first element.
+The block holds these values until the next DSS first element. A core reset clears them, so DSS
+elements before the next DSS first element count as elements of a symbol without CRS.
 
 2.2 Collisions
 --------------
@@ -263,20 +264,27 @@ nothing.
 4.5 Accuracy
 ------------
 
-The model's self-check compares this arithmetic with a floating-point max-log demapper on
-23,277 random elements of all four modulations, with and without a neighbor in MBSFN, at
-LLR_SHIFT values of 3 to 5. The LLRs differ by at most 3.06 output LSB and by 0.21 LSB on
-average, and no LLR has the wrong sign. The 723 elements in which z' saturates in some active
-hypothesis are counted apart. They differ by up to 28 LSB, also with no sign error.
+The model's self-check (``make model-check``) compares this arithmetic with a floating-point
+max-log demapper on one fixed random sample of 23,277 elements of all four modulations, with and
+without a neighbor in MBSFN, at LLR_SHIFT values of 3 to 5 and at Es/N0 = g^2 E\|x\|^2 / s_n of
+-2 to 8 dB (QPSK), 6 to 16 dB (16QAM), 12 to 22 dB (64QAM) and 20 to 30 dB (256QAM). In that
+sample the LLRs differ by at most 3.06 output LSB and by 0.21 LSB on average, and no LLR has the
+wrong sign. These figures hold for the sample and are not a bound. The 723 elements in which z'
+saturates in some active hypothesis are counted apart. They differ by up to 28 LSB, also with no
+sign error.
 
 Two approximations remain, and both are accepted because the LLRs have six bits and saturate:
 
 - The normalized gain g' has 8 bits, and z' is shifted by the same k, so each level moves by up
   to (\|x\| + 1) 2^k LSB of y. This limits 256QAM at high SNR, where an LLR near a decision
-  boundary can move by up to about 2.9 nat (30 dB, g' = 128).
+  boundary can move by up to about 2.9 nat (30 dB, g' = 128). At a higher Es/N0, with k > 0,
+  the 8-bit g' can move an LLR near a decision boundary by several LSB and turn its sign.
 - z' saturates at 13 bits, which is 16 g' or more. A hypothesis whose residual lies beyond about
   16 g', just outside the outermost 256QAM level, has its distance understated. An example is
   a hypothesis that leaves out a strong neighbor that is present.
+
+An element whose scaled metric scale(T0) reaches 2^20 - 1 in every active hypothesis gets LLR 0 in
+every bit.
 
 5 Estimate memory
 =================
@@ -356,8 +364,8 @@ stage    logic
 
 The estimator takes the decision from stage 18 and writes its collected words a few cycles
 later. The output queue holds 32 elements, at least the largest latency plus the two registered
-handshakes, so ``eq_ready`` can stay high under any pattern of ``llr_ready`` without loss of an
-element.
+handshakes, so backpressure on ``llr_ready`` never loses an element; ``eq_ready`` is low while 32
+elements are accepted and not yet taken.
 
 6.2 Hypothesis units
 --------------------
@@ -429,6 +437,10 @@ runs on ``clk_ahb`` (2.5 ns). The two clocks are asynchronous. Only the bridge c
 them, with a toggle request from the AHB side and a toggle acknowledge back, each through a
 two-stage synchronizer. Address and data are held stable while a toggle crosses.
 
+``clk_ahb`` may stop while no AHB transfer is in its data phase, and ``clk_core`` while no element
+is in flight and no register access is pending. The block keeps its state through a clean stop
+and restart. Both clocks run during a reset.
+
 7.2 Resets
 ----------
 
@@ -441,8 +453,9 @@ cycles and 4 ``clk_ahb`` cycles, which covers both synchronizers and the other d
 the reset.
 
 A core reset clears the pipeline, the output queue, the estimator, every register and the valid
-bits, and holds ``eq_ready`` and ``llr_valid`` low. ``eq_ready`` stays low for 4
-``clk_core`` cycles after the synchronized release (interface specification, section 2.1). While the core domain is in reset, the AHB side
+bits, and holds ``eq_ready`` and ``llr_valid`` low. ``eq_ready`` rises at the 7th ``clk_core``
+edge after ``rst_core_n`` rises, so the first element can be accepted at the 8th (edges counted as
+in the interface specification, section 4). While the core domain is in reset, the AHB side
 answers every access with an ERROR response, and it leaves that state only after the core's
 release has crossed back.
 
