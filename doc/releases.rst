@@ -515,3 +515,11 @@ also repairs the slew of hold cells before the SRAM pins. The ECO levels ``dmap_
 ``dmap_1228_stall`` are no longer built: their configurations, design files, patches and the
 scripts of the metal-only change stay in the tree, outside the build and continuous
 integration, and run at commit 81522f4. The layouts and their sign-off are run R027.
+
+Commits d881efc and c75a847 change the documents alone. One statement was false: the output
+queue does lower ``eq_ready`` while 32 elements are accepted and not yet taken (specification,
+section 6.1). The interface specification now gives the edge at which ``eq_ready`` first rises
+after a core reset, when ELEMENT_COUNT counts an element, what READ_BANK and SWAP_BUSY show, and
+up to which edge an element reads the configuration registers. The specification now says what
+a core reset leaves of the DSS symbol tags, for which sample the accuracy figures hold, and when
+a clock may stop.
