@@ -276,7 +276,7 @@ sign error.
 Two approximations remain, and both are accepted because the LLRs have six bits and saturate:
 
 - The normalized gain g' has 8 bits, and z' is shifted by the same k, so each level moves by up
-  to (\|x\| + 1) 2^k LSB of y. This limits 256QAM at high SNR, where an LLR near a decision
+  to (\|x\| + 1) 2^k LSB of y. This limits 256QAM at high Es/N0, where an LLR near a decision
   boundary can move by up to about 2.9 nat (30 dB, g' = 128). At a higher Es/N0, with k > 0,
   the 8-bit g' can move an LLR near a decision boundary by several LSB and turn its sign.
 - z' saturates at 13 bits, which is 16 g' or more. A hypothesis whose residual lies beyond about
