@@ -31,7 +31,9 @@ stale. The output-stall flag of release 1.3 is now part of the RTL, so both grad
 without a metal-only change. Both grades keep the frozen die and every signal pin of release
 1.3. `make signoff RECORD=1` and `make signoff GRADE=1228 RECORD=1` each gave SIGNOFF PASS with
 the project's own checks passing (R027). Each figure below names its run and the commit that
-made it. The release notes (doc/releases.rst, section 8) list the change.
+made it. The release notes (doc/releases.rst, section 8) list the change. Later commits change
+records, documents and one comment of the model only; the RTL, bench, constraints and layouts are
+those of b57cb82.
 
 **Release 1.3 is commit fbaf043.** It added the output-stall flag to both released layouts in
 the metal layers alone, as the levels `dmap_stall` and `dmap_1228_stall`, and signed off all
